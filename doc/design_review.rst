@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. Rows R1 to
+R12 are the findings of that review. Rows S1 to S5 come from a second review of
+the specification's reset, epoch and broadcast rules. Each row gives the failing
+case, its severity, what the design now does, and the test or run that covers it.
+The bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 1.8 lookups a cycle with one in eight invalidating there are 0.225
+       rounds a cycle against 2 acks a cycle, so a round may average only 8.9
+       acks. Broadcast rounds cost up to 63, and the 64 records limit the mean
+       round lifetime.
+     - serious
+     - Both budgets are derived in the specification (8.9 acks a round, 284
+       cycles a record, about 249 cycles an open round). The workload run states
+       its broadcast share and ack delay and reports ack-link use.
+     - ``+test=workload`` (sustained rate, broadcast share, ack-link use),
+       ``+test=broadcast_heavy`` records the lower rate as a measured limit
+   * - R2
+     - A miss to a full set takes a victim and is retried while the
+       back-invalidation is open. The set still looks full, so the retry evicts a
+       second line, then a third and a fourth, each holding a record.
+     - serious
+     - A victim is taken only when no way of the set is busy, otherwise the miss
+       gets RTY and starts nothing. The victim keeps its tag while busy.
+     - ``+test=directed`` (victims: exactly one back-invalidation per full-set
+       miss), protocol model with a one-way set and two lines
+   * - R3
+     - The broadcast ack count was taken at DC from the mask, but the target mask
+       only at XR. A mask write in between gives more targets than acks (early
+       grant) or fewer (line busy for ever).
+     - serious
+     - A broadcast round carries only a flag from the bank. XR takes targets and
+       count from one registered mask copy and its registered popcount.
+     - ``+test=directed`` (mask write around a broadcast round, count checked
+       against the targets sent)
+   * - R4
+     - With all 64 records held, a request that needs a round marks its line busy
+       and then waits at XR for a record for hundreds of cycles, breaking the
+       latency and blocking the line.
+     - serious
+     - Each bank holds one spare record number. DC starts a round only with a
+       spare in hand, otherwise RTY without marking the line busy.
+     - ``+test=directed`` (all records held: every request leaves by E7, no line
+       left busy), pipeline model with the spare rule
+   * - R5
+     - After a core reset alone, a late ack for old record 0 completes the new
+       round on record 0 and grants exclusive while a sharer still holds the
+       line. Credit counters reload while partners still hold old flits.
+     - serious
+     - An epoch rides in every invalidation and ack, and acks of an old epoch are
+       dropped and counted (widened to 10 bits by S5). Partners reset their
+       credits with the core reset, and requests in flight are dropped without a
+       response.
+     - ``+test=resets`` (core reset in mid-traffic, old-epoch acks after the
+       sweep, access in the first cycle after the reset)
+   * - R6
+     - A flop on the same clock leaf as a directory macro gives about -30 ps of
+       hold at FF on each of about 2,400 macro inputs, which would need thousands
+       of hold buffers.
+     - serious
+     - Each macro is clocked about 40 ps ahead of the flops that drive it, as a
+       written deliberate skew. The read paths gain the same amount.
+     - clock-tree run: hold at FF on the macro inputs and the hold-buffer count,
+       recorded in runs/
+   * - R7
+     - The flow SDC held ``scan_en`` by case analysis, so hold repair never saw a
+       scan path and no clock passed the gates with their test enable held.
+     - minor
+     - The flow SDC leaves ``scan_en`` and ``test_mode`` free. Only the signoff
+       modes hold them.
+     - ``signoff run``, ``shift`` mode at FF: hold slack not negative
+   * - R8
+     - One feed point per 50 um bump gave a static drop of 2.8 to 3.2% against 3%
+       at the bank rows' 1.7 W/mm2.
+     - minor
+     - Each bump is modelled as points on the M9 straps under a 16 um pad, and
+       the specification states the power estimate.
+     - IR run with the workload's power: at most 3% per rail
+   * - R9
+     - The idle latency case did not exclude a completion in the request's RD
+       cycle, three results meeting at XR, two invalidations on one link, or a
+       multicast's mask flit.
+     - minor
+     - The 7-cycle case is a request in an otherwise idle block, counted at the
+       header flit. The order at XR is given in interface.rst.
+     - ``+test=latency`` (each bank alone, minimum and maximum idle latency)
+   * - R10
+     - "One op every two cycles" allowed an issue at t + 3 after an issue at t, so
+       the second op's read meets the first op's write on the single-port macro.
+     - minor
+     - An issue at t reserves the macros at t + 3 for its write.
+     - assertions inside ``dir_bank`` on macro port use, pipeline model
+   * - R11
+     - A register-port reset cleared the held address and write data while the
+       core still saw the request, so the core could write zero to address zero.
+     - minor
+     - The held address, write data and read data have no reset.
+     - ``+test=regport`` (register reset alone in mid-access, access in the first
+       cycle after it)
+   * - R12
+     - Every flop resets synchronously, so a flop behind a clock gate whose enable
+       is low during reset is never reset.
+     - minor
+     - The synchronized reset is ORed into every clock-gate enable.
+     - four-state Icarus run: no control output unknown after reset
+   * - S1
+     - A broadcast round whose only enabled agent is the requester finds no
+       target. DC set only a flag, XR computes zero acks, no ack ever comes, and
+       the line stays busy.
+     - serious
+     - XR sends the grant at once on a response link and writes the record with
+       ``granted`` set and a count of zero. The round completes through the
+       normal completion path, which clears busy (or frees the way of a
+       back-invalidation) without a second grant.
+     - ``+test=directed`` (broadcast round and broadcast victim with no enabled
+       target)
+   * - S2
+     - A core reset empties the directory while agents still hold lines, so a
+       later write is granted without invalidating them.
+     - serious
+     - Agents must write back and drop every line of the slice at its core reset.
+       The block returns no request credit until software has set CONTROL.ENABLE
+       after confirming that.
+     - ``+test=resets`` (no credit before ENABLE, bench agents drop their lines at
+       the reset)
+   * - S3
+     - After a core reset, requests run before software restores the enabled
+       mask, and broadcast rounds miss the agents that hold the line.
+     - serious
+     - The mask resets to zero. No request credit is returned until both mask
+       words have been written since the reset and ENABLE is set.
+     - ``+test=resets`` and ``+test=regport`` (credits wait for both mask writes
+       and ENABLE, in either order)
+   * - S4
+     - A reset asserted asynchronously reaches the synchronous reset logic out of
+       step with the clock, so part of a flit's flops reset in one cycle and the
+       rest in the next.
+     - serious
+     - Every reset synchronizer output passes two plain flops in its own domain
+       before any synchronous reset or clock-gate enable, and those paths are
+       timed normally.
+     - ``+test=resets`` (reset asserted in mid-traffic, no partial flit on any
+       link), ``signoff run`` timing of the reset paths
+   * - S5
+     - A one-bit epoch comes back to its old value after two core resets, so a
+       very late ack can complete a new round.
+     - serious
+     - The epoch is 10 bits and advances at a core reset only if a round has
+       issued since the last advance, so advances are at least 257 cycles apart
+       and a wrap takes at least 309 us. Agents must ack within 100 us.
+     - ``+test=resets`` (old-epoch acks after two core resets, with and without a
+       round between)

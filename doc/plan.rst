@@ -1,0 +1,943 @@
+=======================
+dir_slice specification
+=======================
+
+Design
+======
+
+dir_slice is one slice of the fabric die's coherence directory. The die carries
+eight slices, interleaved by line address, and each slice tracks which of up to
+64 agents (accelerator dies and host ports) cache each of its lines. It holds no
+data. It answers requests for a line, invalidates other holders when a request
+needs it, and counts their acknowledges before it grants.
+
+Each entry keeps five sharer pointers, following the limited-pointer directory of
+*The Alewife CMMU: Addressing the Multiprocessor Communications Gap* (section "The
+Alewife Solution"). A sixth sharer does not trap to software as in that machine.
+Instead the entry switches to broadcast mode, the limited broadcast alternative
+named in *A Retrospective on The MIT Alewife Machine* (section "Exploration"), and
+a later write invalidates every enabled agent. Acknowledges may arrive in any
+order and are matched to their round by a record number, much as the transaction
+buffer of the same retrospective (section "Implementation and Evaluation") makes
+the protocol tolerate a network that reorders messages.
+
+Requests arrive on two credit-based links from the fabric's mesh stop. A request
+crossbar carries them to eight directory banks by the low bits of the line
+address. A bank reads a whole set (four ways) from its two SRAM macros, decides,
+writes the changed word back three cycles after the read, and puts a response or
+an invalidation request in its output queues. A result crossbar sends up to two
+responses a cycle on the two response links and one invalidation on the
+invalidation link, which the die's multicast engine spreads to the targets. When
+a round starts, the result crossbar writes its record into the transaction table
+and sets the record's ack counter. Acks come back on two links, two per cycle.
+When a counter reaches zero, the transaction table sends a completion back into
+the bank, which writes the final entry and sends the grant.
+
+Every request gets exactly one response: a grant (GS, GE or GU), a retry (RTY) or
+an eviction acknowledge (EACK). A request to an idle, non-busy line leaves the
+block on the seventh rising edge after its input flop, and this is the same for
+every bank. The block runs at 850 MHz in ASAP7 and is placed and routed flat.
+Its ports and registers, the obligations of the agents and every case where
+requests meet are given in interface.rst.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Agents
+     - 64 (6-bit agent number)
+   * - Banks (``NUM_BANKS``)
+     - 8, legal range 6 to 8
+   * - Sets per bank, ways per set
+     - 256, 4 (8,192 entries per slice at eight banks)
+   * - Line address
+     - 37 bits: bank [2:0], set [10:3], tag [36:11]
+   * - Entry
+     - 64 bits with 5 sharer pointers
+   * - Directory macros
+     - two ``fakeram_256x128`` per bank, 16 in all
+   * - Records
+     - 64, held in two ``fakeregfile_64x64``
+   * - Ack counters
+     - 64 of 7 bits, in flops
+   * - Epoch
+     - 10 bits
+   * - Requester's transaction tag
+     - 8 bits, echoed in the response
+   * - Ingress buffer
+     - 8 flits per request link
+   * - Bank queues
+     - request 4, completion 4, response 4, invalidation 2
+   * - Response and invalidation credit counters
+     - 4 bits each (partner depth at most 15)
+
+With six or seven banks the tag stays 26 bits and the bank field stays 3 bits, so
+the slice covers only the lines whose bank field is below ``NUM_BANKS``.
+
+Entry format
+============
+
+An entry is 64 bits. Pointers beyond the count are zero, and in state E the owner
+is ``ptr0``. The sweep value (all zero) is an invalid entry with correct parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [25:0]
+     - tag
+     - line address bits [36:11]
+   * - [27:26]
+     - state
+     - 0 I (invalid), 1 S (shared), 2 E (exclusive), 3 B (broadcast)
+   * - [28]
+     - busy
+     - a round is open on the line
+   * - [31:29]
+     - count
+     - sharers in S (1 to 5), 1 in E, 0 in I and B
+   * - [37:32]
+     - ptr0
+     - first sharer, or the owner in E
+   * - [43:38]
+     - ptr1
+     - second sharer
+   * - [49:44]
+     - ptr2
+     - third sharer
+   * - [55:50]
+     - ptr3
+     - fourth sharer
+   * - [61:56]
+     - ptr4
+     - fifth sharer
+   * - [62]
+     - par0
+     - even parity of bits [31:0] (tag half)
+   * - [63]
+     - par1
+     - even parity of bits [61:32] (pointer half)
+
+A set is four entries, 256 bits, split over the bank's two macros so that one
+read returns the whole set. The west macro (macro 0) holds ``{way1, way0}`` and
+the east macro (macro 1) holds ``{way3, way2}`` at the set's address. The macros
+have no write mask, so a write is a read-modify-write of a 128-bit word whose
+other entry comes from the op's own read.
+
+Protocol
+========
+
+A bank decides each request against the set it has just read. A hit is a way
+whose state is not I and whose tag matches. At most one way hits. The targets of
+a round never include the requester, except in a back-invalidation, which
+targets every holder of the victim line. In the tables, R is the requester and X
+another agent. A round needs a spare record number in the bank. Where a table
+shows a round and the bank has no spare, the request gets RTY and the entry is
+not changed (the line is not marked busy).
+
+Hits on a busy line
+-------------------
+
+RDS, RDX and UPG to a busy line get RTY. An EVN to a busy line gets EACK. In
+both cases the entry is not changed.
+
+Read-shared (RDS)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Entry found
+     - New entry
+     - Response
+     - Round
+   * - miss, a free way
+     - S, ptr0 = R, count 1, in the lowest free way
+     - GS
+     - none
+   * - miss, no free way
+     - see Victims
+     - RTY
+     - see Victims
+   * - S, R among the 1 to 5 pointers
+     - unchanged
+     - GS
+     - none
+   * - S, R not a pointer, count 1 to 4
+     - R appended, count + 1
+     - GS
+     - none
+   * - S, R not a pointer, count 5
+     - B, pointers and count 0
+     - GS
+     - none
+   * - E by R
+     - S, ptr0 = R, count 1
+     - GS
+     - none
+   * - E by X
+     - busy, then S with ptr0 = R and count 1 at completion
+     - GS at completion
+     - X (unicast)
+   * - B
+     - unchanged
+     - GS
+     - none
+
+Read-exclusive (RDX)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Entry found
+     - New entry
+     - Response
+     - Round
+   * - miss, a free way
+     - E by R, in the lowest free way
+     - GE
+     - none
+   * - miss, no free way
+     - see Victims
+     - RTY
+     - see Victims
+   * - S, R the only pointer
+     - E by R
+     - GE
+     - none
+   * - S, 1 to 5 pointers other than R
+     - busy, then E by R at completion
+     - GE at completion
+     - the pointers other than R
+   * - E by R
+     - unchanged
+     - GE
+     - none
+   * - E by X
+     - busy, then E by R at completion
+     - GE at completion
+     - X (unicast)
+   * - B
+     - busy, then E by R at completion
+     - GE at completion, or at once if no target
+     - broadcast, every enabled agent but R
+
+Upgrade (UPG)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Entry found
+     - New entry
+     - Response
+     - Round
+   * - S, R the only pointer
+     - E by R
+     - GU
+     - none
+   * - S, R a pointer, with 1 to 4 others
+     - busy, then E by R at completion
+     - GU at completion
+     - the other pointers
+   * - E by R
+     - unchanged
+     - GU
+     - none
+   * - any other case (miss, S without R, E by X, B)
+     - as RDX
+     - GE, as RDX
+     - as RDX
+
+GU tells the requester that its shared copy is still valid. An UPG whose copy the
+directory no longer records is served as a read-exclusive and gets GE.
+
+Eviction notice (EVN)
+---------------------
+
+An eviction notice never starts a round, never takes a victim and always gets
+EACK.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Entry found
+     - New entry
+     - Response
+   * - miss (full set or not)
+     - unchanged
+     - EACK
+   * - S, R a pointer, count 2 to 5
+     - R removed, later pointers moved down in order, count - 1
+     - EACK
+   * - S, R the only pointer
+     - I, entry zeroed
+     - EACK
+   * - S, R not a pointer
+     - unchanged
+     - EACK
+   * - E by R
+     - I, entry zeroed
+     - EACK
+   * - E by X
+     - unchanged
+     - EACK
+   * - B
+     - unchanged
+     - EACK
+
+A broadcast entry stays broadcast until a write makes it exclusive, because an
+eviction cannot tell which agents still hold the line.
+
+Victims and back-invalidation
+-----------------------------
+
+A free way is one in state I, or one whose tag half failed its parity check (see
+Parity errors). A miss by RDS, RDX or UPG to a set with no free way is handled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 43 15
+
+   * - Set
+     - Spare
+     - Action
+     - Response
+   * - a way is busy
+     - any
+     - nothing
+     - RTY
+   * - no way busy
+     - held
+     - victim marked busy (tag, state and pointers kept), back-invalidation
+       round to every holder of the victim
+     - RTY
+   * - no way busy
+     - none
+     - nothing
+     - RTY
+
+The victim is the way with the fewest targets, counting the pointer count in S, 1
+in E and 64 in B, with the lowest way winning a tie. Because no victim is taken
+while any way of the set is busy, one miss evicts at most one line however often
+it is retried. The victim keeps its tag while busy, so requests to it get RTY.
+When the back-invalidation completes, the way is zeroed and free, and the retried
+miss can take it. A back-invalidation of a broadcast victim targets every enabled
+agent.
+
+Rounds and completion
+---------------------
+
+A round starts at the bank's decision stage (DC), which takes the bank's spare
+record number and marks the line busy. For a pointer round the bank sends the
+target pointers. For a broadcast round it sends only a flag, and the result
+crossbar (XR) forms both the target mask and the ack count from one registered
+copy of the enabled-agent mask and its registered popcount, so a mask write can
+never make the two disagree. XR sends a round with one target as a unicast flit
+and a round with two or more targets as a multicast pair, and in the same cycle
+it writes the record and sets the counter.
+
+The expected ack count is fixed at XR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Round
+     - Targets
+     - Ack count
+   * - request round, pointers
+     - the pointers other than R (decided at DC)
+     - 1 to 5
+   * - request round, broadcast
+     - registered enabled mask without R
+     - popcount - mask[R], 0 to 63
+   * - back-invalidation, pointers
+     - every pointer (the owner in E)
+     - 1 to 5
+   * - back-invalidation, broadcast
+     - the whole registered enabled mask
+     - popcount, 0 to 64
+
+A broadcast round can find no target, for example when R is the only enabled
+agent. XR then sends nothing on the invalidation link. For a request round it
+sends the grant on a response link in the same cycle, and it writes the record
+with ``granted`` set and a count of zero. The record completes at once through
+the normal completion path, which clears busy without a second grant. A
+back-invalidation with no target frees its way the same way.
+
+When a counter reaches zero, the record is marked pending. The transaction table
+delivers it to its bank as a completion op, which goes through the bank pipeline
+ahead of requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Record
+     - Way still holds the busy line
+     - Otherwise
+     - Response
+   * - request round, GS
+     - S, ptr0 = R, count 1, busy 0
+     - no write
+     - GS, unless already granted
+   * - request round, GE or GU
+     - E by R, busy 0
+     - no write
+     - GE or GU, unless already granted
+   * - back-invalidation
+     - entry zeroed (way free)
+     - no write
+     - none
+
+The "otherwise" column is reached only after a parity repair has dropped the
+busy entry (see Parity errors).
+
+Retries
+-------
+
+The block keeps nothing of a retried request. The agent sends it again when it
+chooses. A retry is given for a busy line, for a miss to a full set (whether or
+not it starts a back-invalidation), and for a request that needs a round when the
+bank holds no spare record. Requests from agents whose enable bit is clear are
+decided like any other.
+
+Transaction table
+=================
+
+The table holds 64 records. Each record is written into both ``fakeregfile_64x64``
+copies at XR, so that two completions can read their records in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - kind
+     - 0 request round, 1 back-invalidation
+   * - [1]
+     - granted
+     - the grant was sent at XR (round with no target)
+   * - [3:2]
+     - grant
+     - 0 GS, 1 GE, 2 GU
+   * - [9:4]
+     - agent
+     - requester
+   * - [17:10]
+     - txn
+     - requester's transaction tag
+   * - [20:18]
+     - bank
+     - bank of the line
+   * - [28:21]
+     - set
+     - set of the line
+   * - [54:29]
+     - tag
+     - tag of the line
+   * - [56:55]
+     - way
+     - way of the line
+   * - [63:57]
+     - unused
+     - written as 0
+
+The 64 ack counters are 7-bit flops. XR sets a counter when it writes the record.
+An ack is captured by an input flop at the south edge, registered again beside
+the counters and then applied. An ack counts when its epoch equals the current
+epoch and its record's counter is not zero. Two acks to one record in one cycle
+subtract two, and if the counter was 1 the second ack is excess and counted as
+stale. Every other ack is dropped and counted in ``CNT_STALE_ACKS``. A counter
+that reaches zero marks its record pending.
+
+The completion select picks up to two pending records a cycle, the lowest and the
+highest record number. Each goes only if its bank can take a completion (two
+free completion-queue slots), and the second only if it belongs to another bank
+than the first. The bank of every record is kept in flops (64 x 3 bits) for this
+choice. The selected record is read on read port 0 or 1 and delivered to its bank
+in the next cycle, and its number returns to the free list on delivery.
+
+The free list is a 64-bit bitmap. It hands one spare record number a cycle, round
+robin, to a bank that has none, and a bank holds at most one spare. A bank can
+therefore start a round without waiting at XR, and a full table costs retries but
+never a busy line that waits for a record.
+
+The epoch is a 10-bit count carried in every invalidation and echoed in every
+ack. A cold reset (both resets asserted together) clears it. Any other core reset
+advances it by one if a round has been issued (its record written) since the last
+advance. Acks from before a core reset therefore carry an old epoch and are
+dropped.
+
+Parity errors
+=============
+
+The lookup stage (LK) checks both parity bits of all four ways on every op.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Error
+     - Treatment of the way
+     - Written back
+   * - par0 (tag half)
+     - treated as invalid for this op, so it can be the free way
+     - zeroed, or the op's new entry if the op takes that way
+   * - par1 only (pointer half)
+     - keeps tag, busy and state (S and E become B), with pointers and count
+       set to 0, and the op proceeds against this repaired entry
+     - the repaired entry, or the op's new entry
+
+The write stage writes each macro whose word changed or was repaired, so one op
+may write both macros. Turning a damaged S or E entry into B keeps the directory
+safe, because a later write invalidates every enabled agent. A par0 error on a
+busy way drops the open round's line. Its completion then finds the way changed,
+writes nothing and still sends its grant.
+
+The first error is kept in ``PARITY_LOG`` and ``CNT_PARITY`` counts the ops that
+found at least one error. ``PARITY_INJECT`` makes the next entry write of a
+chosen bank store inverted parity bits, so the bench can exercise every case.
+interface.rst gives the register fields and their rules.
+
+Registers
+=========
+
+The register port runs on ``reg_clk``, and every register lives in the core
+domain. interface.rst gives the handshake and the fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Address
+     - Name
+     - Use
+   * - 0
+     - CONTROL
+     - ENABLE, which allows request credits
+   * - 1
+     - STATUS
+     - sweep done, accepting, mask words written, epoch
+   * - 2, 3
+     - AGENT_MASK_LO, AGENT_MASK_HI
+     - enabled agents 31..0 and 63..32
+   * - 4
+     - PARITY_LOG
+     - first parity error, overflow
+   * - 5
+     - PARITY_INJECT
+     - parity error injection
+   * - 6 to 11
+     - CNT_LOOKUPS, CNT_RETRIES, CNT_ROUNDS, CNT_BROADCASTS, CNT_STALE_ACKS,
+       CNT_PARITY
+     - event counters
+   * - 12 to 15
+     - none
+     - read 0
+
+Pipeline
+========
+
+Every bank has the same eight stages. A stage is named by the rising edge that
+registers its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 24 60
+
+   * - Edge
+     - Stage
+     - Place
+     - Work
+   * - E0
+     - IN
+     - north strip
+     - link input flop, no logic in front of it
+   * - E1
+     - XQ
+     - bank queue, at the channel's mouth on the middle strip
+     - bank decode, request crossbar and the crossing of the north bank row,
+       bypassing an empty ingress buffer
+   * - E2
+     - RD
+     - bank macros
+     - issue (completion first, then request), both macros capture the set
+       address (ce = 1, we = 0)
+   * - E3
+     - LK
+     - bank channel
+     - read data after parity check, four tag compares, victim choice
+   * - E4
+     - DC
+     - bank channel
+     - next entry, response or invalidation request, pointer targets, spare taken
+   * - E5
+     - WR
+     - bank macros and output queues
+     - write of each changed word, message into the response or invalidation queue
+   * - E6
+     - XR
+     - middle strip
+     - result crossbar, record write, counter set, broadcast mask and count
+   * - E7
+     - OUT
+     - north or south strip
+     - link output flop, no logic behind it
+
+The issue stage sees the head of the completion queue and the head of the request
+queue. The completion head issues whenever the rules below allow it. When the
+completion queue is empty, or its head is held only by the set hazard of rule 2,
+the request head may issue instead under the same rules. An op issued at cycle t
+reads at t and writes at t + 3. The rules are:
+
+1. Nothing issues at t + 3 after an issue at t, because the single-port macros
+   are reserved for that op's write.
+2. An op does not issue at t if an op to the same set issued at t - 1 or t - 2,
+   since that op's write is not yet done. There is no forwarding. An op issued at
+   t - 3 is already excluded by rule 1.
+3. A request issues only if the free response-queue slots outnumber the ops in
+   RD and LK, and the free invalidation-queue slots outnumber the requests in RD
+   and LK. A completion needs only the response-queue condition. An op in DC needs
+   no count, because it blocks the issue of that cycle by rule 1.
+
+A bank thus serves at most one op every two cycles on average. The bank signals
+that it can take a completion while at least two completion-queue slots are free.
+All bank queues are FIFOs.
+
+After a core reset each bank writes zeros to sets 0 to 255 in both macros, one set
+a cycle (256 cycles), and then reports that its sweep is done.
+
+Crossbars
+=========
+
+The request crossbar moves the head of each link's ingress buffer into its bank's
+request queue when that queue has space. A bank queue takes one request a cycle.
+When both link heads go to one bank in one cycle, one is taken and the priority
+alternates: link 0 wins the first conflict after reset, and after that the loser
+of the last conflict wins the next one. Requests on one link keep their order.
+
+Each cycle the result crossbar does three things.
+
+* It takes at most one invalidation message, round robin over the banks whose
+  invalidation queue holds a message that can go now. A unicast needs one
+  invalidation credit and a multicast two. A round that finds no target needs a
+  response link with credit instead. No message is taken in the cycle after a
+  multicast header, which carries the mask flit.
+* It takes up to two responses, round robin over the banks with a non-empty
+  response queue and at most one from each, after the grant of a round with no
+  target if there is one. The first goes on ``rsp0`` if it has credit and on
+  ``rsp1`` otherwise, and the second on the other link.
+* It keeps the registered copy of the enabled-agent mask and its registered
+  popcount, both loaded on the same edge from the same register.
+
+XR adds the bank number to the response's line address and the current epoch to
+the invalidation.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+The requirement is 0.225 lookups per bank per cycle (1.8 at eight banks) on
+uniformly spread addresses that fit the directory (at most four lines per set),
+with at most one lookup in eight needing invalidation, while two are offered per
+cycle.
+
+* Response links. Each request gets one response, so two links carry at most 2
+  lookups a cycle, retries included.
+* Acks. At 1.8 lookups a cycle with one in eight invalidating there are 0.225
+  rounds a cycle. The two ack links absorb 2 acks a cycle, so a round may average
+  at most 2 / 0.225 = 8.9 acks.
+* Records. With 0.225 rounds a cycle, 64 records allow a mean record lifetime of
+  64 / 0.225 = 284 cycles. Each bank keeps one spare, so eight records are always
+  out of use and the open rounds themselves may last 56 / 0.225 = 249 cycles on
+  average (about 290 ns), from XR to delivery of the completion. About ten of
+  those cycles are the block's own (output flop, ack flops, counter update,
+  completion select and delivery), which leaves the agents a mean ack delay of
+  about 240 cycles.
+* Broadcast share. A broadcast round costs up to 63 acks. With pointer rounds of
+  about two acks, the ack budget holds while (8.9 - 2) / (63 - 2), about one
+  round in nine, is broadcast. Above that the ack links, not the response links,
+  set the rate. The bench states its broadcast share and ack delay and reports the
+  ack-link use.
+
+Bank service rate
+-----------------
+
+Rule 1 of the issue lets a bank serve at most 0.5 ops a cycle. Two offered
+lookups a cycle put 0.25 requests on each bank, and one in eight of them adds a
+completion, so a bank needs about 0.25 + 0.03 = 0.28 ops a cycle. That leaves a
+margin of about 1.8 for retries and for set hazards, which on uniformly spread
+addresses stall about one issue in a hundred (two recent ops over 256 sets).
+
+Latency
+-------
+
+The fabric port leaves 1.176 - 0.765 = 0.411 ns inside the block on the north
+links, so the input flop (E0) has no logic in front and the output flop (E7) none
+behind. The south links leave 1.176 - 0.530 = 0.646 ns. Everything between E0 and
+E7 fits the six stages above, with the 256-bit read data kept inside its bank
+channel. Only requests, completions and result messages of about 70 bits cross
+the die, one registered segment a cycle, so every bank has the same latency of 7.
+
+Die size
+--------
+
+The macros take 16 x (16.72 x 84.0) + 2 x (8.36 x 28.0) = 22,940 um2, about
+23,000 um2. About 50,000 cells at a mean of 0.16 um2 add about 8,000 um2. At 52%
+utilization the die needs 31,000 / 0.52 = 59,600 um2, which at 1.23:1 gives about
+220 um wide and 270 um tall. A bank row is four banks of two 16.72 um macros and a
+20 um channel, 214 um, which fits the width. The two bank rows take 168 um of the
+height and the three strips share the remaining 102 um. The outline is fixed at
+RTL freeze from the synthesized area, keeping the ratio between 1:1 and 1.25:1.
+
+Power and IR drop
+-----------------
+
+The macros draw 16 x 3 + 2 x 1.5 = 51 mW. We estimate 30 to 50 mW of logic, so
+the bank rows run near 1.7 W/mm2. A bump pitch of 50 um on each rail then serves
+about 4 mW per bump, about 6 mA at 0.7 V. The static drop must stay within 3% per
+rail, which is 21 mV at the typical corner's 0.7 V.
+
+Macro hold skew
+---------------
+
+A ``fakeram_256x128`` input has a 50 ps hold time, and a flop's clock-to-output is
+about 27 ps at FF. With both on one clock and 8 ps of hold uncertainty the slack
+is 27 - 50 - 8 = -31 ps on each of about 2,400 macro inputs. Clocking each macro
+40 ps ahead of the flops that drive it gives 27 + 40 - 50 - 8 = +9 ps without hold
+buffers. The flop-to-macro paths have several hundred picoseconds of setup slack
+to give, and the macro read paths gain the same 40 ps.
+
+Epoch wrap
+----------
+
+An old ack is accepted only once the epoch has come round to its value, after
+1024 advances. An advance needs a round issued since the previous one, and a
+round can only issue after the 256-cycle sweep, so advances lie at least 257
+cycles apart. The wrap takes at least 1024 x 257 x 1.176 ns = 309 us, three times
+the 100 us within which agents must ack.
+
+Clocks, resets and modes
+========================
+
+``core_clk`` runs at 850 MHz (1.176 ns) in ``func`` and 100 MHz in ``shift``.
+``reg_clk`` runs at 100 MHz in both modes and is asynchronous to the core. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps, with 5% OCV. Setup is checked at
+SS (0.63 V, 100 C) and hold at SS and FF.
+
+The register port crosses into the core with a four-phase handshake. The request
+and the acknowledge each pass a two-flop synchronizer, and the address, write data
+and read data are held in flops without reset while they cross. Every crossing
+and asynchronous input is bounded by ``set_max_delay -ignore_clock_latency`` of
+one core period, with ``set_false_path -hold``.
+
+Both resets are active low and asserted asynchronously. Each goes through a reset
+synchronizer (two flops with asynchronous clear) and then through two plain flops
+in its own domain before it reaches any synchronous reset or clock-gate enable.
+The assertion is therefore aligned to the clock like any other signal, and the
+paths from the last plain flop are timed normally, so a reset cannot catch half
+of a flit. In ``test_mode`` the synchronizer's output takes the pin directly,
+and the two plain flops follow in both modes. Every other flop that needs a
+reset takes it synchronously from the active-high ``rst``, because the scan flops
+have no asynchronous reset. Data-path holding flops go without. The synchronized
+reset is ORed into every clock-gate enable, so gated flops are reset too.
+
+A core reset alone drops everything in the core: buffers, queues, rounds, records,
+counters and all registers (the enabled-agent mask becomes zero and ENABLE
+becomes zero). The epoch advances as above, and the sweep runs for 256 cycles.
+Until it is done, acks are ignored and register accesses wait. No request credit
+is returned until the block is accepting, which needs the sweep done, both mask
+words written since the reset, and ENABLE set. Software sets ENABLE only once the
+agents have written back and dropped every line of this slice, because the sweep
+has emptied the directory.
+
+A register reset alone returns the register-port handshake to idle and leaves
+every core register as it was. An access the core has already seen completes with
+its held address and data.
+
+A cold reset asserts both resets together and also clears the epoch. The first
+reset after power-up is a cold reset.
+
+In the first cycles after a core reset the block sweeps and returns no request
+credit, so the first request can arrive only in the cycle after the first credit,
+once software has written both mask words and ENABLE. After a register reset the
+first access can be raised in the first ``reg_clk`` cycle and is taken once the
+register domain's own reset has ended. interface.rst gives the port behaviour of
+each reset and the exact cycles.
+
+The modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz). The
+signoff modes hold ``scan_en`` and ``test_mode`` by case analysis (1 in ``shift``,
+0 in ``func``). The flow's SDC leaves both free, so that placement and clock-tree
+hold repair also see the scan paths and the clock passes the gates' test enable.
+
+Floorplan
+=========
+
+The die is a rectangle taller north to south than wide. It has five bands, from
+south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Band
+     - Contents
+   * - south strip
+     - invalidation egress and its credit counter, ack input flops
+   * - south bank row
+     - banks 4 to 7, west to east
+   * - middle strip
+     - bank queues and output queues at the channel mouths, both crossbars,
+       ``txn_table`` with its two record macros, register block at the west end
+   * - north bank row
+     - banks 0 to 3, west to east
+   * - north strip
+     - request ingress and credits, response egress and its credit counters
+
+Each bank is two 84 um tall macros facing each other across a channel of about
+20 um that holds the bank's logic. Macros of neighbouring banks abut back to back.
+A macro's pins are on one long edge, with address, control and clock at its top
+and read data at its bottom. The macros are oriented so that their pins face the
+channel and their address and clock pins lie next to the middle strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Row
+     - Banks
+     - West macro
+     - East macro
+   * - north
+     - 0 to 3
+     - R180
+     - MX
+   * - south
+     - 4 to 7
+     - MY
+     - R0
+
+Pins sit over the flops that serve them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``req0_``, ``req1_``, ``rsp0_``, ``rsp1_``, in bit order
+     - M5
+   * - south
+     - ``inv_``, ``ack0_``, ``ack1_``, in bit order
+     - M5
+   * - west
+     - clocks, resets, ``reg_``, ``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode``
+     - M4
+   * - east
+     - none
+     -
+
+Signals route on M1 to M7. They cross the bank rows on M5 to M7, because the
+macros block M1 to M4. M8 and M9 belong to the die's power mesh.
+
+Clock plan
+==========
+
+``core_clk`` enters at the west end of the middle strip and runs east along a
+trunk in that strip. At each channel mouth a branch rises into the bank channel,
+north for banks 0 to 3 and south for banks 4 to 7, and continues through the
+channel to the flops of the edge strip beyond it. The macros' clock pins face the
+channel and are clocked from the bank's own branch, not from a separate tree.
+Each macro is clocked about 40 ps ahead of the flops that drive it, a deliberate
+skew written in the clock-tree script with its reason (see Macro hold skew).
+``reg_clk`` drives only the register port's flops at the west end of the middle
+strip.
+
+Power grid and bumps
+====================
+
+The grid has M1 and M2 rails along the rows, M5 straps over rows and macros (they
+reach the macros' M4 supply pins), and M6 and M7 straps, under the die's own mesh
+on M8 and M9. The block is fed at the die's bumps, 50 um apart on each rail. Each
+bump is modelled for IR analysis as ``power.sources`` points on the M9 straps
+under a 16 um pad. The limit is 21 mV static drop per rail with the workload's
+power and 3 mW per directory macro and 1.5 mW per record macro.
+
+Vt mix
+======
+
+Synthesis maps to LVT and RVT cells. SLVT cells come only from timing repair and
+stay at or below 35% of the cells.
+
+Scan
+====
+
+The design has full scan with 16 chains, stitched in placement order. The
+``reg_clk`` flops sit on one chain of their own, and the ``core_clk`` flops are
+balanced over the other fifteen. No chain ends on a synchronizer's first stage.
+``scan_en`` is also the test enable of every clock gate. ``scan_out`` is tied low
+in the RTL and driven once the flow has inserted the chains.
+
+Limitations
+===========
+
+Only ``NUM_BANKS`` = 8 is built and tested. With six or seven banks the fabric
+must never send a bank field of ``NUM_BANKS`` or more. The RTL then routes such a
+request to bank (field & 3) so that nothing hangs, but the result is not
+specified.
+
+Model checking
+==============
+
+``make model`` runs two Murphi models with rumur, outside CI. Each is sized to the
+smallest configuration in which requests collide and must finish within five
+minutes.
+
+The protocol model follows the messages between agents and directory over an
+unordered network, with the decision tables above, victims and
+back-invalidations, broadcast rounds with and without targets, records and spare
+numbers, and the agents' obligations. A message that a state does not expect is
+an error. It checks single ownership, that every cached copy is tracked, the
+consistency of busy lines, records and ack counts, and that every round completes
+and every request is answered. It leaves out the bank pipeline, parity, the
+register port, credits and resets.
+
+The bank pipeline model is to follow one bank cycle by cycle from issue to XR
+with its queues, the issue rules, the macro write slot, the spare-record rule and
+the completion path, with only the stalls and bypasses stated here. It is to
+check that every op sees the writes of the earlier ops to its set, that a read
+and a write never meet on a macro, that no queue overflows, and that the pipeline
+does not deadlock. The message network beyond the block is left out.
+
+Findings and decisions
+----------------------
+
+.. note::
+
+   The models are being written and their results are not yet in. Their findings,
+   the decisions taken while writing them, the exact sizes and what each leaves
+   out will be listed here, and each counterexample becomes a directed test.
