@@ -1,0 +1,30 @@
+// Behavioural model of the 64 x 64 register file macro, with the ports of its abstract
+module fakeregfile_64x64 (
+  input wire rclk,
+  input wire ren_in,
+  input wire [5:0] raddr_in,
+  output reg [63:0] rdata_out,
+  input wire wclk,
+  input wire wen_in,
+  input wire [5:0] waddr_in,
+  input wire [63:0] wdata_in,
+  input wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  // write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the word written on the same edge returns the old contents.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

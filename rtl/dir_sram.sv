@@ -1,0 +1,20 @@
+// Directory macro wrapper (256 words of 128 bits, single port)
+module dir_sram (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  fakeram_256x128 macro (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we_in),
+    .addr_in(addr_in),
+    .wd_in(wd_in),
+    .rd_out(rd_out)
+  );
+
+endmodule
