@@ -5,8 +5,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. Rows R1 to
 R12 are the findings of that review. Rows S1 to S5 come from a second review of
-the specification's reset, epoch and broadcast rules. Each row gives the failing
-case, its severity, what the design now does, and the test or run that covers it.
+the specification's reset, epoch and broadcast rules. Rows W1 to W3 are weaknesses
+found in the RTL and its first synthesis and timing trials, and their fix column
+gives the status. Each row gives the failing case, its severity, what the design
+now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -19,14 +21,14 @@ The bench runs are named by their ``+test=`` argument.
      - Fix
      - Covered by
    * - R1
-     - At 1.8 lookups a cycle with one in eight invalidating there are 0.225
-       rounds a cycle against 2 acks a cycle, so a round may average only 8.9
-       acks. Broadcast rounds cost up to 63, and the 64 records limit the mean
-       round lifetime.
+     - At 1.35 lookups a cycle (six banks) with one in eight invalidating there
+       are 0.169 rounds a cycle against 2 acks a cycle, so a round may average
+       only 11.9 acks. Broadcast rounds cost up to 63, and the 64 records limit
+       the mean round lifetime.
      - serious
-     - Both budgets are derived in the specification (8.9 acks a round, 284
-       cycles a record, about 249 cycles an open round). The workload run states
-       its broadcast share and ack delay and reports ack-link use.
+     - Both budgets are derived in the specification (11.9 acks a round, at most
+       344 cycles an open round with six records held as spares). The workload
+       run states its broadcast share and ack delay and reports ack-link use.
      - ``+test=workload`` (sustained rate, broadcast share, ack-link use),
        ``+test=broadcast_heavy`` records the lower rate as a measured limit
    * - R2
@@ -69,8 +71,8 @@ The bench runs are named by their ``+test=`` argument.
        sweep, access in the first cycle after the reset)
    * - R6
      - A flop on the same clock leaf as a directory macro gives about -30 ps of
-       hold at FF on each of about 2,400 macro inputs, which would need thousands
-       of hold buffers.
+       hold at FF on each of the 1,656 inputs of the twelve directory macros,
+       which would need thousands of hold buffers.
      - serious
      - Each macro is clocked about 40 ps ahead of the flops that drive it, as a
        written deliberate skew. The read paths gain the same amount.
@@ -164,3 +166,27 @@ The bench runs are named by their ``+test=`` argument.
        and a wrap takes at least 309 us. Agents must ack within 100 us.
      - ``+test=resets`` (old-epoch acks after two core resets, with and without a
        round between)
+   * - W1
+     - The result crossbar's round robin considers only messages that can go
+       now. A multicast needs two invalidation credits, so while the credits
+       never reach two, unicasts of other banks are taken and the multicast
+       waits for as long as that lasts.
+     - serious
+     - Being fixed in the RTL. The round-robin winner gets the link and waits
+       for its credits.
+     - ``+test=directed`` with invalidation credits returned one at a time, once
+       the fix is in
+   * - W2
+     - The result crossbar's select path was about 1.09 ns before placement,
+       against the 1.176 ns period, leaving too little for wires across the
+       middle strip.
+     - serious
+     - Being restructured. The bank computes the target count and the unicast
+       target in its WR stage, so XR only selects.
+     - synthesis and placement timing of the XR paths, recorded in runs/
+   * - W3
+     - In an early trial with RVT cells only, the ``dir_bank`` DC stage missed
+       the period by 18 ps.
+     - minor
+     - None yet. It is judged at placement, where LVT cells are available.
+     - placement timing of the DC paths, recorded in runs/

@@ -182,14 +182,15 @@ Request flit (``req0_flit``, ``req1_flit``):
      - requester's tag, echoed in the response
    * - [52:16]
      - address
-     - line address: bank [18:16], set [26:19], tag [52:27]
+     - line address: bank [18:16] (0 to 5), set [26:19], tag [52:27]
    * - [63:53]
      - reserved
      - 0
 
-The line address is the one this slice sees. Its low three bits pick the bank, so
-the fabric's choice of slice must not use them, or one bank would get all of the
-slice's traffic.
+The line address is the one this slice sees. Its low three bits pick one of the
+six banks, so the fabric's choice of slice must not use them, or one bank would
+get all of the slice's traffic. Bank fields 6 and 7 lie outside the slice's line
+range (obligation 3).
 
 Response flit (``rsp0_flit``, ``rsp1_flit``):
 
@@ -389,12 +390,12 @@ Register map
      - ro, write clears
      - 0
      - [31] valid, [30] overflow, [29] pointer half failed, [28] tag half failed,
-       [12:10] bank, [9:2] set, [1:0] way
+       [12:10] bank (0 to 5), [9:2] set, [1:0] way
    * - 5
      - PARITY_INJECT
      - rw
      - 0
-     - [0] arm, [1] invert par0, [2] invert par1, [6:4] bank
+     - [0] arm, [1] invert par0, [2] invert par1, [6:4] bank (0 to 5)
    * - 6
      - CNT_LOOKUPS
      - ro, write clears
@@ -432,11 +433,13 @@ Register map
      - read 0
 
 Bits not listed read 0, and writes to them are ignored. A write to STATUS or to
-addresses 12 to 15 is ignored. A write of any value to PARITY_LOG or to a counter
-clears it. When a clear and an event fall in one core cycle, the counter restarts
-at that cycle's events, and an error found in that cycle becomes the new log.
+addresses 12 to 15 is ignored. A write of any value to a counter clears it, and a
+write of any value to PARITY_LOG clears all of its fields to 0. When a clear and
+an event fall in one core cycle, the event is counted. The counter restarts at
+that cycle's events, and an error found in that cycle becomes the new log.
 Counters are 32 bits and wrap. Several banks can count in one cycle, so a counter
-may advance by more than one.
+may advance by more than one. An event reaches its counter two core cycles after
+the bank's decision (DC) or the ack's counter update that produced it.
 
 A write to a mask word sets its "written" flag in STATUS, whatever the value,
 until the next core reset. The enabled-agent mask is used only by broadcast rounds
@@ -445,15 +448,16 @@ agent is enabled.
 
 PARITY_LOG keeps the first error. When an op finds errors, it reports its lowest
 failing way, with both half bits set if both halves failed. If several banks
-report in one cycle, the lowest bank is logged. While the log is valid, any error
-found by a later op, or by another bank in the same cycle, sets overflow and
-leaves the fields unchanged. Further failing ways of the same op are repaired and
-counted once in CNT_PARITY but not logged.
+report in one cycle while the log is empty, the lowest bank is logged and
+overflow is set. While the log is valid, any error found by a later op sets
+overflow and leaves the fields unchanged. Further failing ways of the same op are
+repaired and counted once in CNT_PARITY but not logged.
 
 PARITY_INJECT applies to the next op in the chosen bank that writes an entry of
 its own (a repair does not count). That entry is written with the selected parity
 bits inverted, and then the arm bit clears. An op that writes nothing leaves the
-injection armed.
+injection armed, and a bank field of 6 or 7 matches no bank and leaves it armed
+until the register is written again.
 
 Resets
 ======
@@ -499,14 +503,15 @@ No port takes a transfer while the logic behind it is in reset.
      - advances by one if a round has been issued since the last advance
      - not changed
    * - register handshake
-     - An access whose handshake is open (``reg_req`` or ``reg_ack`` high) is
-       performed after the sweep with the held address and data, even if the
-       core had performed it before the reset.
+     - An access still open (``reg_req`` high and ``reg_ack`` not yet raised)
+       is performed after the sweep with the held address and data, even if
+       the core had performed it just before the reset. An access already
+       acknowledged is not repeated.
      - ``reg_ack`` goes low and ``reg_req`` is ignored during the reset. An
-       access the core has already seen completes in the core with its held
-       address and data. A request raised just before the reset may or may not
-       be performed. After the reset a high ``reg_req`` is taken as a new access
-       once the core's acknowledge has dropped.
+       access the core has already performed has taken effect. A request the
+       core has not yet performed, for example during the sweep, is dropped when
+       the reset lowers it. After the reset a high ``reg_req`` is taken as a new
+       access once the core's acknowledge has dropped.
 
 A cold reset holds both pins low together for at least four ``reg_clk`` cycles
 while both clocks run. It does everything listed for both resets and also clears
@@ -548,8 +553,9 @@ them, and the protocol model assumes them.
    counters with the block's core reset.
 2. The partners of the response and invalidation links have at most 15 buffer
    entries and return their credits after the block's reset as stated in Resets.
-3. The fabric never sends a bank field of ``NUM_BANKS`` or more. At eight banks
-   this cannot happen.
+3. The fabric never sends a bank field of 6 or 7, which lies outside the slice's
+   line range. The block routes such a request to bank (field & 3) so that
+   nothing hangs, but its outcome is not specified.
 4. An agent has at most one request open per line. It sends the next request for a
    line, an eviction notice included, only after it has taken the response to the
    previous one, so after an EVN it waits for the EACK.
@@ -607,7 +613,8 @@ Where requests meet
        forwarding. If the earlier one takes the last free way, the later one
        misses into a full set.
    * - A completion and a request in one bank
-     - The completion issues first.
+     - The completion issues first. When the completion's set still has a write
+       in flight, a request to a set without one may issue ahead of it.
    * - Responses of different banks
      - Up to two leave per cycle, round robin over the banks, in no promised
        order.
@@ -620,15 +627,19 @@ Where requests meet
        ``rsp1``. The second takes the other link.
    * - Invalidations
      - One per cycle, or one multicast pair every two cycles. One bank's leave in
-       decision order, and banks are served round robin.
+       decision order. Banks are served round robin among those whose message
+       can go with the credits in hand, so a multicast that waits for its second
+       credit can be passed by unicasts of other banks.
    * - A grant and an invalidation for one line and agent
      - No order. The invalidation may leave first (rule 7).
    * - A miss that takes a victim
      - The RTY and the back-invalidation come from one op. Their order is free.
    * - A broadcast round with no target
      - Nothing on the invalidation link. For a request round the grant leaves on
-       a response link in the cycle the result crossbar takes the round. A
-       back-invalidation frees its way with no message.
+       a response link in the cycle the result crossbar takes the round, and a
+       ready request round with no target goes ahead of every other invalidation
+       message. A back-invalidation frees its way with no message. Either kind
+       can be taken in the cycle of a multicast mask flit.
    * - Two acks to one record in one cycle
      - Both count. If the counter was 1, the second is excess and counted stale.
    * - Ack with an old epoch

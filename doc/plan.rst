@@ -22,7 +22,7 @@ buffer of the same retrospective (section "Implementation and Evaluation") makes
 the protocol tolerate a network that reorders messages.
 
 Requests arrive on two credit-based links from the fabric's mesh stop. A request
-crossbar carries them to eight directory banks by the low bits of the line
+crossbar carries them to six directory banks by the low bits of the line
 address. A bank reads a whole set (four ways) from its two SRAM macros, decides,
 writes the changed word back three cycles after the read, and puts a response or
 an invalidation request in its output queues. A result crossbar sends up to two
@@ -52,15 +52,15 @@ Sizes
    * - Agents
      - 64 (6-bit agent number)
    * - Banks (``NUM_BANKS``)
-     - 8, legal range 6 to 8
+     - 6
    * - Sets per bank, ways per set
-     - 256, 4 (8,192 entries per slice at eight banks)
+     - 256, 4 (6,144 entries per slice)
    * - Line address
-     - 37 bits: bank [2:0], set [10:3], tag [36:11]
+     - 37 bits: bank [2:0] (0 to 5), set [10:3], tag [36:11]
    * - Entry
      - 64 bits with 5 sharer pointers
    * - Directory macros
-     - two ``fakeram_256x128`` per bank, 16 in all
+     - two ``fakeram_256x128`` per bank, 12 in all
    * - Records
      - 64, held in two ``fakeregfile_64x64``
    * - Ack counters
@@ -76,8 +76,37 @@ Sizes
    * - Response and invalidation credit counters
      - 4 bits each (partner depth at most 15)
 
-With six or seven banks the tag stays 26 bits and the bank field stays 3 bits, so
-the slice covers only the lines whose bank field is below ``NUM_BANKS``.
+The bank field stays 3 bits and takes the values 0 to 5. Lines whose bank field
+is 6 or 7 lie outside the slice's line range, and the fabric never sends them
+(see Limitations).
+
+The plan started from eight banks. The bank count was then set by the first
+synthesis of the full RTL (``flow/synth.tcl``, yosys mapping to ASAP7 LVT and RVT
+cells at SS), run at eight, seven and six banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Banks
+     - Cells, macros included
+     - Logic cells (no buffers or ties)
+     - Flops
+   * - 8
+     - 69,061
+     - 62,286
+     - 16,473
+   * - 7
+     - 62,502
+     - 56,442
+     - 14,889
+   * - 6
+     - 55,098
+     - 49,706
+     - 13,191
+
+Six banks come nearest to the estimate of about 50,000 cells, so the slice is
+built with six, which take 12 ``fakeram_256x128`` and 2 ``fakeregfile_64x64``.
 
 Entry format
 ============
@@ -348,8 +377,9 @@ target pointers. For a broadcast round it sends only a flag, and the result
 crossbar (XR) forms both the target mask and the ack count from one registered
 copy of the enabled-agent mask and its registered popcount, so a mask write can
 never make the two disagree. XR sends a round with one target as a unicast flit
-and a round with two or more targets as a multicast pair, and in the same cycle
-it writes the record and sets the counter.
+and a round with two or more targets as a multicast pair. It passes the round to
+the transaction table, which writes the record and sets the counter one cycle
+later.
 
 The expected ack count is fixed at XR.
 
@@ -420,8 +450,13 @@ decided like any other.
 Transaction table
 =================
 
-The table holds 64 records. Each record is written into both ``fakeregfile_64x64``
-copies at XR, so that two completions can read their records in one cycle.
+The table holds 64 records. XR passes each round it takes to the table, which
+registers it at E6 and at E7 writes the record into both ``fakeregfile_64x64``
+copies (so that two completions can read their records in one cycle), sets the
+record's ack counter and stores the record's bank. The earliest ack of the round
+reaches the counters several cycles after E7, since the flit must first leave
+the block and the ack passes two flops on its way in, so the extra cycle is
+safe.
 
 .. list-table::
    :header-rows: 1
@@ -461,20 +496,26 @@ copies at XR, so that two completions can read their records in one cycle.
      - unused
      - written as 0
 
-The 64 ack counters are 7-bit flops. XR sets a counter when it writes the record.
-An ack is captured by an input flop at the south edge, registered again beside
-the counters and then applied. An ack counts when its epoch equals the current
-epoch and its record's counter is not zero. Two acks to one record in one cycle
-subtract two, and if the counter was 1 the second ack is excess and counted as
-stale. Every other ack is dropped and counted in ``CNT_STALE_ACKS``. A counter
-that reaches zero marks its record pending.
+The 64 ack counters are 7-bit flops. An ack is captured by an input flop at the
+south edge, registered again beside the counters and then applied. An ack counts
+when its epoch equals the current epoch and its record's counter is not zero.
+Two acks to one record in one cycle subtract two, and if the counter was 1 the
+second ack is excess and counted as stale. Every other ack is dropped and
+counted in ``CNT_STALE_ACKS``. A counter that reaches zero marks its record
+pending. The table registers the stale-ack event, and the register file
+registers it again, so ``CNT_STALE_ACKS`` counts a dropped ack two edges after
+the counter update that dropped it. Only the counter's timing depends on this.
 
 The completion select picks up to two pending records a cycle, the lowest and the
-highest record number. Each goes only if its bank can take a completion (two
-free completion-queue slots), and the second only if it belongs to another bank
-than the first. The bank of every record is kept in flops (64 x 3 bits) for this
-choice. The selected record is read on read port 0 or 1 and delivered to its bank
-in the next cycle, and its number returns to the free list on delivery.
+highest record number among those whose bank can take a completion (two free
+completion-queue slots), and the second only if it belongs to another bank than
+the first. The bank of every record is kept in flops (64 x 3 bits) for this
+choice. The choice is registered, and in the next cycle a selected record goes
+ahead only if its bank can still take a completion. It is then read on read port
+0 or 1 and delivered to its bank in the following cycle, and its number returns
+to the free list on delivery. The select register keeps the search trees off the
+record read and the pending bits, and it makes a completion one cycle later than
+a select done in a single cycle would.
 
 The free list is a 64-bit bitmap. It hands one spare record number a cycle, round
 robin, to a bank that has none, and a bank holds at most one spare. A bank can
@@ -483,7 +524,7 @@ never a busy line that waits for a record.
 
 The epoch is a 10-bit count carried in every invalidation and echoed in every
 ack. A cold reset (both resets asserted together) clears it. Any other core reset
-advances it by one if a round has been issued (its record written) since the last
+advances it by one if a round has been issued (taken by XR) since the last
 advance. Acks from before a core reset therefore carry an old epoch and are
 dropped.
 
@@ -597,11 +638,12 @@ registers its result.
    * - E6
      - XR
      - middle strip
-     - result crossbar, record write, counter set, broadcast mask and count
+     - result crossbar, ack count, round registered in the transaction table
    * - E7
      - OUT
      - north or south strip
-     - link output flop, no logic behind it
+     - link output flop, no logic behind it, and the record write and counter set
+       in the transaction table
 
 The issue stage sees the head of the completion queue and the head of the request
 queue. The completion head issues whenever the rules below allow it. When the
@@ -638,10 +680,14 @@ of the last conflict wins the next one. Requests on one link keep their order.
 Each cycle the result crossbar does three things.
 
 * It takes at most one invalidation message, round robin over the banks whose
-  invalidation queue holds a message that can go now. A unicast needs one
-  invalidation credit and a multicast two. A round that finds no target needs a
-  response link with credit instead. No message is taken in the cycle after a
-  multicast header, which carries the mask flit.
+  invalidation queue holds a message that can go now with the credits in hand. A
+  unicast needs one invalidation credit and a multicast two. A request round that
+  finds no target needs a response link with credit instead, and a
+  back-invalidation that finds none needs nothing. Request rounds with no target
+  that are ready go ahead of every other message, round robin among themselves,
+  so that whether a grant takes a response slot is known early. The cycle after
+  a multicast header carries the mask flit, so no message that uses the
+  invalidation link is taken in it, but a round with no target may be.
 * It takes up to two responses, round robin over the banks with a non-empty
   response queue and at most one from each, after the grant of a round with no
   target if there is one. The first goes on ``rsp0`` if it has credit and on
@@ -650,7 +696,12 @@ Each cycle the result crossbar does three things.
   popcount, both loaded on the same edge from the same register.
 
 XR adds the bank number to the response's line address and the current epoch to
-the invalidation.
+the invalidation. It registers the unicast flit or the multicast header at E6.
+The mask flit is formed in the next cycle, from the round's pointers or, for a
+broadcast, from the registered enabled-mask copy held for one more cycle, which
+is the value the ack count was taken from. The invalidation output flop loads the
+header at E7 and the mask flit at E8 through a 2:1 select in front of it, and it
+drives its port directly.
 
 Sizes and margins
 =================
@@ -658,26 +709,26 @@ Sizes and margins
 Throughput
 ----------
 
-The requirement is 0.225 lookups per bank per cycle (1.8 at eight banks) on
+The requirement is 0.225 lookups per bank per cycle (1.35 at six banks) on
 uniformly spread addresses that fit the directory (at most four lines per set),
 with at most one lookup in eight needing invalidation, while two are offered per
 cycle.
 
 * Response links. Each request gets one response, so two links carry at most 2
   lookups a cycle, retries included.
-* Acks. At 1.8 lookups a cycle with one in eight invalidating there are 0.225
+* Acks. At 1.35 lookups a cycle with one in eight invalidating there are 0.169
   rounds a cycle. The two ack links absorb 2 acks a cycle, so a round may average
-  at most 2 / 0.225 = 8.9 acks.
-* Records. With 0.225 rounds a cycle, 64 records allow a mean record lifetime of
-  64 / 0.225 = 284 cycles. Each bank keeps one spare, so eight records are always
-  out of use and the open rounds themselves may last 56 / 0.225 = 249 cycles on
-  average (about 290 ns), from XR to delivery of the completion. About ten of
-  those cycles are the block's own (output flop, ack flops, counter update,
-  completion select and delivery), which leaves the agents a mean ack delay of
-  about 240 cycles.
+  at most 2 / 0.169 = 11.9 acks.
+* Records. Each bank keeps one spare, so 6 of the 64 records are always out of
+  use and 58 remain for open rounds. At 0.169 rounds a cycle a round may then
+  last at most 58 / 0.169 = 344 cycles on average (about 405 ns), from the
+  spare's take at DC to the delivery of its completion. About ten of those cycles
+  are the block's own (DC to XR, the output flop, two ack flops, the counter
+  update, the registered completion select, the record read and the delivery),
+  which leaves the agents a mean ack delay of about 330 cycles.
 * Broadcast share. A broadcast round costs up to 63 acks. With pointer rounds of
-  about two acks, the ack budget holds while (8.9 - 2) / (63 - 2), about one
-  round in nine, is broadcast. Above that the ack links, not the response links,
+  about two acks, the ack budget holds while (11.9 - 2) / (63 - 2), about one
+  round in six, is broadcast. Above that the ack links, not the response links,
   set the rate. The bench states its broadcast share and ack delay and reports the
   ack-link use.
 
@@ -685,47 +736,55 @@ Bank service rate
 -----------------
 
 Rule 1 of the issue lets a bank serve at most 0.5 ops a cycle. Two offered
-lookups a cycle put 0.25 requests on each bank, and one in eight of them adds a
-completion, so a bank needs about 0.25 + 0.03 = 0.28 ops a cycle. That leaves a
-margin of about 1.8 for retries and for set hazards, which on uniformly spread
-addresses stall about one issue in a hundred (two recent ops over 256 sets).
+lookups a cycle put 0.33 requests on each of the six banks, and one in eight of
+them adds a completion, so a bank is offered about 0.33 + 0.04 = 0.37 ops a
+cycle. The required 0.225 lookups and their completions need 0.225 + 0.03 = 0.25
+ops a cycle, which leaves a margin of about 2 for retries and for set hazards.
+On uniformly spread addresses the set hazards stall about one issue in a hundred
+(two recent ops over 256 sets).
 
 Latency
 -------
 
 The fabric port leaves 1.176 - 0.765 = 0.411 ns inside the block on the north
-links, so the input flop (E0) has no logic in front and the output flop (E7) none
-behind. The south links leave 1.176 - 0.530 = 0.646 ns. Everything between E0 and
-E7 fits the six stages above, with the 256-bit read data kept inside its bank
+links, so the input flop (E0) has no logic in front and the output flop (E7)
+none behind. The south links leave 1.176 - 0.530 = 0.646 ns, and the
+invalidation output flop has a 2:1 select in front of it for the header and the
+mask flit, whose select comes from a local flop. Everything between E0 and E7
+fits the six stages above, with the 256-bit read data kept inside its bank
 channel. Only requests, completions and result messages of about 70 bits cross
-the die, one registered segment a cycle, so every bank has the same latency of 7.
+the die, one registered segment a cycle, so every bank has the same latency of
+7.
 
 Die size
 --------
 
-The macros take 16 x (16.72 x 84.0) + 2 x (8.36 x 28.0) = 22,940 um2, about
-23,000 um2. About 50,000 cells at a mean of 0.16 um2 add about 8,000 um2. At 52%
-utilization the die needs 31,000 / 0.52 = 59,600 um2, which at 1.23:1 gives about
-220 um wide and 270 um tall. A bank row is four banks of two 16.72 um macros and a
-20 um channel, 214 um, which fits the width. The two bank rows take 168 um of the
-height and the three strips share the remaining 102 um. The outline is fixed at
-RTL freeze from the synthesized area, keeping the ratio between 1:1 and 1.25:1.
+Synthesis at six banks reports 7,866 um2 of standard cells and 16,970 um2 of
+macros. At 52% utilization the die needs (7,866 + 16,970) / 0.52 = 47,800 um2,
+which at 1.2:1 gives an estimate of about 200 um wide and 240 um tall. A bank row
+is three banks of two 16.72 um macros and a 20 um channel, 160 um, which fits the
+width. The two bank rows take 168 um of the height and the three strips share
+the remaining 72 um. Scan insertion replaces every flop with a larger scan flop,
+which adds about 1,000 um2 of cells. The outline is fixed at RTL freeze from the
+synthesized area, keeping the ratio between 1:1 and 1.25:1.
 
 Power and IR drop
 -----------------
 
-The macros draw 16 x 3 + 2 x 1.5 = 51 mW. We estimate 30 to 50 mW of logic, so
-the bank rows run near 1.7 W/mm2. A bump pitch of 50 um on each rail then serves
+The macros draw 12 x 3 + 2 x 1.5 = 39 mW. We estimate 30 to 50 mW of logic, so
+the block draws 70 to 90 mW, and a bank (two macros and its channel over 53 by
+84 um) runs near 1.7 W/mm2. A bump pitch of 50 um on each rail then serves
 about 4 mW per bump, about 6 mA at 0.7 V. The static drop must stay within 3% per
 rail, which is 21 mV at the typical corner's 0.7 V.
 
 Macro hold skew
 ---------------
 
-A ``fakeram_256x128`` input has a 50 ps hold time, and a flop's clock-to-output is
-about 27 ps at FF. With both on one clock and 8 ps of hold uncertainty the slack
-is 27 - 50 - 8 = -31 ps on each of about 2,400 macro inputs. Clocking each macro
-40 ps ahead of the flops that drive it gives 27 + 40 - 50 - 8 = +9 ps without hold
+A ``fakeram_256x128`` input has a 50 ps hold time, and a flop's clock-to-output
+is about 27 ps at FF. With both on one clock and 8 ps of hold uncertainty the
+slack is 27 - 50 - 8 = -31 ps on each of the 1,656 address, control and
+write-data inputs of the twelve directory macros. Clocking each macro 40 ps
+ahead of the flops that drive it gives 27 + 40 - 50 - 8 = +9 ps without hold
 buffers. The flop-to-macro paths have several hundred picoseconds of setup slack
 to give, and the macro read paths gain the same 40 ps.
 
@@ -763,18 +822,20 @@ reset takes it synchronously from the active-high ``rst``, because the scan flop
 have no asynchronous reset. Data-path holding flops go without. The synchronized
 reset is ORed into every clock-gate enable, so gated flops are reset too.
 
-A core reset alone drops everything in the core: buffers, queues, rounds, records,
-counters and all registers (the enabled-agent mask becomes zero and ENABLE
-becomes zero). The epoch advances as above, and the sweep runs for 256 cycles.
-Until it is done, acks are ignored and register accesses wait. No request credit
-is returned until the block is accepting, which needs the sweep done, both mask
-words written since the reset, and ENABLE set. Software sets ENABLE only once the
-agents have written back and dropped every line of this slice, because the sweep
-has emptied the directory.
+A core reset alone drops everything in the core: buffers, queues, rounds,
+records, counters and all registers (the enabled-agent mask becomes zero and
+ENABLE becomes zero). The epoch advances as above, and the sweep runs for 256
+cycles. Until it is done, acks are ignored and register accesses wait. A
+register request still open at the core reset is performed after the sweep. No
+request credit is returned until the block is accepting, which needs the sweep
+done, both mask words written since the reset, and ENABLE set. Software sets
+ENABLE only once the agents have written back and dropped every line of this
+slice, because the sweep has emptied the directory.
 
 A register reset alone returns the register-port handshake to idle and leaves
-every core register as it was. An access the core has already seen completes with
-its held address and data.
+every core register as it was. An access the core has already performed has
+taken effect. A request the core has not yet performed, for example because the
+core is sweeping, is dropped when the reset lowers it.
 
 A cold reset asserts both resets together and also clears the epoch. The first
 reset after power-up is a cold reset.
@@ -806,17 +867,18 @@ south to north:
    * - south strip
      - invalidation egress and its credit counter, ack input flops
    * - south bank row
-     - banks 4 to 7, west to east
+     - banks 3 to 5, west to east
    * - middle strip
      - bank queues and output queues at the channel mouths, both crossbars,
        ``txn_table`` with its two record macros, register block at the west end
    * - north bank row
-     - banks 0 to 3, west to east
+     - banks 0 to 2, west to east
    * - north strip
      - request ingress and credits, response egress and its credit counters
 
-Each bank is two 84 um tall macros facing each other across a channel of about
-20 um that holds the bank's logic. Macros of neighbouring banks abut back to back.
+Each bank row holds three banks. Each bank is two 84 um tall macros facing each
+other across a channel of about 20 um that holds the bank's logic. Macros of
+neighbouring banks abut back to back.
 A macro's pins are on one long edge, with address, control and clock at its top
 and read data at its bottom. The macros are oriented so that their pins face the
 channel and their address and clock pins lie next to the middle strip.
@@ -830,11 +892,11 @@ channel and their address and clock pins lie next to the middle strip.
      - West macro
      - East macro
    * - north
-     - 0 to 3
+     - 0 to 2
      - R180
      - MX
    * - south
-     - 4 to 7
+     - 3 to 5
      - MY
      - R0
 
@@ -869,7 +931,7 @@ Clock plan
 
 ``core_clk`` enters at the west end of the middle strip and runs east along a
 trunk in that strip. At each channel mouth a branch rises into the bank channel,
-north for banks 0 to 3 and south for banks 4 to 7, and continues through the
+north for banks 0 to 2 and south for banks 3 to 5, and continues through the
 channel to the flops of the edge strip beyond it. The macros' clock pins face the
 channel and are clocked from the bank's own branch, not from a separate tree.
 Each macro is clocked about 40 ps ahead of the flops that drive it, a deliberate
@@ -905,10 +967,9 @@ in the RTL and driven once the flow has inserted the chains.
 Limitations
 ===========
 
-Only ``NUM_BANKS`` = 8 is built and tested. With six or seven banks the fabric
-must never send a bank field of ``NUM_BANKS`` or more. The RTL then routes such a
-request to bank (field & 3) so that nothing hangs, but the result is not
-specified.
+Only ``NUM_BANKS`` = 6 is built and tested. The fabric must never send a bank
+field of 6 or 7. The RTL routes such a request to bank (field & 3) so that
+nothing hangs, but the outcome is not specified.
 
 Model checking
 ==============
