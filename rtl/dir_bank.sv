@@ -494,6 +494,8 @@ module dir_bank
   // output queues
   rsp_msg_t rsp_push;
   inv_msg_t inv_push;
+  logic [COUNT_W-1:0] push_target_count;
+  logic [AGENT_W-1:0] push_target;
 
   assign rsp_push.kind = dc_rsp_kind;
   assign rsp_push.agent = dc_agent;
@@ -512,8 +514,23 @@ module dir_bank
   assign inv_push.tag = dc_round_tag;
   assign inv_push.way = dc_way;
   assign inv_push.broadcast = dc_broadcast;
+  assign inv_push.target_count = push_target_count;
+  assign inv_push.target = push_target;
   assign inv_push.ptr_valid = dc_targets;
   assign inv_push.ptr = dc_ptr;
+
+  // Target count and single target of a pointer round are formed here rather than at XR,
+  // which keeps them off the crossbar's select path.
+  always_comb begin
+    push_target_count = '0;
+    push_target = '0;
+    for (int j = 0; j < PTRS; j++) begin
+      push_target_count = push_target_count + COUNT_W'(dc_targets[j]);
+      if (dc_targets[j]) begin
+        push_target = push_target | dc_ptr[j];
+      end
+    end
+  end
 
   dir_bank_fifo #(
     .T(rsp_msg_t),

@@ -142,7 +142,8 @@ package dir_pkg;
     logic [TAG_W-1:0] tag;
   } rsp_msg_t;
 
-  // bank invalidation queue entry; ptr_valid marks the pointer targets (requester already removed)
+  // bank invalidation queue entry; ptr_valid marks the pointer targets (requester already removed),
+  // target_count counts them and target is the agent of a single one
   typedef struct packed {
     logic [REC_W-1:0] record;
     logic back_inv;
@@ -153,6 +154,8 @@ package dir_pkg;
     logic [TAG_W-1:0] tag;
     logic [WAY_W-1:0] way;
     logic broadcast;
+    logic [COUNT_W-1:0] target_count;
+    logic [AGENT_W-1:0] target;
     logic [PTRS-1:0] ptr_valid;
     logic [PTRS-1:0][AGENT_W-1:0] ptr;
   } inv_msg_t;

@@ -1,9 +1,9 @@
 // Result crossbar: one invalidation and up to two responses a cycle into the link registers
 //
-// Each cycle we pick, round robin, one bank whose invalidation can go with the credits in hand,
-// form its unicast flit or its multicast header and mask, and issue its record to the
-// transaction table. A round without targets sends nothing on the invalidation link, and for a
-// request round its grant takes the first response slot. Up to two responses from different
+// Each cycle we pick, round robin, one bank with an invalidation and take it if its credits are
+// in hand. It goes out as a unicast flit or a multicast header and mask, and its record is issued
+// to the transaction table. A round without targets sends nothing on the invalidation link, and
+// for a request round its grant takes the first response slot. Up to two responses from different
 // banks fill the response links that have credit. Broadcast rounds take both their targets and
 // their ack count from one registered copy of the enabled-agent mask.
 module result_xbar
@@ -128,6 +128,7 @@ module result_xbar
   logic enabled_two;
   logic [AGENT_W-1:0] enabled_lowest;
   logic [AGENT_W-1:0] enabled_highest;
+  logic [AGENT_W-1:0] enabled_ends;
   logic [ACK_COUNT_W-1:0] mask_count;
 
   assign mask_count = count_ones(agent_mask);
@@ -143,92 +144,90 @@ module result_xbar
     enabled_highest <= end_agent(agent_mask, 1'b1);
   end
 
-  // target class of each bank's invalidation
+  // With two agents enabled and the requester one of them, the requester XOR both ends is the
+  // other one, so the broadcast unicast target needs no compare.
+  assign enabled_ends = enabled_lowest ^ enabled_highest;
+
+  // candidate of each bank
+  // Class, header target and ack count are formed per bank before the select, so the select
+  // itself stays a one-hot AND-OR. The class compares the requester with the ends of the mask
+  // rather than indexing the mask, which is shorter and equal whenever one or two agents are
+  // enabled. Only the ack count uses the requester's mask bit.
   logic mask_flit_cycle;
-  logic [NUM_BANKS-1:0] targets_none;
-  logic [NUM_BANKS-1:0] targets_single;
-  logic [NUM_BANKS-1:0] requester_lowest;
+  logic rsp_link_any;
   logic [NUM_BANKS-1:0] requester_enabled;
-  logic [NUM_BANKS-1:0] inv_ready;
-  logic [NUM_BANKS-1:0] inv_back_inv;
-  logic [NUM_BANKS-1:0][2:0] pointer_count;
+  logic [NUM_BANKS-1:0] requester_lowest;
+  logic [NUM_BANKS-1:0] requester_highest;
+  logic [NUM_BANKS-1:0] class_none;
+  logic [NUM_BANKS-1:0] class_single;
+  logic [NUM_BANKS-1:0] class_multi;
+  logic [NUM_BANKS-1:0] link_go;
+  logic [NUM_BANKS-1:0] can_go;
+  logic [NUM_BANKS-1:0] grant_ready;
+  logic [NUM_BANKS-1:0][AGENT_W-1:0] candidate_target;
+  logic [NUM_BANKS-1:0][ACK_COUNT_W-1:0] candidate_count;
 
   assign mask_flit_cycle = inv_send && inv_multicast;
+  assign rsp_link_any = rsp_credit_ok != 2'b00;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic requester_highest;
-      pointer_count[b] = '0;
-      for (int j = 0; j < PTRS; j++) begin
-        pointer_count[b] = pointer_count[b] + 3'(inv[b].ptr_valid[j]);
-      end
-      inv_back_inv[b] = inv[b].back_inv;
-      requester_lowest[b] = !inv[b].back_inv && inv[b].agent == enabled_lowest;
-      requester_highest = !inv[b].back_inv && inv[b].agent == enabled_highest;
+      logic [AGENT_W-1:0] broadcast_target;
       requester_enabled[b] = !inv[b].back_inv && enabled[inv[b].agent];
+      requester_lowest[b] = !inv[b].back_inv && inv[b].agent == enabled_lowest;
+      requester_highest[b] = !inv[b].back_inv && inv[b].agent == enabled_highest;
+      broadcast_target = enabled_two ? inv[b].agent ^ enabled_ends : enabled_lowest;
 
       if (inv[b].broadcast) begin
-        targets_none[b] = enabled_none || (enabled_one && requester_lowest[b]);
-        targets_single[b] = (enabled_one && !requester_lowest[b])
-                         || (enabled_two && (requester_lowest[b] || requester_highest));
+        class_none[b] = enabled_none || (enabled_one && requester_lowest[b]);
+        class_single[b] = enabled_one ? !requester_lowest[b]
+                        : enabled_two && (requester_lowest[b] || requester_highest[b]);
+        candidate_count[b] = requester_enabled[b] ? enabled_count_less : enabled_count;
       end else begin
-        targets_none[b] = pointer_count[b] == 3'd0;
-        targets_single[b] = pointer_count[b] == 3'd1;
+        class_none[b] = inv[b].target_count == COUNT_W'(0);
+        class_single[b] = inv[b].target_count == COUNT_W'(1);
+        candidate_count[b] = ACK_COUNT_W'(inv[b].target_count);
+      end
+      class_multi[b] = !class_none[b] && !class_single[b];
+
+      if (class_multi[b]) begin
+        candidate_target[b] = '0;
+      end else if (inv[b].broadcast) begin
+        candidate_target[b] = broadcast_target;
+      end else begin
+        candidate_target[b] = inv[b].target;
       end
 
-      if (targets_none[b]) begin
-        inv_ready[b] = inv[b].back_inv || rsp_credit_ok != 2'b00;
-      end else if (targets_single[b]) begin
-        inv_ready[b] = inv_credit_ok[0] && !mask_flit_cycle;
-      end else begin
-        inv_ready[b] = inv_credit_ok[1] && !mask_flit_cycle;
-      end
-      inv_ready[b] = inv_ready[b] && inv_valid[b];
+      link_go[b] = !mask_flit_cycle && (class_single[b] ? inv_credit_ok[0] : inv_credit_ok[1]);
+      can_go[b] = class_none[b] ? inv[b].back_inv || rsp_link_any : link_go[b];
+      grant_ready[b] = inv_valid[b] && class_none[b] && !inv[b].back_inv && rsp_link_any;
     end
   end
 
   // invalidation select
-  logic [NUM_BANKS-1:0] inv_after;
-  logic [NUM_BANKS-1:0] inv_pick;
-  logic inv_take;
-  inv_msg_t chosen;
-  logic chosen_none;
-  logic chosen_single;
-  logic chosen_lowest;
-  logic chosen_requester_enabled;
-  logic [2:0] chosen_pointer_count;
-  logic [BANK_FIELD_W-1:0] chosen_bank;
-
+  // The round robin runs over every bank with an invalidation, whether or not its credits are in
+  // hand. A winner that cannot go holds the link until they are, so that a multicast, which
+  // needs two, is never passed over for ever by unicasts.
   // Rounds without targets that carry a grant are served first, so that whether a grant takes a
-  // response slot is known before the round-robin result, which keeps the response flit selects
-  // short. Such rounds are rare (a broadcast line whose only enabled agent is the requester).
-  logic [NUM_BANKS-1:0] grant_ready;
-  logic [NUM_BANKS-1:0] inv_pool;
+  // response slot is known early, which keeps the response flit selects short. Such rounds are
+  // rare (a broadcast line whose only enabled agent is the requester).
+  logic [NUM_BANKS-1:0] inv_after;
+  logic [NUM_BANKS-1:0] grant_pick;
+  logic [NUM_BANKS-1:0] valid_pick;
+  logic [NUM_BANKS-1:0] inv_pick;
   logic zero_grant;
+  logic inv_take;
+  logic inv_send_next;
+  logic multicast;
 
-  assign grant_ready = inv_ready & targets_none & ~inv_back_inv;
   assign zero_grant = grant_ready != '0;
-  assign inv_pool = zero_grant ? grant_ready : inv_ready;
-  assign inv_pick = round_robin(inv_pool, inv_after);
-  assign inv_take = inv_pick != '0;
-  assign chosen_bank = bank_index(inv_pick);
+  assign grant_pick = round_robin(grant_ready, inv_after);
+  assign valid_pick = round_robin(inv_valid, inv_after);
+  assign inv_pick = zero_grant ? grant_pick : valid_pick;
 
-  always_comb begin
-    chosen = '0;
-    chosen_none = 1'b0;
-    chosen_single = 1'b0;
-    chosen_lowest = 1'b0;
-    chosen_requester_enabled = 1'b0;
-    chosen_pointer_count = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      chosen = chosen | (inv_pick[b] ? inv[b] : '0);
-      chosen_none = chosen_none || (inv_pick[b] && targets_none[b]);
-      chosen_single = chosen_single || (inv_pick[b] && targets_single[b]);
-      chosen_lowest = chosen_lowest || (inv_pick[b] && requester_lowest[b]);
-      chosen_requester_enabled = chosen_requester_enabled || (inv_pick[b] && requester_enabled[b]);
-      chosen_pointer_count = chosen_pointer_count | (inv_pick[b] ? pointer_count[b] : '0);
-    end
-  end
+  assign inv_take = zero_grant || (valid_pick & can_go) != '0;
+  assign inv_send_next = !zero_grant && (valid_pick & link_go & ~class_none) != '0;
+  assign multicast = (valid_pick & class_multi) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -238,38 +237,28 @@ module result_xbar
     end
   end
 
-  assign inv_pop = inv_pick;
+  assign inv_pop = inv_take ? inv_pick : '0;
 
-  // invalidation flit and mask
-  logic multicast;
-  logic inv_send_next;
-  logic [AGENT_W-1:0] pointer_target;
-  logic [AGENT_W-1:0] unicast_target;
+  // chosen invalidation
+  inv_msg_t chosen;
+  logic [AGENT_W-1:0] chosen_target;
+  logic [BANK_FIELD_W-1:0] chosen_bank;
   logic [ADDR_W-1:0] chosen_addr;
   inv_flit_t header;
 
-  assign multicast = !chosen_none && !chosen_single;
-  assign inv_send_next = inv_take && !chosen_none;
+  always_comb begin
+    chosen = '0;
+    chosen_target = '0;
+    issue_count = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen = chosen | (inv_pick[b] ? inv[b] : '0);
+      chosen_target = chosen_target | (inv_pick[b] ? candidate_target[b] : '0);
+      issue_count = issue_count | (inv_pick[b] ? candidate_count[b] : '0);
+    end
+  end
+
+  assign chosen_bank = bank_index(inv_pick);
   assign chosen_addr = {chosen.tag, chosen.set, chosen_bank};
-
-  always_comb begin
-    pointer_target = '0;
-    for (int j = 0; j < PTRS; j++) begin
-      if (chosen.ptr_valid[j]) begin
-        pointer_target = pointer_target | chosen.ptr[j];
-      end
-    end
-  end
-
-  always_comb begin
-    if (chosen.broadcast) begin
-      unicast_target = enabled_two && chosen_lowest ? enabled_highest : enabled_lowest;
-      issue_count = chosen_requester_enabled ? enabled_count_less : enabled_count;
-    end else begin
-      unicast_target = pointer_target;
-      issue_count = ACK_COUNT_W'(chosen_pointer_count);
-    end
-  end
 
   always_comb begin
     header.zero = '0;
@@ -277,7 +266,7 @@ module result_xbar
     header.addr = chosen_addr;
     header.epoch = epoch;
     header.record = chosen.record;
-    header.target = multicast ? '0 : unicast_target;
+    header.target = chosen_target;
   end
 
   // round issue
@@ -303,70 +292,72 @@ module result_xbar
   logic [NUM_BANKS-1:0] rsp_second;
   logic first_valid;
   logic second_valid;
-  rsp_msg_t first_msg;
-  rsp_msg_t second_msg;
-  rsp_flit_t first_flit;
-  rsp_flit_t second_flit;
-  rsp_flit_t grant_flit;
 
   assign rsp_first = round_robin(rsp_valid, rsp_after);
   assign rsp_second = round_robin(rsp_valid & ~rsp_first, rsp_after);
   assign first_valid = rsp_first != '0;
   assign second_valid = rsp_second != '0;
 
+  // response candidates
+  rsp_flit_t [NUM_BANKS-1:0] bank_flit;
+  rsp_flit_t [NUM_BANKS-1:0] grant_flit;
+
   always_comb begin
-    first_msg = '0;
-    second_msg = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      first_msg = first_msg | (rsp_first[b] ? rsp[b] : '0);
-      second_msg = second_msg | (rsp_second[b] ? rsp[b] : '0);
+      bank_flit[b].zero = '0;
+      bank_flit[b].addr = {rsp[b].tag, rsp[b].set, BANK_FIELD_W'(b)};
+      bank_flit[b].txn = rsp[b].txn;
+      bank_flit[b].agent = rsp[b].agent;
+      bank_flit[b].kind = rsp[b].kind;
+
+      grant_flit[b].zero = '0;
+      grant_flit[b].addr = {inv[b].tag, inv[b].set, BANK_FIELD_W'(b)};
+      grant_flit[b].txn = inv[b].txn;
+      grant_flit[b].agent = inv[b].agent;
+      grant_flit[b].kind = rsp_type_t'({1'b0, inv[b].grant});
     end
-  end
-
-  always_comb begin
-    first_flit.zero = '0;
-    first_flit.addr = {first_msg.tag, first_msg.set, bank_index(rsp_first)};
-    first_flit.txn = first_msg.txn;
-    first_flit.agent = first_msg.agent;
-    first_flit.kind = first_msg.kind;
-
-    second_flit.zero = '0;
-    second_flit.addr = {second_msg.tag, second_msg.set, bank_index(rsp_second)};
-    second_flit.txn = second_msg.txn;
-    second_flit.agent = second_msg.agent;
-    second_flit.kind = second_msg.kind;
-
-    grant_flit.zero = '0;
-    grant_flit.addr = chosen_addr;
-    grant_flit.txn = chosen.txn;
-    grant_flit.agent = chosen.agent;
-    grant_flit.kind = rsp_type_t'({1'b0, chosen.grant});
   end
 
   // response link assignment
   // The zero-target grant goes first. The first message takes link 0 if it has credit, else
-  // link 1, and the second message takes link 1 only when both links have credit.
+  // link 1, and the second message takes link 1 only when both links have credit. Each link
+  // register loads a one-hot AND-OR of the candidates, and its clock gate decides whether it
+  // loads at all.
   logic both_links;
   logic any_link;
   logic first_taken;
   logic second_taken;
-  logic [1:0] send_next;
-  rsp_flit_t slot_a;
-  rsp_flit_t slot_b;
   logic slot_a_valid;
   logic slot_b_valid;
+  logic [1:0] send_next;
+  logic [1:0][NUM_BANKS-1:0] link_bank;
+  logic [1:0][NUM_BANKS-1:0] link_grant;
+  rsp_flit_t [1:0] link_next;
 
   assign both_links = rsp_credit_ok[0] && rsp_credit_ok[1];
   assign any_link = rsp_credit_ok[0] || rsp_credit_ok[1];
 
-  assign slot_a = zero_grant ? grant_flit : first_flit;
-  assign slot_b = zero_grant ? first_flit : second_flit;
   assign slot_a_valid = zero_grant || first_valid;
   assign slot_b_valid = zero_grant ? first_valid : second_valid;
 
   assign send_next[0] = rsp_credit_ok[0] && slot_a_valid;
   assign send_next[1] = rsp_credit_ok[0] ? rsp_credit_ok[1] && slot_b_valid
                                          : rsp_credit_ok[1] && slot_a_valid;
+
+  assign link_bank[0] = zero_grant ? '0 : rsp_first;
+  assign link_grant[0] = grant_pick;
+  assign link_bank[1] = !rsp_credit_ok[0] ? link_bank[0] : zero_grant ? rsp_first : rsp_second;
+  assign link_grant[1] = rsp_credit_ok[0] ? '0 : grant_pick;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      link_next[k] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        link_next[k] = link_next[k] | (link_bank[k][b] ? bank_flit[b] : '0);
+        link_next[k] = link_next[k] | (link_grant[k][b] ? grant_flit[b] : '0);
+      end
+    end
+  end
 
   assign first_taken = first_valid && (zero_grant ? both_links : any_link);
   assign second_taken = second_valid && !zero_grant && both_links;
@@ -416,11 +407,11 @@ module result_xbar
   );
 
   always_ff @(posedge rsp_clk[0]) begin
-    link0_flit <= slot_a;
+    link0_flit <= link_next[0];
   end
 
   always_ff @(posedge rsp_clk[1]) begin
-    link1_flit <= rsp_credit_ok[0] ? slot_b : slot_a;
+    link1_flit <= link_next[1];
   end
 
   assign rsp_flit = {link1_flit, link0_flit};
