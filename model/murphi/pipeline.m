@@ -125,7 +125,7 @@ var
   selected_valid : boolean;
   selected : round_t;
 
--- set helpers
+-- set functions
 
 procedure ClearEntry(var e : entry_t);
 begin

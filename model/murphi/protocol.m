@@ -76,7 +76,7 @@ var
   inv : array [agent_t] of array [record_t] of boolean;
   ack : array [agent_t] of array [record_t] of boolean;
 
--- entry helpers
+-- entry functions
 
 procedure ClearWay(w : way_t);
 begin
