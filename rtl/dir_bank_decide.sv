@@ -67,7 +67,9 @@ module dir_bank_decide
   change_t change;
   state_t fresh_state;
   entry_t next;
+  logic [PTRS-1:0][AGENT_W-1:0] base_ptr;
   logic [PTRS-1:0][AGENT_W-1:0] compacted;
+  logic [PTRS-1:0][AGENT_W-1:0] appended;
   entry_t [WAYS-1:0] out;
   logic base_tag_parity;
   logic tag_parity;
@@ -106,7 +108,11 @@ module dir_bank_decide
         fresh_state = ST_S;
       end
       if (hit && base.busy) begin
-        change = back_inv ? CLEAR : FRESH;
+        if (back_inv) begin
+          change = CLEAR;
+        end else begin
+          change = FRESH;
+        end
       end
     end else if (hit && base.busy) begin
       if (opcode == OP_EVN) begin
@@ -115,7 +121,11 @@ module dir_bank_decide
     end else if (opcode == OP_EVN) begin
       rsp_kind = RSP_EACK;
       if (hit && requester_in) begin
-        change = base.count == 3'd1 ? CLEAR : REMOVE;
+        if (base.count == 3'd1) begin
+          change = CLEAR;
+        end else begin
+          change = REMOVE;
+        end
       end
     end else if (!hit) begin
       if (free_any) begin
@@ -133,7 +143,11 @@ module dir_bank_decide
     end else if (opcode == OP_RDS) begin
       rsp_kind = RSP_GS;
       if (base.state == ST_S && !requester_in) begin
-        change = base.count < 3'd5 ? APPEND : TO_BROADCAST;
+        if (base.count < 3'd5) begin
+          change = APPEND;
+        end else begin
+          change = TO_BROADCAST;
+        end
       end
       if (base.state == ST_E) begin
         if (requester_in) begin
@@ -143,7 +157,11 @@ module dir_bank_decide
         end
       end
     end else begin
-      rsp_kind = upgrade ? RSP_GU : RSP_GE;
+      if (upgrade) begin
+        rsp_kind = RSP_GU;
+      end else begin
+        rsp_kind = RSP_GE;
+      end
       if (base.state == ST_S && others == '0) begin
         change = FRESH;
       end else if (!(base.state == ST_E && requester_in)) begin
@@ -189,15 +207,27 @@ module dir_bank_decide
     end
   end
 
+  assign base_ptr = base.ptr;
+
   // pointers with the requester taken out, in order
   always_comb begin
     logic removed;
     removed = 1'b0;
     for (int i = 0; i < PTRS; i++) begin
       removed = removed | base_requester[i];
-      compacted[i] = base.ptr[i];
+      compacted[i] = base_ptr[i];
       if (removed) begin
-        compacted[i] = i < PTRS - 1 ? base.ptr[i+1] : '0;
+        compacted[i] = i < PTRS - 1 ? base_ptr[i+1] : '0;
+      end
+    end
+  end
+
+  // pointers with the requester added after the last one
+  always_comb begin
+    appended = base_ptr;
+    for (int i = 0; i < PTRS; i++) begin
+      if (base.count == COUNT_W'(i)) begin
+        appended[i] = agent;
       end
     end
   end
@@ -220,11 +250,7 @@ module dir_bank_decide
         next.busy = 1'b1;
       end
       APPEND: begin
-        for (int i = 0; i < PTRS; i++) begin
-          if (base.count == COUNT_W'(i)) begin
-            next.ptr[i] = agent;
-          end
-        end
+        next.ptr = appended;
         next.count = base.count + 1'b1;
       end
       TO_BROADCAST: begin

@@ -304,17 +304,21 @@ module result_xbar
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_flit[b].zero = '0;
-      bank_flit[b].addr = {rsp[b].tag, rsp[b].set, BANK_FIELD_W'(b)};
-      bank_flit[b].txn = rsp[b].txn;
-      bank_flit[b].agent = rsp[b].agent;
-      bank_flit[b].kind = rsp[b].kind;
+      rsp_flit_t from_bank;
+      rsp_flit_t from_grant;
+      from_bank.zero = '0;
+      from_bank.addr = {rsp[b].tag, rsp[b].set, BANK_FIELD_W'(b)};
+      from_bank.txn = rsp[b].txn;
+      from_bank.agent = rsp[b].agent;
+      from_bank.kind = rsp[b].kind;
+      bank_flit[b] = from_bank;
 
-      grant_flit[b].zero = '0;
-      grant_flit[b].addr = {inv[b].tag, inv[b].set, BANK_FIELD_W'(b)};
-      grant_flit[b].txn = inv[b].txn;
-      grant_flit[b].agent = inv[b].agent;
-      grant_flit[b].kind = rsp_type_t'({1'b0, inv[b].grant});
+      from_grant.zero = '0;
+      from_grant.addr = {inv[b].tag, inv[b].set, BANK_FIELD_W'(b)};
+      from_grant.txn = inv[b].txn;
+      from_grant.agent = inv[b].agent;
+      from_grant.kind = rsp_type_t'({1'b0, inv[b].grant});
+      grant_flit[b] = from_grant;
     end
   end
 
@@ -351,10 +355,14 @@ module result_xbar
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [NUM_BANKS-1:0] bank_select;
+      logic [NUM_BANKS-1:0] grant_select;
+      bank_select = link_bank[k];
+      grant_select = link_grant[k];
       link_next[k] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        link_next[k] = link_next[k] | (link_bank[k][b] ? bank_flit[b] : '0);
-        link_next[k] = link_next[k] | (link_grant[k][b] ? grant_flit[b] : '0);
+        link_next[k] = link_next[k] | (bank_select[b] ? bank_flit[b] : '0);
+        link_next[k] = link_next[k] | (grant_select[b] ? grant_flit[b] : '0);
       end
     end
   end

@@ -116,10 +116,12 @@ module txn_table
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [RECORDS-1:0] hit;
       ack_current[k] = ack_valid[k] && running && ack[k].epoch == epoch;
       for (int i = 0; i < RECORDS; i++) begin
-        ack_hit[k][i] = ack_current[k] && ack[k].record == REC_W'(i);
+        hit[i] = ack_current[k] && ack[k].record == REC_W'(i);
       end
+      ack_hit[k] = hit;
     end
   end
 
@@ -219,10 +221,10 @@ module txn_table
   end
 
   always_comb begin
-    pick_t low_node [2*RECORDS];
-    pick_t high_node [2*RECORDS];
+    pick_t [2*RECORDS-1:0] low_node;
+    pick_t [2*RECORDS-1:0] high_node;
     for (int i = 0; i < RECORDS; i++) begin
-      low_node[RECORDS+i] = '{valid: eligible[i], record: REC_W'(i), bank: record_bank[i]};
+      low_node[RECORDS+i] = {eligible[i], REC_W'(i), record_bank[i]};
       high_node[RECORDS+i] = low_node[RECORDS+i];
     end
     for (int n = RECORDS - 1; n >= 1; n--) begin
@@ -337,15 +339,17 @@ module txn_table
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       record_t delivered;
+      cpl_t completion;
       delivered = deliver_high[b] ? record_high : record_low;
-      cpl[b].back_inv = delivered.back_inv;
-      cpl[b].granted = delivered.granted;
-      cpl[b].grant = delivered.grant;
-      cpl[b].agent = delivered.agent;
-      cpl[b].txn = delivered.txn;
-      cpl[b].set = delivered.set;
-      cpl[b].tag = delivered.tag;
-      cpl[b].way = delivered.way;
+      completion.back_inv = delivered.back_inv;
+      completion.granted = delivered.granted;
+      completion.grant = delivered.grant;
+      completion.agent = delivered.agent;
+      completion.txn = delivered.txn;
+      completion.set = delivered.set;
+      completion.tag = delivered.tag;
+      completion.way = delivered.way;
+      cpl[b] = completion;
     end
   end
 
