@@ -1,0 +1,71 @@
+# Own checks beside signoff: four-state reset, Vt mix, scan shift and the bank latency note
+# Each check-NAME-fault target feeds its check a bad input and passes only if the check fails.
+
+.PHONY: checks check-faults
+.PHONY: check-fourstate check-fourstate-fault check-vt-mix check-vt-mix-fault
+.PHONY: check-scan check-scan-fault check-latency check-latency-fault
+
+CHECKS_DIR := build/checks
+CHECK_ODB ?= $(or $(PLACED_ODB),build/pnr/3_place.odb)
+SCAN_CHAINS ?= $(dir $(CHECK_ODB))scan_chains.txt
+LATENCY_LOG ?= $(firstword $(shell ls -t build/signoff/*/bench/*test=latency*.log build/signoff-bench/bench/*test=latency*.log 2>/dev/null))
+OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+checks: check-fourstate check-vt-mix check-scan check-latency
+
+check-faults: check-fourstate-fault check-vt-mix-fault check-scan-fault check-latency-fault
+
+# Four-state reset run on the RTL
+check-fourstate:
+	tests/fourstate/run.sh rtl $(CHECKS_DIR)/fourstate
+
+# The response credit counters lose their reset, so the first response is unknown.
+check-fourstate-fault:
+	rm -rf $(CHECKS_DIR)/fourstate-fault
+	mkdir -p $(CHECKS_DIR)/fourstate-fault/rtl
+	cp rtl/*.sv $(CHECKS_DIR)/fourstate-fault/rtl/
+	sed -i "/^ *rsp_credits <= '0;$$/d" $(CHECKS_DIR)/fourstate-fault/rtl/egress.sv
+	! cmp -s rtl/egress.sv $(CHECKS_DIR)/fourstate-fault/rtl/egress.sv
+	! tests/fourstate/run.sh $(CHECKS_DIR)/fourstate-fault/rtl $(CHECKS_DIR)/fourstate-fault
+	grep -q "^fourstate: unknown rsp" $(CHECKS_DIR)/fourstate-fault/run.log
+	@echo "fourstate: fault seen (response credit counters without reset)"
+
+# Vt mix
+check-vt-mix: $(CHECK_ODB)
+	ODB=$(CHECK_ODB) $(OPENROAD_CHECK) scripts/vt_mix.tcl
+
+check-vt-mix-fault:
+	mkdir -p $(CHECKS_DIR)/vt_mix
+	CASE_ODB=$(CHECKS_DIR)/vt_mix/slvt_case.odb $(OPENROAD_CHECK) tests/cases/vt_mix_slvt.tcl > $(CHECKS_DIR)/vt_mix/case.log 2>&1
+	! ODB=$(CHECKS_DIR)/vt_mix/slvt_case.odb $(OPENROAD_CHECK) scripts/vt_mix.tcl > $(CHECKS_DIR)/vt_mix/fault.log 2>&1
+	grep "^vt_mix" $(CHECKS_DIR)/vt_mix/fault.log
+	grep -q "^vt_mix: FAIL, SLVT 40.0%" $(CHECKS_DIR)/vt_mix/fault.log
+	@echo "vt_mix: fault seen (40% SLVT case)"
+
+# Scan shift through every chain
+check-scan: $(CHECK_ODB) $(SCAN_CHAINS)
+	tests/scan/run.sh $(CHECK_ODB) $(SCAN_CHAINS) $(CHECKS_DIR)/scan
+
+# Chain 5 is cut at its middle flop, whose scan input is tied low.
+check-scan-fault: $(CHECK_ODB) $(SCAN_CHAINS)
+	! tests/scan/run.sh $(CHECK_ODB) $(SCAN_CHAINS) $(CHECKS_DIR)/scan-fault 5
+	grep -q "^scan: chain  5, .* wrong" $(CHECKS_DIR)/scan-fault/run.log
+	! grep "^scan: chain" $(CHECKS_DIR)/scan-fault/run.log | grep -v "^scan: chain  5," | grep -q "wrong"
+	@echo "scan: fault seen (chain 5 cut)"
+
+# Bank placement and latency note
+check-latency: $(CHECK_ODB)
+	ODB=$(CHECK_ODB) LATENCY_LOG=$(LATENCY_LOG) NOTE=$(CHECKS_DIR)/latency/bank_latency.rst $(OPENROAD_CHECK) scripts/latency_note.tcl
+
+# The first bank's latency is raised to 8 cycles in a copy of the log.
+check-latency-fault: $(CHECK_ODB)
+	@test -n "$(LATENCY_LOG)" || { echo "latency_note: no latency log of the bench; run make bench first"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/latency-fault
+	sed '0,/^FIGURE idle_latency_bank[0-9]*_cycles/s/^\(FIGURE idle_latency_bank[0-9]*_cycles\) [0-9]*/\1 8/' \
+	  "$(LATENCY_LOG)" > "$(CHECKS_DIR)/latency-fault/test=latency.log"
+	! cmp -s "$(LATENCY_LOG)" "$(CHECKS_DIR)/latency-fault/test=latency.log"
+	! ODB=$(CHECK_ODB) LATENCY_LOG="$(CHECKS_DIR)/latency-fault/test=latency.log" NOTE=$(CHECKS_DIR)/latency-fault/bank_latency.rst \
+	  $(OPENROAD_CHECK) scripts/latency_note.tcl > $(CHECKS_DIR)/latency-fault/run.log 2>&1
+	grep "^latency_note" $(CHECKS_DIR)/latency-fault/run.log
+	grep -q "takes 8 cycles, more than 7" $(CHECKS_DIR)/latency-fault/run.log
+	@echo "latency_note: fault seen (one bank at 8 cycles)"
