@@ -1,0 +1,66 @@
+# dir_slice build, checks and hand-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth bench mutants early ci signoff clean
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_THREADS ?= 4
+export TMPDIR := /tmp
+
+CONFIG := signoff/dir_slice.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+SYNTH_NETLIST := build/synth/dir_slice.v
+FINAL_ODB := build/pnr/6_final.odb
+FINAL_GDS := build/pnr/6_final.gds
+
+all: synth
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when the
+# content of an input changes and not when only its date does.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build/stamps/synth.sha: design.json flow/synth.tcl $(RTL)
+	$(content_stamp)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): build/stamps/synth.sha
+	@mkdir -p build/synth
+	TIMEFORMAT="synthesis: %0R s"; time yosys -q -c flow/synth.tcl -l build/synth/synth.log
+	@cat build/synth/cells.txt
+
+# Floorplan, scan, power grid, placement, clock tree and routing
+include flow/pnr.mk
+
+# Own checks beside sign-off
+include flow/checks.mk
+
+# Model checking, outside CI
+include model/murphi/model.mk
+
+# Checks
+bench:
+	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-mutants
+
+early: $(PLACED_ODB)
+	signoff run $(CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out build/signoff-early
+
+ci: mutants early check-floorplan
+
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(CONFIG) -j $(NUM_THREADS)
+	$(MAKE) checks CHECK_ODB=$(FINAL_ODB)
+
+clean:
+	rm -rf build/stamps build/synth build/signoff build/signoff-bench build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

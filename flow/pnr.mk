@@ -1,0 +1,66 @@
+# Floorplan, scan, power grid and placement (included by the top Makefile)
+
+.PHONY: floorplan scan pdn place check-floorplan check-floorplan-fault
+
+export PNR_DIR := build/pnr
+export NETLIST := $(SYNTH_NETLIST)
+export SDC_FILE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
+
+FLOORPLAN_ODB := $(PNR_DIR)/2_1_floorplan.odb
+SCAN_ODB := $(PNR_DIR)/2_2_scan.odb
+PDN_ODB := $(PNR_DIR)/2_3_pdn.odb
+PLACED_ODB := $(PNR_DIR)/3_place.odb
+PNR_CLEAN := $(PNR_DIR) build/stamps/floorplan.sha build/stamps/scan.sha build/stamps/pdn.sha \
+  build/stamps/place.sha
+
+# Each stage runs in its own session, writes its log and prints its run time. The placement
+# picture is drawn without a display.
+define openroad_stage
+	@mkdir -p $(PNR_DIR)
+	TIMEFORMAT="$(1): %0R s"; time QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(NUM_THREADS) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
+endef
+
+floorplan: $(FLOORPLAN_ODB)
+scan: $(SCAN_ODB)
+pdn: $(PDN_ODB)
+place: $(PLACED_ODB)
+
+build/stamps/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl flow/liberty.tcl
+	$(content_stamp)
+
+$(FLOORPLAN_ODB): build/stamps/floorplan.sha
+	$(call openroad_stage,floorplan)
+
+build/stamps/scan.sha: $(FLOORPLAN_ODB) flow/scan_swap.tcl
+	$(content_stamp)
+
+$(SCAN_ODB): build/stamps/scan.sha
+	$(call openroad_stage,scan_swap)
+
+build/stamps/pdn.sha: $(SCAN_ODB) flow/pdn.tcl
+	$(content_stamp)
+
+$(PDN_ODB): build/stamps/pdn.sha
+	$(call openroad_stage,pdn)
+
+build/stamps/place.sha: $(PDN_ODB) flow/place.tcl flow/scan_stitch.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(PLACED_ODB): build/stamps/place.sha
+	$(call openroad_stage,place)
+
+# Floorplan and scan targets on the placed block
+check-floorplan: $(PLACED_ODB)
+	openroad -exit -no_init -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed block with one north-row macro turned to R0
+check-floorplan-fault: $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) CASE_ODB=$(PNR_DIR)/fault_rotated.odb \
+	  openroad -exit -no_init tests/cases/floorplan_rotated_macro.tcl > $(PNR_DIR)/fault_rotated.log 2>&1
+	! CHECK_ODB=$(PNR_DIR)/fault_rotated.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_floorplan_fault.log 2>&1
+	grep "^MISS" $(PNR_DIR)/check_floorplan_fault.log
+	grep -q "^MISS bank 0 orientation R0 MX, expected R180 MX" $(PNR_DIR)/check_floorplan_fault.log
+	@echo "check_floorplan: fault seen (bank 0 west macro turned to R0)"
