@@ -109,6 +109,7 @@ module dir_slice #(
   logic [ACK_COUNT_W-1:0] issue_count;
 
   logic [1:0] ack_valid;
+  logic [1:0][RECORDS-1:0] ack_current_hit;
   ack_flit_t [1:0] ack;
 
   logic req_level;
@@ -285,8 +286,10 @@ module dir_slice #(
     .ack0_flit(ack0_flit),
     .ack1_valid(ack1_valid),
     .ack1_flit(ack1_flit),
+    .epoch(epoch),
     .ack_valid(ack_valid),
-    .ack(ack)
+    .ack(ack),
+    .ack_hit(ack_current_hit)
   );
 
   txn_table #(
@@ -306,6 +309,7 @@ module dir_slice #(
     .issue_count(issue_count),
     .ack_valid(ack_valid),
     .ack(ack),
+    .ack_current_hit(ack_current_hit),
     .cpl_valid(cpl_valid),
     .cpl(cpl),
     .cpl_ready(cpl_ready),

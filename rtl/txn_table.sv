@@ -30,6 +30,7 @@ module txn_table
   // acks
   input  logic [1:0] ack_valid,
   input  ack_flit_t [1:0] ack,
+  input  logic [1:0][RECORDS-1:0] ack_current_hit,
 
   // completions
   output logic [NUM_BANKS-1:0] cpl_valid,
@@ -116,12 +117,8 @@ module txn_table
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic [RECORDS-1:0] hit;
-      ack_current[k] = ack_valid[k] && running && ack[k].epoch == epoch;
-      for (int i = 0; i < RECORDS; i++) begin
-        hit[i] = ack_current[k] && ack[k].record == REC_W'(i);
-      end
-      ack_hit[k] = hit;
+      ack_current[k] = running && |ack_current_hit[k];
+      ack_hit[k] = running ? ack_current_hit[k] : '0;
     end
   end
 
@@ -169,7 +166,7 @@ module txn_table
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      stale[k] = ack_valid[k] && running && (ack[k].epoch != epoch || counter_zero[ack[k].record]);
+      stale[k] = ack_valid[k] && running && (!ack_current[k] || counter_zero[ack[k].record]);
     end
     if (ack_current[0] && ack_current[1] && same_record && counter_one[ack[0].record]) begin
       stale[1] = 1'b1;
