@@ -1,0 +1,80 @@
+Runs
+====
+
+Each run that decided something has a short record beside this table. Timing is setup at
+SS with ideal clocks and placement parasitics until a clock tree exists. Hold, overflow and
+DRC are given only where the run reached that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-01
+     - b18e7fb
+     - synthesis at 8, 7 and 6 banks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,845 / 8,888 / 7,866
+     - synth-01-bank-count.rst
+   * - place-01
+     - b18e7fb
+     - placement
+     - -1,319 (scan_en), -149 functional
+     - not recorded
+     - not run
+     - 
+     - 
+     - 26,516 with macros
+     - place-01.rst
+   * - place-02
+     - 925210c
+     - placement, trial global route
+     - -84.2
+     - -2,875
+     - not run
+     - 0
+     - 
+     - 26,614 with macros
+     - place-01.rst
+   * - place-03
+     - 7e0604b
+     - placement, trial global route
+     - -43.0
+     - -137.9
+     - not run
+     - 0
+     - 
+     - 26,617 with macros
+     - place-03.rst
+   * - bench-03
+     - 7e0604b
+     - ``signoff run --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-03.rst
+   * - early-03
+     - 7e0604b
+     - ``signoff run --early`` on place-03
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-03.rst
