@@ -172,21 +172,35 @@ The bench runs are named by their ``+test=`` argument.
        never reach two, unicasts of other banks are taken and the multicast
        waits for as long as that lasts.
      - serious
-     - Being fixed in the RTL. The round-robin winner gets the link and waits
-       for its credits.
-     - ``+test=directed`` with invalidation credits returned one at a time, once
-       the fix is in
+     - Fixed. The round robin runs over every bank with a message, and a winner
+       without its credits holds the link until they arrive.
+     - A crossbar unit run in which a multicast behind steady unicasts, with one
+       credit returned every third cycle, left after 11 cycles (before the fix it
+       never left in 80). The top-level bench has no such case yet.
    * - W2
      - The result crossbar's select path was about 1.09 ns before placement,
        against the 1.176 ns period, leaving too little for wires across the
        middle strip.
      - serious
-     - Being restructured. The bank computes the target count and the unicast
-       target in its WR stage, so XR only selects.
-     - synthesis and placement timing of the XR paths, recorded in runs/
+     - Fixed. The bank computes the target count and the unicast target in its
+       WR stage, and XR forms each bank's candidate before its round robin. The
+       select logic went from 864 ps to 753 ps before placement.
+     - Placement runs place-02 and place-03 in runs/. At place-03 the select is
+       among the worst paths at -43 ps, within the bar for that stage.
    * - W3
      - In an early trial with RVT cells only, the ``dir_bank`` DC stage missed
        the period by 18 ps.
      - minor
-     - None yet. It is judged at placement, where LVT cells are available.
-     - placement timing of the DC paths, recorded in runs/
+     - None needed so far. With LVT and RVT cells no DC path is among the
+       failing paths at placement.
+     - Placement run place-03 in runs/
+   * - W4
+     - At placement the ack update loop (epoch compare, record decode, 64
+       counters, pending bits) was the worst path family, at -84 ps over 72
+       endpoints.
+     - serious
+     - Fixed. The ack ingress compares the epoch and decodes the record in its
+       second register. The epoch changes only in the first cycle of a core
+       reset, while acks are ignored.
+     - Placement run place-03 (the family is gone from the failing paths) and
+       every bench run

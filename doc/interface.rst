@@ -627,9 +627,9 @@ Where requests meet
        ``rsp1``. The second takes the other link.
    * - Invalidations
      - One per cycle, or one multicast pair every two cycles. One bank's leave in
-       decision order. Banks are served round robin among those whose message
-       can go with the credits in hand, so a multicast that waits for its second
-       credit can be passed by unicasts of other banks.
+       decision order. Banks are served round robin among those with a message.
+       When the winner lacks credits (two for a multicast), no other message takes
+       the link until its credits are in hand.
    * - A grant and an invalidation for one line and agent
      - No order. The invalidation may leave first (rule 7).
    * - A miss that takes a victim

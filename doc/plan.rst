@@ -680,8 +680,10 @@ of the last conflict wins the next one. Requests on one link keep their order.
 Each cycle the result crossbar does three things.
 
 * It takes at most one invalidation message, round robin over the banks whose
-  invalidation queue holds a message that can go now with the credits in hand. A
-  unicast needs one invalidation credit and a multicast two. A request round that
+  invalidation queue holds a message. A unicast needs one invalidation credit and
+  a multicast two. When the winner lacks its credits, nothing else takes the link
+  in that cycle and the winner keeps its turn, so a multicast cannot be passed
+  over for as long as unicasts keep the credits below two. A request round that
   finds no target needs a response link with credit instead, and a
   back-invalidation that finds none needs nothing. Request rounds with no target
   that are ready go ahead of every other message, round robin among themselves,
