@@ -118,8 +118,11 @@ module result_xbar
   endfunction
 
   // enabled-agent copy
-  // Count, ends and mask are all taken from agent_mask on one edge, so the ack count of a
-  // broadcast round always matches the targets in its mask flit.
+  // The register file's mask is first copied into a local register, because the popcount does
+  // not fit in the cycle that also crosses the middle strip. Count, ends and mask are then all
+  // taken from that copy on one edge, so the ack count of a broadcast round always matches the
+  // targets in its mask flit.
+  logic [AGENTS-1:0] staged_mask;
   logic [AGENTS-1:0] enabled;
   logic [ACK_COUNT_W-1:0] enabled_count;
   logic [ACK_COUNT_W-1:0] enabled_count_less;
@@ -131,17 +134,21 @@ module result_xbar
   logic [AGENT_W-1:0] enabled_ends;
   logic [ACK_COUNT_W-1:0] mask_count;
 
-  assign mask_count = count_ones(agent_mask);
+  always_ff @(posedge clk) begin
+    staged_mask <= agent_mask;
+  end
+
+  assign mask_count = count_ones(staged_mask);
 
   always_ff @(posedge clk) begin
-    enabled <= agent_mask;
+    enabled <= staged_mask;
     enabled_count <= mask_count;
     enabled_count_less <= mask_count - 1'b1;
     enabled_none <= mask_count == ACK_COUNT_W'(0);
     enabled_one <= mask_count == ACK_COUNT_W'(1);
     enabled_two <= mask_count == ACK_COUNT_W'(2);
-    enabled_lowest <= end_agent(agent_mask, 1'b0);
-    enabled_highest <= end_agent(agent_mask, 1'b1);
+    enabled_lowest <= end_agent(staged_mask, 1'b0);
+    enabled_highest <= end_agent(staged_mask, 1'b1);
   end
 
   // With two agents enabled and the requester one of them, the requester XOR both ends is the
