@@ -57,11 +57,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
       "+test=latency",
+      "+test=directed",
       "+test=regport",
       "+test=resets",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload",
       "+test=broadcast_heavy"
     ]

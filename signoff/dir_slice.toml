@@ -61,3 +61,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in placement"
+
+# Power from the sustained workload's measured window
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

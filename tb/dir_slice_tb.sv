@@ -1,0 +1,1671 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the directory slice
+module dir_slice_tb;
+  import dir_pkg::*;
+  import dir_model::*;
+  import dir_bench::*;
+
+  // clocks
+  real period_ns;
+  logic core_clk;
+  logic reg_clk;
+  longint edge_count;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #3.1;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    edge_count = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if ($realtime > 0) begin
+      edge_count = edge_count + 1;
+    end
+  end
+
+  // design
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic [1:0] req_valid;
+  logic [63:0] req_flit [2];
+  logic [1:0] req_credit;
+  logic [1:0] rsp_valid;
+  logic [63:0] rsp_flit [2];
+  logic [1:0] rsp_credit;
+  logic inv_valid;
+  logic inv_multicast;
+  logic [63:0] inv_flit;
+  logic inv_credit;
+  logic [1:0] ack_valid;
+  logic [15:0] ack_flit [2];
+  logic reg_req;
+  logic reg_write;
+  logic [3:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [15:0] scan_out;
+
+  dir_slice dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .req0_valid(req_valid[0]),
+    .req0_flit(req_flit[0]),
+    .req0_credit(req_credit[0]),
+    .req1_valid(req_valid[1]),
+    .req1_flit(req_flit[1]),
+    .req1_credit(req_credit[1]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_flit(rsp_flit[0]),
+    .rsp0_credit(rsp_credit[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_flit(rsp_flit[1]),
+    .rsp1_credit(rsp_credit[1]),
+    .inv_valid(inv_valid),
+    .inv_multicast(inv_multicast),
+    .inv_flit(inv_flit),
+    .inv_credit(inv_credit),
+    .ack0_valid(ack_valid[0]),
+    .ack0_flit(ack_flit[0]),
+    .ack1_valid(ack_valid[1]),
+    .ack1_flit(ack_flit[1]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_in(16'd0),
+    .scan_out(scan_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0)
+  );
+
+  // bench state
+  scoreboard sb;
+  random_source noise;
+  string test_name;
+  int seed;
+  int errors;
+
+  // core link partners
+  bit links_up;
+  bit outputs_quiet;
+  bit core_swept;
+  longint release_edge;
+  int req_credits [2];
+  int rsp_credits [2];
+  int inv_credits;
+  int rsp_owed [2];
+  int inv_owed;
+  bit rsp_credit_driven [2];
+  bit inv_credit_driven;
+  int rsp_depth;
+  int inv_depth;
+  int consume_max;
+  longint rsp_consumed [2][$];
+  longint inv_consumed [$];
+  bit mask_due;
+  inv_flit_t held_header;
+  longint held_header_cycle;
+  request_t link_queue [2][$];
+  bit traffic_on;
+  bit acks_on;
+  bit acks_counted;
+  logic [15:0] raw_acks [$];
+  bit raw_counted [$];
+  longint first_credit_edge;
+  int same_record_pairs;
+  int requests_sent;
+
+  // register port requester
+  bit reg_monitor;
+  bit reg_quiet;
+  bit reg_req_seen;
+  bit reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR at cycle %0d (%0t): %s", edge_count, $time, text);
+    if (errors >= 40) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return errors + sb.errors;
+  endfunction
+
+  // Gate-level runs start every variable at random, so setting a clock at time 0 can make an
+  // edge. The bench's clocked processes ignore time 0, so that every start drives the same inputs.
+
+  // Each core cycle is handled at the falling edge: the outputs of the last rising edge are
+  // judged, then the inputs for the next rising edge are driven.
+  always @(negedge core_clk) begin
+    if ($realtime > 0) begin
+      core_cycle();
+    end
+  end
+
+  function automatic void core_cycle();
+    longint now;
+    now = edge_count;
+    sb.now = now;
+
+    if (outputs_quiet) begin
+      if (rsp_valid != 2'b00 || inv_valid || req_credit != 2'b00) begin
+        fail($sformatf("outputs active in core reset (rsp %b inv %b credit %b)", rsp_valid, inv_valid,
+                       req_credit));
+      end
+    end
+
+    if (links_up) begin
+      // credits that the block has taken by this edge
+      for (int l = 0; l < 2; l++) begin
+        rsp_credits[l] += int'(rsp_credit_driven[l]);
+      end
+      inv_credits += int'(inv_credit_driven);
+
+      // request credits
+      for (int l = 0; l < 2; l++) begin
+        if (req_credit[l]) begin
+          req_credits[l]++;
+          if (first_credit_edge < 0) begin
+            first_credit_edge = now;
+          end
+          if (req_credits[l] > REQ_CREDITS) begin
+            fail($sformatf("request link %0d holds %0d credits, more than the buffer", l, req_credits[l]));
+          end
+        end
+      end
+
+      // invalidation link
+      if (inv_valid) begin
+        inv_credits--;
+        if (inv_credits < 0) begin
+          fail("invalidation flit sent without a credit");
+          inv_credits = 0;
+        end
+        inv_consumed.push_back(now + ((consume_max > 0) ? noise.below(consume_max + 1) : 0));
+        if (mask_due) begin
+          if (!inv_multicast) begin
+            fail("mask flit without inv_multicast");
+          end
+          sb.on_invalidation(held_header, inv_flit, 1'b1, held_header_cycle);
+          mask_due = 1'b0;
+        end else if (inv_multicast) begin
+          held_header = inv_flit_t'(inv_flit);
+          held_header_cycle = now;
+          mask_due = 1'b1;
+        end else begin
+          inv_flit_t h;
+          h = inv_flit_t'(inv_flit);
+          sb.on_invalidation(h, 64'd1 << h.target, 1'b0, now);
+        end
+      end else if (mask_due) begin
+        fail("multicast header without its mask flit in the next cycle");
+        mask_due = 1'b0;
+      end
+
+      // response links
+      for (int l = 0; l < 2; l++) begin
+        if (rsp_valid[l]) begin
+          rsp_credits[l]--;
+          if (rsp_credits[l] < 0) begin
+            fail($sformatf("response on link %0d without a credit", l));
+            rsp_credits[l] = 0;
+          end
+          rsp_consumed[l].push_back(now + ((consume_max > 0) ? noise.below(consume_max + 1) : 0));
+          sb.on_response(rsp_flit_t'(rsp_flit[l]), now);
+        end
+      end
+
+      sb.tick();
+
+      // flits leave the partner's buffers
+      for (int l = 0; l < 2; l++) begin
+        while (rsp_consumed[l].size() > 0 && rsp_consumed[l][0] <= now) begin
+          void'(rsp_consumed[l].pop_front());
+          rsp_owed[l]++;
+        end
+      end
+      while (inv_consumed.size() > 0 && inv_consumed[0] <= now) begin
+        void'(inv_consumed.pop_front());
+        inv_owed++;
+      end
+    end
+
+    drive_inputs(now);
+  endfunction
+
+  function automatic void drive_inputs(longint now);
+    bit credits_allowed;
+
+    // acks first, so that a set whose round ends now is held before traffic picks it
+    for (int l = 0; l < 2; l++) begin
+      ack_t a;
+      ack_valid[l] = 1'b0;
+      ack_flit[l] = 16'(noise.next());
+      if (raw_acks.size() > 0) begin
+        ack_valid[l] = 1'b1;
+        ack_flit[l] = raw_acks.pop_front();
+        if (raw_counted.pop_front()) begin
+          sb.model.cnt_stale++;
+        end
+      end else if (links_up && acks_on && sb.next_ack(a)) begin
+        ack_flit_t f;
+        f.record = 6'(a.record);
+        f.epoch = 10'(a.epoch);
+        ack_valid[l] = 1'b1;
+        ack_flit[l] = 16'(f);
+        sb.ack_sent(a, acks_counted);
+      end
+    end
+    if (ack_valid == 2'b11 && ack_flit[0][5:0] == ack_flit[1][5:0]) begin
+      same_record_pairs++;
+    end
+
+    // requests
+    for (int l = 0; l < 2; l++) begin
+      request_t r;
+      bit have;
+      have = 1'b0;
+      if (links_up && req_credits[l] > 0) begin
+        if (link_queue[l].size() > 0) begin
+          r = link_queue[l].pop_front();
+          have = 1'b1;
+        end else if (traffic_on || sb.urgent.size() > 0 || sb.retry_queue.size() > 0) begin
+          have = sb.next_request(traffic_on, r);
+        end
+      end
+      if (have) begin
+        req_valid[l] = 1'b1;
+        req_flit[l] = request_flit(r);
+        req_credits[l]--;
+        requests_sent++;
+        void'(sb.sent(r, l, now + 1));
+      end else begin
+        req_valid[l] = 1'b0;
+        req_flit[l] = {noise.next(), noise.next()};
+      end
+    end
+
+    // credits to the block, from the eighth cycle after the reset's release
+    credits_allowed = links_up && now + 1 >= release_edge + 8;
+    for (int l = 0; l < 2; l++) begin
+      rsp_credit_driven[l] = credits_allowed && rsp_owed[l] > 0;
+      rsp_credit[l] = rsp_credit_driven[l];
+      if (rsp_credit_driven[l]) begin
+        rsp_owed[l]--;
+      end
+    end
+    inv_credit_driven = credits_allowed && inv_owed > 0;
+    inv_credit = inv_credit_driven;
+    if (inv_credit_driven) begin
+      inv_owed--;
+    end
+
+  endfunction
+
+  // register port checks, at the falling edge of reg_clk
+  always @(negedge reg_clk) begin
+    if ($realtime > 0) begin
+      if (reg_quiet && reg_ack) begin
+        fail("reg_ack high in register reset");
+      end
+      if (reg_monitor) begin
+        if (reg_ack && !reg_ack_seen && !reg_req_seen) begin
+          fail("reg_ack rose without a request");
+        end
+        if (!reg_ack && reg_ack_seen && reg_req_seen) begin
+          fail("reg_ack fell while reg_req was high");
+        end
+        if (reg_ack && reg_ack_seen && reg_rdata != reg_rdata_seen) begin
+          fail("reg_rdata changed while reg_ack was high");
+        end
+      end
+      reg_req_seen = reg_req;
+      reg_ack_seen = reg_ack;
+      reg_rdata_seen = reg_rdata;
+    end
+  end
+
+  // register accesses
+  task automatic reg_access(input bit write, input int addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    bit timed;
+    logic [63:0] old_mask;
+    @(negedge reg_clk);
+    timed = core_swept;
+    reg_write = write;
+    reg_addr = 4'(addr);
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    rdata = reg_rdata;
+    if (!reg_ack) begin
+      fail($sformatf("register access to %0d never acknowledged", addr));
+    end else if (timed && core_swept && waited > 10) begin
+      fail($sformatf("register access to %0d took %0d reg_clk cycles", addr, waited));
+    end
+    if (write) begin
+      old_mask = sb.model.mask;
+      sb.model.reg_write(addr, wdata);
+      if (sb.alt_mask_valid && (addr == REG_AGENT_MASK_LO || addr == REG_AGENT_MASK_HI)) begin
+        sb.alt_mask = old_mask;
+      end
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 20);
+    if (reg_ack) begin
+      fail("reg_ack stayed high after reg_req fell");
+    end
+  endtask
+
+  task automatic reg_write_word(int addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(int addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(int addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %0d reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic reg_check(int addr, string what);
+    reg_expect(addr, sb.model.reg_value(addr), what);
+  endtask
+
+  task automatic check_counters(string what);
+    for (int addr = REG_PARITY_LOG; addr <= REG_CNT_PARITY; addr++) begin
+      reg_check(addr, what);
+    end
+  endtask
+
+  // waits and requests
+  task automatic cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  function automatic bit links_idle();
+    return link_queue[0].size() == 0 && link_queue[1].size() == 0 && !mask_due && sb.quiet();
+  endfunction
+
+  task automatic wait_quiet(int extra = 24, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!links_idle() && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!links_idle()) begin
+      fail($sformatf("bench not quiet after %0d cycles (%0d requests, %0d acks, %0d deferred)", limit,
+                     sb.pending.size(), sb.acks.size(), sb.deferred.size()));
+    end
+    cycles(extra);
+  endtask
+
+  function automatic int queue_request(opcode_t op, int agent, logic [ADDR_W-1:0] addr, int link);
+    request_t r;
+    r.op = op;
+    r.agent = agent;
+    r.txn = sb.alloc_txn(agent);
+    r.addr = addr;
+    link_queue[link].push_back(r);
+    sb.clear_outcome(sb.key_of(agent, r.txn));
+    return sb.key_of(agent, r.txn);
+  endfunction
+
+  task automatic wait_observed(int key, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(sb.outcomes.exists(key) && (sb.outcomes[key].observed || sb.outcomes[key].done)) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!(sb.outcomes.exists(key) && (sb.outcomes[key].observed || sb.outcomes[key].done))) begin
+      fail($sformatf("request %0d not answered within %0d cycles", key, limit));
+    end
+  endtask
+
+  int next_link;
+
+  // one request in an idle block, completed with its round
+  task automatic request(opcode_t op, int agent, logic [ADDR_W-1:0] addr, output int key);
+    key = queue_request(op, agent, addr, next_link);
+    next_link = 1 - next_link;
+    wait_quiet();
+  endtask
+
+  function automatic outcome_t outcome(int key);
+    return sb.outcomes[key];
+  endfunction
+
+  // resets
+  task automatic cold_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    partner_reset();
+    repeat (8) @(negedge reg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    partner_release();
+    fork
+      begin
+        repeat (4) @(negedge reg_clk);
+        reg_quiet = 1'b0;
+        reg_monitor = 1'b1;
+      end
+    join_none
+    sb.model.cold_reset();
+    sb.model.sweep_done = 1'b1;
+  endtask
+
+  // the partners restart with the block's core reset
+  task automatic partner_reset();
+    links_up = 1'b0;
+    core_swept = 1'b0;
+    acks_on = 1'b0;
+    acks_counted = 1'b0;
+    mask_due = 1'b0;
+    for (int l = 0; l < 2; l++) begin
+      req_credits[l] = 0;
+      rsp_credits[l] = 0;
+      rsp_owed[l] = 0;
+      rsp_credit_driven[l] = 1'b0;
+      rsp_consumed[l].delete();
+      link_queue[l].delete();
+    end
+    inv_credits = 0;
+    inv_owed = 0;
+    inv_credit_driven = 1'b0;
+    inv_consumed.delete();
+    req_valid = 2'b00;
+    rsp_credit = 2'b00;
+    inv_credit = 1'b0;
+    ack_valid = 2'b00;
+    fork
+      begin
+        cycles(3);
+        if (!links_up) begin
+          outputs_quiet = 1'b1;
+        end
+      end
+    join_none
+  endtask
+
+  function automatic void partner_release();
+    outputs_quiet = 1'b0;
+    links_up = 1'b1;
+    release_edge = edge_count;
+    first_credit_edge = -1;
+    for (int l = 0; l < 2; l++) begin
+      rsp_owed[l] = rsp_depth;
+    end
+    inv_owed = inv_depth;
+  endfunction
+
+  task automatic core_reset(int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    traffic_on = 1'b0;
+    partner_reset();
+    sb.core_reset();
+    cycles(length);
+    core_rst_n = 1'b1;
+    partner_release();
+    sb.model.sweep_done = 1'b1;
+  endtask
+
+  // mask, enable and the eight credits of each link
+  task automatic bring_up(logic [63:0] mask);
+    int waited;
+    reg_write_word(REG_AGENT_MASK_LO, mask[31:0]);
+    reg_write_word(REG_AGENT_MASK_HI, mask[63:32]);
+    core_swept = 1'b1;
+    reg_write_word(REG_CONTROL, 32'd1);
+    waited = 0;
+    while (first_credit_edge < 0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    acks_on = 1'b1;
+    acks_counted = 1'b1;
+    cycles(16);
+    for (int l = 0; l < 2; l++) begin
+      if (req_credits[l] != REQ_CREDITS) begin
+        fail($sformatf("request link %0d got %0d credits after bring-up, expected %0d", l, req_credits[l],
+                       REQ_CREDITS));
+      end
+    end
+  endtask
+
+  // directed addresses: fresh lines use sets 0 to 199, one line a set while a bank has fewer than 200
+  int line_counter;
+  int fresh_count [BANKS];
+
+  function automatic logic [ADDR_W-1:0] fresh_line(int bank);
+    int n;
+    n = fresh_count[bank]++;
+    if (n >= 200) begin
+      fail($sformatf("bench used more than 200 fresh lines in bank %0d", bank));
+    end
+    return line_address(bank, (n * 37 + 11) % 200, 26'h040_0000 + 26'(line_counter++));
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] set_line(int bank, int set, int index);
+    return line_address(bank, set, 26'h200_0000 + 26'(index * 26'h3_1001) + 26'(line_counter++ * 26'h10));
+  endfunction
+
+  task automatic make_shared(logic [ADDR_W-1:0] addr, int agents [$]);
+    int key;
+    foreach (agents[i]) begin
+      request(OP_RDS, agents[i], addr, key);
+    end
+  endtask
+
+  task automatic make_broadcast(logic [ADDR_W-1:0] addr, int first);
+    make_shared(addr, '{first, first + 1, first + 2, first + 3, first + 4, first + 5});
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // latency
+  // Edge 0 is the rising edge of core_clk at which the input flop captures the request flit (the
+  // bench drives it in the half cycle before). Edge N is the rising edge that loads the output flop
+  // of the response, or of the invalidation header, which the bench sees in the half cycle after it.
+  // The latency is N; the specification requires 7.
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_latency();
+    int bank_min [BANKS];
+    int bank_max [BANKS];
+    int all_min;
+    int all_max;
+    int key;
+
+    all_min = 1 << 30;
+    all_max = -1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int keys [$];
+      bank_min[bank] = 1 << 30;
+      bank_max[bank] = -1;
+      for (int link = 0; link < 2; link++) begin
+        logic [ADDR_W-1:0] line;
+        logic [ADDR_W-1:0] pair;
+        logic [ADDR_W-1:0] wide;
+        next_link = link;
+        line = fresh_line(bank);
+        pair = fresh_line(bank);
+        wide = fresh_line(bank);
+
+        // response, unicast and multicast header
+        request(OP_RDS, 1, line, key);
+        keys.push_back(key);
+        next_link = link;
+        request(OP_RDX, 2, line, key);
+        keys.push_back(key);
+        next_link = link;
+        request(OP_RDS, 3, line, key);
+        keys.push_back(key);
+        for (int a = 4; a < 6; a++) begin
+          next_link = link;
+          request(OP_RDS, a, pair, key);
+          keys.push_back(key);
+        end
+        next_link = link;
+        request(OP_RDX, 6, pair, key);
+        keys.push_back(key);
+        for (int a = 10; a < 16; a++) begin
+          next_link = link;
+          request(OP_RDS, a, wide, key);
+          keys.push_back(key);
+        end
+        next_link = link;
+        request(OP_RDX, 16, wide, key);
+        keys.push_back(key);
+      end
+      foreach (keys[i]) begin
+        int latency;
+        latency = outcome(keys[i]).latency;
+        if (latency < bank_min[bank]) begin
+          bank_min[bank] = latency;
+        end
+        if (latency > bank_max[bank]) begin
+          bank_max[bank] = latency;
+        end
+        if (latency != 7) begin
+          fail($sformatf("bank %0d: idle request %0d left after %0d cycles, expected 7", bank, i, latency));
+        end
+      end
+      if (outcome(keys[2]).round != 1'b1 || outcome(keys[5]).targets != 64'h30 || !outcome(keys[12]).broadcast) begin
+        fail($sformatf("bank %0d: latency cases did not produce their rounds", bank));
+      end
+      if (bank_min[bank] < all_min) begin
+        all_min = bank_min[bank];
+      end
+      if (bank_max[bank] > all_max) begin
+        all_max = bank_max[bank];
+      end
+      $display("FIGURE idle_latency_bank%0d_cycles %0d", bank, bank_max[bank]);
+    end
+    $display("FIGURE idle_latency_max_cycles %0d", all_max);
+    $display("FIGURE idle_latency_min_cycles %0d", all_min);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // directed protocol cases
+  //--------------------------------------------------------------------------------------------------
+  localparam logic [63:0] DIRECTED_MASK = 64'h00f0_ffff_ffff_ffff;
+  localparam int REQUESTER = 20;
+  localparam int OWNER = 9;
+  localparam int PROBE = 60;
+
+  typedef enum int {
+    CASE_I,
+    CASE_S_IN,
+    CASE_S_OUT,
+    CASE_E_SELF,
+    CASE_E_OTHER,
+    CASE_B_SIXTH,
+    CASE_B_SEVENTH,
+    CASE_BUSY
+  } case_t;
+
+  // expected outcome, written from the decision tables
+  task automatic expect_outcome(case_t kind, int count, opcode_t op, int key, string what);
+    rsp_type_t response;
+    int targets;
+    bit broadcast;
+    outcome_t o;
+    targets = 0;
+    broadcast = 1'b0;
+    case (kind)
+      CASE_I: response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : RSP_GE;
+      CASE_S_IN: begin
+        response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : (op == OP_UPG) ? RSP_GU : RSP_GE;
+        targets = (op == OP_RDX || op == OP_UPG) ? count - 1 : 0;
+      end
+      CASE_S_OUT: begin
+        response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : RSP_GE;
+        targets = (op == OP_RDX || op == OP_UPG) ? count : 0;
+      end
+      CASE_E_SELF: response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : (op == OP_UPG) ? RSP_GU : RSP_GE;
+      CASE_E_OTHER: begin
+        response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : RSP_GE;
+        targets = (op == OP_EVN) ? 0 : 1;
+      end
+      CASE_BUSY: response = (op == OP_EVN) ? RSP_EACK : RSP_RTY;
+      default: begin
+        response = (op == OP_RDS) ? RSP_GS : (op == OP_EVN) ? RSP_EACK : RSP_GE;
+        broadcast = op == OP_RDX || op == OP_UPG;
+        targets = broadcast ? popcount(sb.model.broadcast_targets(sb.model.mask, 1'b0, REQUESTER)) : 0;
+      end
+    endcase
+    o = outcome(key);
+    if (!o.done || o.response != response || o.round != (targets > 0) || popcount(o.targets) != targets ||
+        o.broadcast != broadcast) begin
+      fail($sformatf("%s: %s got %s with %0d targets%s, expected %s with %0d targets%s", what, op_name(op),
+                     rsp_name(o.response), popcount(o.targets), o.broadcast ? " (broadcast)" : "",
+                     rsp_name(response), targets, broadcast ? " (broadcast)" : ""));
+    end
+  endtask
+
+  task automatic directed_matrix();
+    int key;
+    int case_index;
+    case_index = 0;
+    for (int kind = CASE_I; kind <= CASE_BUSY; kind++) begin
+      for (int count = 1; count <= ((kind == CASE_S_IN || kind == CASE_S_OUT) ? PTRS : 1); count++) begin
+        for (int op = 0; op < 4; op++) begin
+          logic [ADDR_W-1:0] line;
+          int sharers [$];
+          int blocker;
+          string what;
+          line = fresh_line(case_index % BANKS);
+          case_index++;
+          what = $sformatf("case %0d count %0d", kind, count);
+          blocker = -1;
+
+          // set the line up
+          case (case_t'(kind))
+            CASE_S_IN: begin
+              for (int i = 0; i < count - 1; i++) begin
+                sharers.push_back(i + 1);
+              end
+              sharers.insert((count - 1) / 2, REQUESTER);
+              make_shared(line, sharers);
+            end
+            CASE_S_OUT: begin
+              for (int i = 0; i < count; i++) begin
+                sharers.push_back(i + 1);
+              end
+              make_shared(line, sharers);
+            end
+            CASE_E_SELF: request(OP_RDX, REQUESTER, line, key);
+            CASE_E_OTHER: request(OP_RDX, OWNER, line, key);
+            CASE_B_SIXTH: make_broadcast(line, 1);
+            CASE_B_SEVENTH: begin
+              make_broadcast(line, 1);
+              request(OP_RDS, 7, line, key);
+              expect_outcome(CASE_B_SIXTH, 0, OP_RDS, key, "seventh sharer");
+            end
+            CASE_BUSY: begin
+              request(OP_RDX, OWNER, line, key);
+              sb.hold_agent[OWNER] = 1'b1;
+              blocker = queue_request(OP_RDX, OWNER + 1, line, 0);
+              wait_observed(blocker);
+              if (!outcome(blocker).round) begin
+                fail("busy case: the blocking request started no round");
+              end
+            end
+            default: ;
+          endcase
+
+          // the request under test
+          if (kind == CASE_BUSY) begin
+            key = queue_request(opcode_t'(op), REQUESTER, line, 1);
+            wait_observed(key);
+            cycles(8);
+            expect_outcome(case_t'(kind), count, opcode_t'(op), key, what);
+            if (op == OP_EVN) begin
+              // the target's own eviction notice while its invalidation is in flight
+              key = queue_request(OP_EVN, OWNER, line, 1);
+              wait_observed(key);
+              cycles(8);
+              expect_outcome(CASE_BUSY, 1, OP_EVN, key, "target's eviction notice to its busy line");
+            end
+            sb.hold_agent[OWNER] = 1'b0;
+            wait_quiet();
+          end else begin
+            request(opcode_t'(op), REQUESTER, line, key);
+            expect_outcome(case_t'(kind), count, opcode_t'(op), key, what);
+          end
+
+          // the probe's round shows the entry that was left
+          request(OP_RDX, PROBE, line, key);
+        end
+      end
+    end
+  endtask
+
+  // a miss to a full set takes one victim however often it is retried
+  task automatic directed_victim();
+    logic [ADDR_W-1:0] lines [5];
+    longint invalidations_seen;
+    int key;
+    int set;
+    set = 201;
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = set_line(3, set, i);
+    end
+    make_shared(lines[0], '{1});
+    make_shared(lines[1], '{2, 3});
+    make_shared(lines[2], '{4, 5, 6});
+    make_broadcast(lines[3], 7);
+
+    invalidations_seen = sb.stat_back_invalidations;
+    sb.hold_agent[1] = 1'b1;
+    key = queue_request(OP_RDS, REQUESTER, lines[4], 0);
+    wait_observed(key);
+    cycles(40);
+    if (outcome(key).response != RSP_RTY || sb.stat_back_invalidations != invalidations_seen + 1) begin
+      fail("victim: the miss to a full set did not retry with one back-invalidation");
+    end
+    for (int retry = 0; retry < 3; retry++) begin
+      key = queue_request(OP_RDS, REQUESTER, lines[4], retry % 2);
+      wait_observed(key);
+      cycles(20);
+      if (outcome(key).response != RSP_RTY) begin
+        fail("victim: a retry while the back-invalidation is open was not retried");
+      end
+    end
+    key = queue_request(OP_RDX, REQUESTER + 1, lines[4], 1);
+    wait_observed(key);
+    key = queue_request(OP_RDS, 13, lines[0], 0);
+    wait_observed(key);
+    key = queue_request(OP_EVN, 1, lines[0], 1);
+    wait_observed(key);
+    key = queue_request(OP_RDS, 14, lines[1], 0);
+    wait_observed(key);
+    cycles(60);
+    if (sb.stat_back_invalidations != invalidations_seen + 1) begin
+      fail($sformatf("victim: %0d back-invalidations for one miss", sb.stat_back_invalidations - invalidations_seen));
+    end
+    sb.hold_agent[1] = 1'b0;
+    wait_quiet();
+    request(OP_RDS, REQUESTER, lines[4], key);
+    if (outcome(key).response != RSP_GS || sb.stat_back_invalidations != invalidations_seen + 1) begin
+      fail("victim: the miss did not take the freed way");
+    end
+
+    // a broadcast victim targets every enabled agent, the requester included
+    set = 202;
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = set_line(4, set, i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      make_broadcast(lines[i], 1 + i);
+    end
+    request(OP_RDX, REQUESTER, lines[4], key);
+    if (!outcome(key).back_inv || outcome(key).targets != sb.model.mask) begin
+      fail("victim: the broadcast back-invalidation did not target the whole mask");
+    end
+    request(OP_RDX, REQUESTER, lines[4], key);
+
+    // exclusive victims: the lowest way wins the tie
+    set = 203;
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = set_line(0, set, i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      request(OP_RDX, 30 + i, lines[i], key);
+    end
+    request(OP_UPG, REQUESTER, lines[4], key);
+    if (outcome(key).targets != 64'd1 << 30) begin
+      fail("victim: the exclusive victim was not the lowest way");
+    end
+    request(OP_UPG, REQUESTER, lines[4], key);
+  endtask
+
+  // every record held by slow agents: new rounds are retried at once and mark nothing busy
+  task automatic directed_records_full();
+    logic [ADDR_W-1:0] lines [$];
+    int owners [$];
+    int key;
+    int tries;
+    for (int i = 0; i < 96; i++) begin
+      lines.push_back(fresh_line(i % BANKS));
+      owners.push_back(1 + i % 40);
+      request(OP_RDX, owners[i], lines[i], key);
+    end
+    sb.strict = 1'b0;
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b1;
+    end
+    tries = 0;
+    for (int i = 0; i < 80 && sb.record_round.size() < RECORDS; i++) begin
+      key = queue_request(OP_RDX, 41 + i % 6, lines[i], i % 2);
+      wait_observed(key);
+      cycles(12);
+      tries++;
+    end
+    if (sb.record_round.size() != RECORDS) begin
+      fail($sformatf("records full: only %0d rounds open after %0d requests", sb.record_round.size(), tries));
+    end
+    for (int i = 80; i < 96; i++) begin
+      key = queue_request(OP_RDX, 47, lines[i], 0);
+      wait_observed(key);
+      cycles(12);
+      if (outcome(key).response != RSP_RTY || outcome(key).latency > 7) begin
+        fail($sformatf("records full: bank %0d answered %s after %0d cycles, expected RTY within 7", i % BANKS,
+                       rsp_name(outcome(key).response), outcome(key).latency));
+      end
+      key = queue_request(OP_RDS, owners[i], lines[i], 1);
+      wait_observed(key);
+      cycles(12);
+      if (outcome(key).response != RSP_GS) begin
+        fail($sformatf("records full: the retried line of bank %0d was left busy", i % BANKS));
+      end
+    end
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b0;
+    end
+    wait_quiet();
+    sb.strict = 1'b1;
+  endtask
+
+  // mask writes around the issue of a broadcast round; the count must match the targets sent
+  task automatic directed_mask_write();
+    logic [63:0] old_mask;
+    logic [63:0] new_mask;
+    longint old_before;
+    longint new_before;
+    old_mask = 64'h0000_0000_00ff_ff00;
+    new_mask = old_mask & ~(64'd1 << 9);
+    sb.ack_jitter = 30;
+    old_before = sb.stat_old_mask;
+    new_before = sb.stat_new_mask;
+    for (int trial = 0; trial < 28; trial++) begin
+      logic [ADDR_W-1:0] line;
+      int key;
+      line = fresh_line(trial % BANKS);
+      reg_write_word(REG_AGENT_MASK_HI, old_mask[63:32]);
+      reg_write_word(REG_AGENT_MASK_LO, old_mask[31:0]);
+      make_broadcast(line, 40);
+      sb.alt_mask_valid = 1'b1;
+      sb.alt_mask = new_mask;
+      fork
+        reg_write_word(REG_AGENT_MASK_LO, new_mask[31:0]);
+        begin
+          @(negedge reg_clk);
+          cycles(trial);
+          key = queue_request(OP_RDX, 30, line, trial % 2);
+        end
+      join
+      wait_quiet();
+      sb.alt_mask_valid = 1'b0;
+    end
+    sb.ack_jitter = 0;
+    $display("mask write: %0d rounds took the old mask, %0d the new one", sb.stat_old_mask - old_before,
+             sb.stat_new_mask - new_before);
+    if (sb.stat_old_mask == old_before || sb.stat_new_mask == new_before) begin
+      fail("mask write: the trials did not cover both sides of the write");
+    end
+    reg_write_word(REG_AGENT_MASK_LO, DIRECTED_MASK[31:0]);
+    reg_write_word(REG_AGENT_MASK_HI, DIRECTED_MASK[63:32]);
+  endtask
+
+  // two acks in one cycle to one record
+  task automatic directed_dual_acks();
+    logic [ADDR_W-1:0] line;
+    int pairs;
+    int key;
+    pairs = same_record_pairs;
+    line = fresh_line(2);
+    make_shared(line, '{1, 2});
+    request(OP_RDX, REQUESTER, line, key);
+    line = fresh_line(5);
+    make_shared(line, '{3, 4, 5, 6, 7});
+    request(OP_UPG, 5, line, key);
+    if (same_record_pairs < pairs + 3) begin
+      fail("dual acks: the acks of one record did not arrive in pairs");
+    end
+
+    // the second ack of a pair to a counter at 1 is excess
+    line = fresh_line(1);
+    request(OP_RDX, 1, line, key);
+    sb.duplicate_next_ack = 1'b1;
+    request(OP_RDX, REQUESTER, line, key);
+    reg_check(REG_CNT_STALE_ACKS, "dual acks");
+    if (sb.model.cnt_stale == 0) begin
+      fail("dual acks: no excess ack was sent");
+    end
+  endtask
+
+  // broadcast rounds and a back-invalidation with no target
+  task automatic directed_zero_targets();
+    int single_agents [6] = '{0, 31, 32, 46, 47, 63};
+    logic [ADDR_W-1:0] line;
+    logic [ADDR_W-1:0] lines [5];
+    int key;
+    reg_write_word(REG_AGENT_MASK_LO, 32'd1 << REQUESTER);
+    reg_write_word(REG_AGENT_MASK_HI, 32'd0);
+    line = fresh_line(1);
+    make_broadcast(line, 1);
+    request(OP_RDX, REQUESTER, line, key);
+    if (outcome(key).response != RSP_GE || outcome(key).targets != '0) begin
+      fail("zero targets: the broadcast round did not grant at once");
+    end
+    wait_quiet(sb.settle_cycles + 10);
+    request(OP_RDS, REQUESTER, line, key);
+    if (outcome(key).response != RSP_GS) begin
+      fail("zero targets: the line did not become free again");
+    end
+
+    // two enabled agents, one the requester: a broadcast round with one target is a unicast
+    reg_write_word(REG_AGENT_MASK_LO, (32'd1 << REQUESTER) | (32'd1 << 21));
+    line = fresh_line(3);
+    make_broadcast(line, 1);
+    request(OP_RDX, REQUESTER, line, key);
+    if (outcome(key).targets != 64'd1 << 21) begin
+      fail("one target: the broadcast round did not invalidate the other enabled agent");
+    end
+
+    // one enabled agent besides the requester, at either end of each mask word
+    foreach (single_agents[i]) begin
+      logic [63:0] mask;
+      for (int with_requester = 0; with_requester < 2; with_requester++) begin
+        mask = 64'd1 << single_agents[i];
+        mask[REQUESTER] = with_requester[0];
+        reg_write_word(REG_AGENT_MASK_LO, mask[31:0]);
+        reg_write_word(REG_AGENT_MASK_HI, mask[63:32]);
+        line = fresh_line(i % BANKS);
+        make_broadcast(line, 1);
+        request(OP_RDX, REQUESTER, line, key);
+        if (outcome(key).targets != 64'd1 << single_agents[i]) begin
+          fail($sformatf("one target: the broadcast round under mask %h did not invalidate agent %0d", mask,
+                         single_agents[i]));
+        end
+      end
+    end
+    reg_write_word(REG_AGENT_MASK_HI, 32'd0);
+
+    reg_write_word(REG_AGENT_MASK_LO, 32'd0);
+    line = fresh_line(4);
+    make_broadcast(line, 1);
+    request(OP_UPG, 2, line, key);
+    wait_quiet(sb.settle_cycles + 10);
+    request(OP_EVN, 2, line, key);
+
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = set_line(5, 204, i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      make_broadcast(lines[i], 1 + i);
+    end
+    request(OP_RDS, REQUESTER, lines[4], key);
+    if (outcome(key).response != RSP_RTY) begin
+      fail("zero targets: the miss with a broadcast victim was not retried");
+    end
+    wait_quiet(sb.settle_cycles + 10);
+    request(OP_RDS, REQUESTER, lines[4], key);
+    if (outcome(key).response != RSP_GS) begin
+      fail("zero targets: the victim's way was not freed");
+    end
+    reg_write_word(REG_AGENT_MASK_LO, DIRECTED_MASK[31:0]);
+    reg_write_word(REG_AGENT_MASK_HI, DIRECTED_MASK[63:32]);
+  endtask
+
+  // parity errors injected on each half
+  task automatic directed_parity();
+    logic [ADDR_W-1:0] line;
+    logic [ADDR_W-1:0] other;
+    int key;
+
+    // tag half: the way is dropped and taken again
+    reg_write_word(REG_PARITY_LOG, 0);
+    reg_write_word(REG_PARITY_INJECT, 32'h23);
+    reg_check(REG_PARITY_INJECT, "parity tag half armed");
+    line = fresh_line(2);
+    request(OP_RDS, 1, line, key);
+    reg_check(REG_PARITY_INJECT, "parity tag half disarmed");
+    request(OP_RDS, 2, line, key);
+    reg_expect(REG_PARITY_LOG, 32'h9000_0000 | (32'd2 << 10) | (32'(addr_set(line)) << 2), "parity tag half log");
+    reg_check(REG_CNT_PARITY, "parity tag half count");
+    request(OP_RDX, PROBE, line, key);
+    if (outcome(key).targets != 64'd1 << 2) begin
+      fail("parity tag half: the dropped sharer is still invalidated");
+    end
+
+    // pointer half: the entry becomes broadcast
+    reg_write_word(REG_PARITY_LOG, 0);
+    line = fresh_line(5);
+    request(OP_RDS, 1, line, key);
+    reg_write_word(REG_PARITY_INJECT, 32'h55);
+    request(OP_RDS, 2, line, key);
+    reg_check(REG_PARITY_INJECT, "parity pointer half disarmed");
+    request(OP_RDS, 3, line, key);
+    reg_expect(REG_PARITY_LOG, 32'ha000_0000 | (32'd5 << 10) | (32'(addr_set(line)) << 2), "parity pointer half log");
+    request(OP_RDX, 4, line, key);
+    if (!outcome(key).broadcast) begin
+      fail("parity pointer half: the repaired entry did not broadcast");
+    end
+
+    // both halves, on another way of the set, found by an op to a different line
+    line = set_line(4, 205, 0);
+    other = set_line(4, 205, 1);
+    request(OP_RDS, 1, line, key);
+    reg_write_word(REG_PARITY_INJECT, 32'h47);
+    request(OP_RDS, 2, other, key);
+    reg_write_word(REG_PARITY_LOG, 0);
+    request(OP_RDS, 3, line, key);
+    reg_expect(REG_PARITY_LOG, 32'hb000_0000 | (32'd4 << 10) | (32'd205 << 2) | 32'd1, "parity both halves log");
+    reg_check(REG_CNT_PARITY, "parity count");
+    request(OP_RDS, 4, other, key);
+    if (outcome(key).response != RSP_GS) begin
+      fail("parity both halves: the dropped way was not taken again");
+    end
+
+    // a later error while the log is valid sets overflow and keeps the fields
+    reg_write_word(REG_PARITY_INJECT, 32'h45);
+    request(OP_RDS, 5, other, key);
+    request(OP_RDS, 6, line, key);
+    reg_expect(REG_PARITY_LOG, 32'hf000_0000 | (32'd4 << 10) | (32'd205 << 2) | 32'd1, "parity overflow");
+    request(OP_RDX, PROBE, other, key);
+    if (!outcome(key).broadcast) begin
+      fail("parity overflow: the repaired entry did not broadcast");
+    end
+
+    // an injection on a busy entry is found by the completion
+    line = fresh_line(3);
+    request(OP_RDX, 1, line, key);
+    reg_write_word(REG_PARITY_INJECT, 32'h33);
+    request(OP_RDX, 2, line, key);
+    request(OP_RDS, 3, line, key);
+    check_counters("parity");
+
+    // every bank: an error on way 3 found by an op on way 0 and repaired once, and a busy line
+    // dropped by a tag-half error before its completion
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [ADDR_W-1:0] ways [WAYS];
+      logic [1:0] half;
+      half = 2'(1 + bank % 3);
+      for (int w = 0; w < WAYS; w++) begin
+        ways[w] = set_line(bank, 206, w);
+        request(OP_RDS, 1 + w, ways[w], key);
+      end
+      reg_write_word(REG_PARITY_LOG, 0);
+      reg_write_word(REG_PARITY_INJECT, 32'(1 | (half << 1) | (bank << 4)));
+      request(OP_RDS, 5, ways[3], key);
+      request(OP_RDS, 6, ways[0], key);
+      reg_expect(REG_PARITY_LOG, {1'b1, 1'b0, half, 15'd0, 3'(bank), 8'd206, 2'd3},
+                 $sformatf("parity log of bank %0d", bank));
+      request(OP_RDS, 7, ways[1], key);
+      reg_check(REG_CNT_PARITY, $sformatf("parity repair written back in bank %0d", bank));
+
+      line = fresh_line(bank);
+      request(OP_RDX, 1, line, key);
+      reg_write_word(REG_PARITY_INJECT, 32'(3 | (bank << 4)));
+      request(OP_RDX, 2, line, key);
+      request(OP_RDS, 3, line, key);
+      request(OP_RDX, PROBE, line, key);
+      if (outcome(key).targets != 64'd1 << 3) begin
+        fail($sformatf("parity in bank %0d: the dropped busy line was written at its completion", bank));
+      end
+    end
+    check_counters("parity in every bank");
+    reg_write_word(REG_PARITY_LOG, 0);
+  endtask
+
+  task automatic test_directed();
+    sb.strict = 1'b1;
+    directed_matrix();
+    check_counters("matrix");
+    directed_victim();
+    directed_dual_acks();
+    directed_zero_targets();
+    directed_parity();
+    directed_mask_write();
+    directed_records_full();
+    check_counters("directed");
+    $display("FIGURE directed_latency_max_cycles %0d", sb.latency_max);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // traffic runs
+  //--------------------------------------------------------------------------------------------------
+  task automatic drain(string what);
+    traffic_on = 1'b0;
+    wait_quiet(sb.settle_cycles + 20, 40000);
+    check_counters(what);
+  endtask
+
+  task automatic test_random();
+    logic [63:0] mask;
+    int target;
+    // Odd seeds enable most agents. Even seeds enable one, so that its broadcast rounds find no
+    // target.
+    if (seed % 2 == 1) begin
+      mask = {sb.rng.next(), sb.rng.next()} | {sb.rng.next(), sb.rng.next()} | 64'h3;
+    end else begin
+      mask = '0;
+      mask[sb.rng.below(64)] = 1'b1;
+    end
+    reg_write_word(REG_AGENT_MASK_LO, mask[31:0]);
+    reg_write_word(REG_AGENT_MASK_HI, mask[63:32]);
+    sb.strict = 1'b0;
+    sb.traffic = TRAFFIC_RANDOM;
+    sb.race_permille = 150;
+    sb.ack_delay = 2;
+    sb.ack_jitter = 90;
+    target = requests_sent + 8000;
+    traffic_on = 1'b1;
+
+    // Phases of slow partners run the block out of response and invalidation credits.
+    while (requests_sent < target) begin
+      consume_max = (sb.rng.below(3) == 0) ? 40 : 4;
+      cycles(300);
+    end
+    drain("random");
+    $display("random: %0d requests, %0d back-invalidations, %0d eviction notices during rounds, %0d rounds without target, latency %0d to %0d",
+             requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
+  endtask
+
+  // Workload: uniform addresses over all banks and sets, four lines a set, agents ack after a fixed delay
+  task automatic run_workload(string name, int invalidating_permille, int broadcast_permille, int lines_per_set,
+                              int warmup, int window);
+    real bank_rate;
+    real broadcast_share;
+    real invalidating_share;
+    real ack_use;
+    real retry_share;
+    realtime window_start_ns;
+    realtime window_end_ns;
+    sb.strict = 1'b0;
+    sb.traffic = TRAFFIC_WORKLOAD;
+    sb.invalidating_permille = invalidating_permille;
+    sb.broadcast_permille = broadcast_permille;
+    sb.lines_per_set = lines_per_set;
+    sb.all_wide = lines_per_set == 1;
+    sb.ack_delay = 100;
+    sb.ack_jitter = 0;
+    consume_max = 0;
+    sb.window_start = edge_count + warmup;
+    sb.window_end = sb.window_start + window;
+    sb.clear_statistics();
+    traffic_on = 1'b1;
+    cycles(warmup);
+    window_start_ns = $realtime;
+    cycles(window);
+    window_end_ns = $realtime;
+    drain(name);
+    bank_rate = real'(sb.stat_lookups) / (real'(BANKS) * real'(window));
+    broadcast_share = real'(sb.stat_broadcasts) / real'(sb.stat_rounds > 0 ? sb.stat_rounds : 1);
+    invalidating_share = real'(sb.stat_rounds) / real'(sb.stat_lookups + sb.stat_retries);
+    ack_use = real'(sb.stat_acks) / (2.0 * real'(window));
+    retry_share = real'(sb.stat_retries) / real'(sb.stat_lookups + sb.stat_retries);
+    $display("%s: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles", name,
+             sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
+             window);
+    if (name == "workload") begin
+      $display("FIGURE sustained_lookups_per_bank_cycle %0.4f", bank_rate);
+      $display("FIGURE workload_broadcast_round_share %0.4f", broadcast_share);
+      $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
+      $display("FIGURE workload_ack_link_use %0.4f", ack_use);
+      $display("FIGURE workload_retry_share %0.4f", retry_share);
+      $display("FIGURE workload_ack_delay_cycles %0d", sb.ack_delay);
+      $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
+      $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
+      if (bank_rate < 0.225) begin
+        fail($sformatf("sustained %0.4f lookups per bank and cycle, below 0.225", bank_rate));
+      end
+      if (invalidating_share > 0.125) begin
+        fail($sformatf("workload invalidating share %0.4f is above one in eight", invalidating_share));
+      end
+    end else begin
+      $display("FIGURE broadcast_heavy_lookups_per_bank_cycle %0.4f", bank_rate);
+      $display("FIGURE broadcast_heavy_broadcast_round_share %0.4f", broadcast_share);
+      $display("FIGURE broadcast_heavy_ack_link_use %0.4f", ack_use);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // resets
+  //--------------------------------------------------------------------------------------------------
+  task automatic random_traffic(int length);
+    sb.strict = 1'b0;
+    sb.traffic = TRAFFIC_RANDOM;
+    sb.ack_delay = 20;
+    sb.ack_jitter = 100;
+    traffic_on = 1'b1;
+    cycles(length);
+  endtask
+
+  // first request in the cycle after the first credit
+  task automatic first_request_after_reset();
+    int key;
+    logic [ADDR_W-1:0] line;
+    line = fresh_line(0);
+    key = queue_request(OP_RDS, 1, line, 0);
+    bring_up(64'hffff_ffff_ffff_ffff);
+    wait_quiet();
+    if (!outcome(key).done || outcome(key).response != RSP_GS) begin
+      fail("first request after reset was not granted");
+    end
+    if (outcome(key).capture != first_credit_edge + 1) begin
+      fail($sformatf("first request after reset captured at edge %0d, first credit at %0d", outcome(key).capture,
+                     first_credit_edge));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int stale_before;
+    int key;
+    int old_epoch;
+    logic [ADDR_W-1:0] line;
+
+    // core reset alone in mid-traffic
+    random_traffic(3000);
+    if (sb.rounds.size() == 0) begin
+      fail("resets: no round open at the core reset");
+    end
+    old_epoch = int'(sb.model.epoch);
+    core_reset(12);
+    if (sb.model.epoch != (old_epoch + 1) % 1024) begin
+      fail("resets: the model's epoch did not advance");
+    end
+    fork
+      begin
+        // acks during the sweep are ignored and not counted
+        cycles(60);
+        for (int i = 0; i < 6; i++) begin
+          raw_acks.push_back({10'(old_epoch), 6'(i)});
+          raw_counted.push_back(1'b0);
+        end
+      end
+      begin
+        // a register access raised in the first reg_clk cycle after the release completes after the sweep
+        reg_expect(REG_STATUS, {6'd0, 10'(sb.model.epoch), 16'h0001}, "status after core reset");
+      end
+    join
+    first_request_after_reset();
+    cycles(200);
+    $display("resets: epoch %0d after the core reset, %0d stale acks counted", sb.model.epoch, sb.model.cnt_stale);
+    reg_check(REG_CNT_STALE_ACKS, "old-epoch acks after the sweep");
+    if (sb.model.cnt_stale == 0) begin
+      fail("resets: no old-epoch ack was sent after the sweep");
+    end
+
+    // a late old-epoch ack naming a new round's record is dropped
+    line = fresh_line(3);
+    request(OP_RDX, 5, line, key);
+    sb.hold_agent[5] = 1'b1;
+    key = queue_request(OP_RDX, 6, line, 0);
+    wait_observed(key);
+    raw_acks.push_back({10'(old_epoch), 6'(outcome(key).record)});
+    raw_counted.push_back(1'b1);
+    cycles(150);
+    if (outcome(key).done) begin
+      fail("resets: an old-epoch ack completed a new round");
+    end
+    sb.hold_agent[5] = 1'b0;
+    wait_quiet();
+    reg_check(REG_CNT_STALE_ACKS, "stale ack to an open record");
+    reg_check(REG_STATUS, "status after the core reset");
+
+    // two core resets in quick succession: the epoch advances once
+    // A register write open across both resets is performed after the sweep.
+    random_traffic(1500);
+    old_epoch = int'(sb.model.epoch);
+    fork
+      reg_write_word(REG_AGENT_MASK_HI, 32'h0f0f_0001);
+      begin
+        repeat (2) @(negedge reg_clk);
+        core_reset(10);
+        cycles(40);
+        core_reset(10);
+      end
+    join
+    if (sb.model.epoch != (old_epoch + 1) % 1024) begin
+      fail("resets: the model's epoch did not advance exactly once");
+    end
+    reg_check(REG_STATUS, "status after two core resets");
+    reg_check(REG_AGENT_MASK_HI, "register write held across two core resets");
+    first_request_after_reset();
+    cycles(300);
+    reg_check(REG_CNT_STALE_ACKS, "old-epoch acks after two core resets");
+    line = fresh_line(1);
+    request(OP_RDX, 5, line, key);
+    request(OP_RDS, 6, line, key);
+    if (!outcome(key).round) begin
+      fail("resets: no round after two core resets");
+    end
+
+    // register reset alone in mid-access; the core completes the write with its held values
+    random_traffic(800);
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = 4'(REG_PARITY_INJECT);
+    reg_wdata = 32'h0000_0070;
+    reg_req = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_monitor = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_quiet = 1'b1;
+    repeat (3) @(negedge reg_clk);
+    reg_quiet = 1'b0;
+    reg_rst_n = 1'b1;
+    sb.model.reg_write(REG_PARITY_INJECT, 32'h0000_0070);
+    fork
+      begin
+        repeat (4) @(negedge reg_clk);
+        reg_monitor = 1'b1;
+      end
+    join_none
+    reg_check(REG_PARITY_INJECT, "write held across a register reset");
+    reg_check(REG_CONTROL, "control after a register reset");
+    reg_check(REG_AGENT_MASK_LO, "mask after a register reset");
+    reg_check(REG_STATUS, "status after a register reset");
+    cycles(400);
+    drain("resets");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // register port
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_regport();
+    logic [31:0] patterns [4];
+    int key;
+    logic [ADDR_W-1:0] line;
+    patterns = '{32'ha5a5_5a5a, 32'h5a5a_a5a5, 32'hffff_ffff, 32'h0000_0000};
+
+    // reset values, read-only registers and unused addresses
+    for (int addr = 0; addr < 16; addr++) begin
+      reg_check(addr, "reset value");
+    end
+    for (int addr = 0; addr < 16; addr++) begin
+      if (addr == REG_STATUS || addr >= 12) begin
+        reg_write_word(addr, 32'hffff_ffff);
+        reg_check(addr, "read-only register after a write");
+      end
+    end
+
+    // read-write registers
+    foreach (patterns[i]) begin
+      reg_write_word(REG_CONTROL, patterns[i] & 32'hffff_fffe);
+      reg_check(REG_CONTROL, "control");
+      reg_write_word(REG_AGENT_MASK_LO, patterns[i]);
+      reg_check(REG_AGENT_MASK_LO, "mask lo");
+      reg_write_word(REG_AGENT_MASK_HI, ~patterns[i]);
+      reg_check(REG_AGENT_MASK_HI, "mask hi");
+      reg_check(REG_STATUS, "status with mask words written");
+      reg_write_word(REG_PARITY_INJECT, patterns[i] & 32'hffff_fffe);
+      reg_check(REG_PARITY_INJECT, "parity inject");
+    end
+    reg_write_word(REG_PARITY_INJECT, 0);
+
+    // enable
+    bring_up(64'hffff_ffff_ffff_ffff);
+    reg_check(REG_STATUS, "status when accepting");
+    reg_check(REG_CONTROL, "control when accepting");
+
+    // counters count and clear on write
+    for (int i = 0; i < 6; i++) begin
+      line = fresh_line(i);
+      request(OP_RDS, 1, line, key);
+      request(OP_RDS, 2, line, key);
+      request(OP_RDX, 3, line, key);
+      request(OP_EVN, 3, line, key);
+    end
+    line = fresh_line(5);
+    make_broadcast(line, 1);
+    request(OP_RDX, 8, line, key);
+    sb.hold_agent[8] = 1'b1;
+    key = queue_request(OP_RDX, 9, line, 0);
+    wait_observed(key);
+    key = queue_request(OP_RDS, 10, line, 1);
+    wait_observed(key);
+    sb.hold_agent[8] = 1'b0;
+    wait_quiet();
+    check_counters("counters");
+    for (int addr = REG_CNT_LOOKUPS; addr <= REG_CNT_PARITY; addr++) begin
+      logic [31:0] data;
+      reg_read_word(addr, data);
+      if (addr != REG_CNT_STALE_ACKS && addr != REG_CNT_PARITY && data == 0) begin
+        fail($sformatf("counter %0d did not count", addr));
+      end
+      reg_write_word(addr, 32'h1234_5678);
+      reg_check(addr, "counter after a write");
+    end
+
+    // credits are held back while ENABLE is clear
+    sb.strict = 1'b0;
+    sb.traffic = TRAFFIC_WORKLOAD;
+    sb.ack_delay = 30;
+    traffic_on = 1'b1;
+    cycles(300);
+    reg_write_word(REG_CONTROL, 0);
+    reg_check(REG_STATUS, "status with ENABLE clear");
+    cycles(100);
+    if (req_credits[0] != 0 || req_credits[1] != 0) begin
+      fail("regport: credits returned while ENABLE is clear");
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+    if (req_credits[0] != 0 || req_credits[1] != 0) begin
+      fail("regport: credits returned while ENABLE is clear");
+    end
+    reg_write_word(REG_CONTROL, 1);
+    cycles(40);
+    if (req_credits[0] != REQ_CREDITS || req_credits[1] != REQ_CREDITS) begin
+      fail($sformatf("regport: %0d and %0d credits after ENABLE returned", req_credits[0], req_credits[1]));
+    end
+
+    // an access whose request stays high after the acknowledge
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = 4'(REG_AGENT_MASK_HI);
+    reg_req = 1'b1;
+    repeat (20) @(negedge reg_clk);
+    if (!reg_ack || reg_rdata != sb.model.mask[63:32]) begin
+      fail("regport: a held request lost its acknowledge or data");
+    end
+    reg_req = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    drain("regport");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  initial begin
+    int limit_us;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    req_valid = 2'b00;
+    req_flit[0] = '0;
+    req_flit[1] = '0;
+    rsp_credit = 2'b00;
+    inv_credit = 1'b0;
+    ack_valid = 2'b00;
+    ack_flit[0] = '0;
+    ack_flit[1] = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    errors = 0;
+    links_up = 1'b0;
+    outputs_quiet = 1'b0;
+    core_swept = 1'b0;
+    release_edge = 0;
+    rsp_depth = 8;
+    inv_depth = 8;
+    consume_max = 0;
+    mask_due = 1'b0;
+    traffic_on = 1'b0;
+    acks_on = 1'b0;
+    acks_counted = 1'b0;
+    first_credit_edge = -1;
+    same_record_pairs = 0;
+    requests_sent = 0;
+    reg_monitor = 1'b0;
+    reg_quiet = 1'b0;
+    reg_req_seen = 1'b0;
+    reg_ack_seen = 1'b0;
+    reg_rdata_seen = '0;
+    line_counter = 0;
+    foreach (fresh_count[b]) begin
+      fresh_count[b] = 0;
+    end
+    next_link = 0;
+    for (int l = 0; l < 2; l++) begin
+      req_credits[l] = 0;
+      rsp_credits[l] = 0;
+      rsp_owed[l] = 0;
+      rsp_credit_driven[l] = 1'b0;
+    end
+    inv_credits = 0;
+    inv_owed = 0;
+    inv_credit_driven = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    sb = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    noise = new(longint'(seed) + 77);
+    sb.trace = $test$plusargs("trace");
+    if (test_name == "random") begin
+      rsp_depth = 1 + sb.rng.below(4);
+      inv_depth = 2 + sb.rng.below(3);
+    end
+
+    limit_us = (test_name == "directed") ? 150 : 80;
+    fork
+      begin
+        #(longint'(limit_us) * 1000);
+        $display("BENCH FAIL: watchdog after %0d us in test %s", limit_us, test_name);
+        $finish;
+      end
+    join_none
+
+    $display("test %s seed %0d, core period %0.3f ns, response depth %0d, invalidation depth %0d", test_name,
+             seed, period_ns, rsp_depth, inv_depth);
+    // cold reset, then the 256-cycle sweep
+    cold_reset();
+    cycles(300);
+    core_swept = 1'b1;
+    case (test_name)
+      "regport": begin
+        test_regport();
+      end
+      "resets": begin
+        bring_up(64'hffff_ffff_ffff_ffff);
+        test_resets();
+      end
+      default: begin
+        bring_up((test_name == "directed") ? DIRECTED_MASK : 64'hffff_ffff_ffff_ffff);
+        case (test_name)
+          "latency": test_latency();
+          "directed": test_directed();
+          "random": test_random();
+          "workload": run_workload("workload", 115, 1000, WAYS, 10000, 8000);
+          "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+    endcase
+
+    $display("FIGURE cycles %0d", edge_count);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+    end
+    $finish;
+  end
+
+endmodule
