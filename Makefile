@@ -51,7 +51,7 @@ bench:
 	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-mutants
+	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out build/signoff-early
