@@ -39,6 +39,7 @@ $(SYNTH_NETLIST): build/stamps/synth.sha
 
 # Floorplan, scan, power grid, placement, clock tree and routing
 include flow/pnr.mk
+include flow/route.mk
 
 # Own checks beside sign-off
 include flow/checks.mk

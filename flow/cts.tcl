@@ -1,0 +1,421 @@
+# Clock tree: a trunk along the middle strip, a branch into each bank channel
+
+set_thread_count $::env(NUM_THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(PNR_DIR)/3_place.odb
+
+# Corners
+source $platform/liberty_suppressions.tcl
+source flow/liberty.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  read_libraries $corner $corner
+}
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_flow_dont_use
+
+# The platform's clock estimate is 51 ohm/um. The tree is routed on M4 to M7, and M5 is close
+# to their mean.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {$value / 1000.0}]
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Banks by query
+# The bank index is the generate index of dir_bank. The north row lies above the die's middle.
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set bank_macros [dict create]
+set record_macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "fakeram_256x128"} {
+    if {![regexp {bank\[([0-9]+)\]} [plain_name [$inst getName]] -> bank]} {
+      error "no bank index in [$inst getName]"
+    }
+    dict lappend bank_macros $bank $inst
+  } elseif {$master_name eq "fakeregfile_64x64"} {
+    lappend record_macros $inst
+  }
+}
+
+# Middle strip and bank columns
+# A column is one north bank over one south bank. Its channel centre is where the branches rise,
+# and its edges are the backs of its outer macros.
+set middle_low 0
+set middle_high [$die yMax]
+set channels [dict create]
+dict for {bank macros} $bank_macros {
+  set west [lindex [lsort -integer -index 0 [lmap m $macros {list [[$m getBBox] xMin] $m}]] 0 1]
+  set east [lindex [lsort -integer -index 0 [lmap m $macros {list [[$m getBBox] xMin] $m}]] 1 1]
+  set channel_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  if {[[$west getBBox] yMin] > $die_middle} {
+    set middle_high [expr {min($middle_high, [[$west getBBox] yMin])}]
+    set row north
+  } else {
+    set middle_low [expr {max($middle_low, [[$west getBBox] yMax])}]
+    set row south
+  }
+  dict set channels $bank [list $row $channel_x [[$west getBBox] xMin] [[$east getBBox] xMax]]
+}
+set trunk_y [expr {($middle_low + $middle_high) / 2}]
+set columns {}
+dict for {bank channel} $channels {
+  lassign $channel row channel_x west_x east_x
+  if {$row eq "north"} {
+    lappend columns [list $channel_x $west_x $east_x $bank]
+  }
+}
+set columns [lsort -integer -index 0 $columns]
+dict for {bank channel} $channels {
+  lassign $channel row channel_x
+  if {$row eq "south"} {
+    set index [lsearch -integer -index 0 $columns $channel_x]
+    if {$index < 0} {
+      error "bank $bank has no north bank above its channel"
+    }
+    lset columns $index [concat [lindex $columns $index] $bank]
+  }
+}
+puts [format "Middle strip %.3f to %.3f um, trunk at y %.3f um" \
+  [microns $middle_low] [microns $middle_high] [microns $trunk_y]]
+
+proc column_of {x} {
+  global columns
+  set index 0
+  foreach column [lrange $columns 0 end-1] {
+    set next [lindex $columns [expr {$index + 1}]]
+    if {$x < ([lindex $column 2] + [lindex $next 1]) / 2} {
+      return $index
+    }
+    incr index
+  }
+  return $index
+}
+
+# Macro clock pins
+# They come off the clock before the tree is built, so that the builder does not give them a
+# macro tree of their own. They are hung on their bank's branch afterwards.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "Macro clock pins taken off core_clk: [llength $macro_clock_pins]"
+
+# Trunk
+# The port is at the west end of the middle strip. A root buffer there drives the trunk east to
+# the centre buffer, which drives one tap at each column's channel mouth, so every column is the
+# same two trunk buffers from the root. Each tap drives a branch north, a branch south and the
+# middle strip's sinks in its column.
+proc add_clock_buffer {name master_name x y input_net} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+set port_y [lindex [center [lindex [[$block findBTerm core_clk] getBPins] 0]] 1]
+set center_x [lindex [lindex $columns [expr {[llength $columns] / 2}]] 0]
+set root_net [add_clock_buffer clock_root BUFx16f_ASAP7_75t_L 3000 $port_y $core_clock_net]
+set center_net [add_clock_buffer clock_center BUFx16f_ASAP7_75t_L $center_x $trunk_y $root_net]
+
+# Column taps and their branches
+set tap_nets [dict create]
+set index 0
+foreach column $columns {
+  lassign $column channel_x west_x east_x north_bank south_bank
+  set column_net [add_clock_buffer clock_tap_$index BUFx12f_ASAP7_75t_L $channel_x $trunk_y $center_net]
+  dict set tap_nets $index north [add_clock_buffer clock_bank_$north_bank BUFx12f_ASAP7_75t_L \
+    $channel_x [expr {$middle_high - 1500}] $column_net]
+  dict set tap_nets $index south [add_clock_buffer clock_bank_$south_bank BUFx12f_ASAP7_75t_L \
+    $channel_x [expr {$middle_low + 1500}] $column_net]
+  dict set tap_nets $index middle [add_clock_buffer clock_middle_$index BUFx12f_ASAP7_75t_L \
+    $channel_x [expr {$trunk_y + 3000}] $column_net]
+  incr index
+}
+
+# Sinks to branches
+# A sink above the middle strip goes on its column's north branch, which runs up the bank channel
+# to the north strip, one below it on the south branch, and the rest on the column's middle tap.
+set moved 0
+foreach iterm [$core_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clock_root"} {
+    continue
+  }
+  lassign [center $inst] x y
+  set column [column_of $x]
+  if {$y >= $middle_high} {
+    set branch north
+  } elseif {$y <= $middle_low} {
+    set branch south
+  } else {
+    set branch middle
+  }
+  $iterm disconnect
+  $iterm connect [dict get $tap_nets $column $branch]
+  incr moved
+}
+puts "Clock sinks moved to the branches: $moved"
+
+# Tree below the branches
+# The builder gets the branch nets and every gated clock net by name, so that it leaves the trunk
+# above them as placed. A gated net that is not named gets no tree. reg_clk gets its own small
+# tree in the same call.
+set clock_nets {}
+dict for {column branches} $tap_nets {
+  dict for {branch net} $branches {
+    lappend clock_nets [$net getName]
+  }
+}
+lappend clock_nets [[[$block findBTerm reg_clk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_args [list -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
+  -clk_nets [join $clock_nets " "]]
+clock_tree_synthesis {*}$tree_args
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrival of a clock edge at a pin in one corner
+proc clock_arrival {pin_name corner} {
+  set pin [get_pins $pin_name]
+  sta::find_timing
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner && [string match "*clock prop*" [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc mean_arrival {pin_names corner} {
+  set sum 0.0
+  set count 0
+  foreach pin_name $pin_names {
+    set arrival [clock_arrival $pin_name $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Nets of a branch's tree above its clock gates
+proc branch_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set nets [concat $nets [branch_nets [$output getNet]]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+# Macro clocks
+# A fakeram_256x128 input has 50 ps of hold, and a flop's clock-to-output at FF is about 27 ps.
+# Each macro is therefore clocked about 40 ps ahead of the flops that drive it (27 + 40 - 50 - 8
+# ps of hold uncertainty leaves 9 ps), which saves several hold buffers on each of its inputs.
+# Its own buffer beside the clock pin is fed from the net of the branch whose arrival at FF
+# comes nearest to that. The flop-to-macro paths have setup slack to give, and the read paths
+# gain the same.
+set macro_lead 40.0
+proc hang_macros {label macros branch_net} {
+  global db block macro_lead macro_clock_pins
+  set inputs {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch $macro_clock_pins $iterm] < 0} {
+        lappend inputs [plain_name [$macro getName]]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set launch_pins {}
+  foreach inst [get_fanin -to [get_pins $inputs] -flat -startpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      lappend launch_pins [get_full_name $clock_pin]
+    }
+  }
+  set target [expr {[mean_arrival $launch_pins FF] - $macro_lead}]
+
+  # One buffer for each macro, placed at its clock pin and fed first from the branch net
+  set buffers {}
+  foreach macro $macros {
+    set name clock_macro_[string map {. _ [ "" ] ""} [plain_name [$macro getName]]]
+    regsub {_macro$} $name "" name
+    set macro_pins {}
+    foreach iterm $macro_clock_pins {
+      if {[$iterm getInst] eq $macro} {
+        lappend macro_pins $iterm
+      }
+    }
+    lassign [[lindex $macro_pins 0] getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] $name]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch_net
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    [$buffer findITerm Y] connect $output_net
+    foreach iterm $macro_pins {
+      $iterm connect $output_net
+    }
+    lappend buffers $buffer
+  }
+
+  # The buffer's own delay, measured once, then the best net of the branch
+  set first_pin [plain_name [[lindex $buffers 0] getName]]/Y
+  set buffer_delay [expr {[clock_arrival $first_pin FF] - [clock_arrival [driver_pin $branch_net] FF]}]
+  set best $branch_net
+  set best_error ""
+  foreach net [branch_nets $branch_net] {
+    set arrival [clock_arrival [driver_pin $net] FF]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival + $buffer_delay - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+  set macro_pins [lmap buffer $buffers {string cat [plain_name [$buffer getName]]/Y}]
+  puts [format "%s: macros at %.1f ps (FF) and %.1f ps (SS), their launching flops at %.1f and %.1f, from net %s" \
+    $label [mean_arrival $macro_pins FF] [mean_arrival $macro_pins SS] \
+    [mean_arrival $launch_pins FF] [mean_arrival $launch_pins SS] [$best getName]]
+}
+
+dict for {bank macros} $bank_macros {
+  set index [column_of [lindex [center [lindex $macros 0]] 0]]
+  set branch [lindex [dict get $channels $bank] 0]
+  hang_macros "bank $bank" $macros [dict get $tap_nets $index $branch]
+}
+set record_column [column_of [lindex [center [lindex $record_macros 0]] 0]]
+hang_macros "records" $record_macros [dict get $tap_nets $record_column middle]
+
+# Budgets from the built tree
+# With the tree built the SDC counts the port budgets from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+detailed_placement
+
+estimate_parasitics -placement
+set report $::env(PNR_DIR)/4_cts_timing.rpt
+tee -file $report {report_clock_skew}
+tee -append -file $report {report_clock_latency}
+
+# Register clock latency
+# report_clock_skew also counts the clock gates, whose clock pins lead their registers by design,
+# so the spread is given over the core_clk registers alone.
+proc register_latency {stage} {
+  foreach corner {SS FF} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match *.macro/* $name]} {
+        lappend arrivals [clock_arrival $name $corner]
+      }
+    }
+    set arrivals [lsort -real [lsearch -all -inline -not $arrivals ""]]
+    set count [llength $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    puts [format "%s %s: %d registers, latency min %.1f mean %.1f max %.1f ps, 5%% to 95%% %.1f to %.1f ps" \
+      $stage $corner $count [lindex $arrivals 0] [expr {$sum / $count}] [lindex $arrivals end] \
+      [lindex $arrivals [expr {int(0.05 * $count)}]] [lindex $arrivals [expr {int(0.95 * $count)}]]]
+  }
+}
+
+proc corner_summary {stage} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+tee -append -file $report {register_latency "Tree"}
+tee -append -file $report {corner_summary "Before repair"}
+
+# Repair
+# Setup is met at SS and hold at both corners. The hold margin covers the difference between
+# these estimates and the extracted layout.
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100
+set cells_after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 15
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+tee -append -file $report {corner_summary "After repair"}
+set added "Cells added by setup repair: [expr {$cells_after_setup - $cells_before}], hold buffers: $hold_buffers"
+tee -append -file $report [list puts $added]
+tee -append -file $report {register_latency "After repair"}
+tee -append -file $report {report_clock_skew}
+tee -append -file $report {report_checks -path_delay max -scenes SS -group_path_count 10 -format summary}
+tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_count 10 -format summary}
+tee -append -file $report {report_checks -path_delay max -scenes SS -fields {slew cap fanout} -format full_clock_expanded}
+tee -append -file $report {report_checks -path_delay min -scenes FF -format full_clock_expanded}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_db $::env(PNR_DIR)/4_cts.odb

@@ -1,0 +1,46 @@
+# Clock tree, routing, finishing and GDS (included by the top Makefile after pnr.mk)
+
+.PHONY: cts route finish gds
+
+CTS_ODB := $(PNR_DIR)/4_cts.odb
+GRT_ODB := $(PNR_DIR)/5_1_grt.odb
+ROUTED_ODB := $(PNR_DIR)/5_2_route.odb
+FINAL_DEF := $(PNR_DIR)/6_final.def
+PNR_CLEAN += build/stamps/cts.sha build/stamps/route.sha build/stamps/finish.sha build/stamps/gds.sha
+
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+finish: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+build/stamps/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(CTS_ODB): build/stamps/cts.sha
+	$(call openroad_stage,cts)
+
+# Global and detailed routing run in one session, which writes 5_1_grt.odb on the way and stops
+# there if global routing leaves overflow.
+build/stamps/route.sha: $(CTS_ODB) flow/route.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(ROUTED_ODB): build/stamps/route.sha
+	$(call openroad_stage,route)
+
+$(GRT_ODB): $(ROUTED_ODB)
+
+build/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl
+	$(content_stamp)
+
+$(FINAL_ODB): build/stamps/finish.sha
+	$(call openroad_stage,finish)
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+build/stamps/gds.sha: $(FINAL_DEF) flow/gds.py
+	$(content_stamp)
+
+$(FINAL_GDS): build/stamps/gds.sha
+	TIMEFORMAT="gds: %0R s"; time klayout -zz -r flow/gds.py \
+	  -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
