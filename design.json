@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=latency",
       "+test=directed",
+      "+test=arbitration",
       "+test=regport",
       "+test=resets",
       "+test=random +seed=1",

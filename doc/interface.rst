@@ -585,6 +585,9 @@ them, and the protocol model assumes them.
     that is when the agents and the multicast engine are reset as well.
 12. The register requester follows the four-phase rules and returns its own
     handshake to idle at ``reg_rst_n``.
+13. Agents take every response and invalidation without waiting for anything,
+    because a held ack waits for a response (rule 7), and a response that waited
+    for an ack could then never arrive.
 
 Where requests meet
 ===================
@@ -616,8 +619,8 @@ Where requests meet
      - The completion issues first. When the completion's set still has a write
        in flight, a request to a set without one may issue ahead of it.
    * - Responses of different banks
-     - Up to two leave per cycle, round robin over the banks, in no promised
-       order.
+     - Up to two leave per cycle, round robin over the banks. With every bank
+       waiting and one link with credit, they leave in cyclic bank order.
    * - Responses of one bank
      - At most one per cycle, in decision order, on ``rsp0`` or ``rsp1``. The
        grant of a round with no target leaves ahead of the responses of that

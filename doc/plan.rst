@@ -989,18 +989,37 @@ consistency of busy lines, records and ack counts, and that every round complete
 and every request is answered. It leaves out the bank pipeline, parity, the
 register port, credits and resets.
 
-The bank pipeline model is to follow one bank cycle by cycle from issue to XR
-with its queues, the issue rules, the macro write slot, the spare-record rule and
-the completion path, with only the stalls and bypasses stated here. It is to
-check that every op sees the writes of the earlier ops to its set, that a read
-and a write never meet on a macro, that no queue overflows, and that the pipeline
-does not deadlock. The message network beyond the block is left out.
+The bank pipeline model follows one bank cycle by cycle from issue to XR with its
+queues, the issue rules, the macro write slot, the spare-record rule and the
+completion path, with only the stalls and bypasses stated here. It checks that
+every op sees the writes of the earlier ops to its set, that a read and a write
+never meet on a macro, that no queue overflows, that a record is in exactly one
+place, and that the pipeline does not deadlock. The message network beyond the
+block is left out. Sizes, state counts and run times are in
+``model/murphi/README.rst``.
 
 Findings and decisions
 ----------------------
 
-.. note::
+The models found no fault in the decision tables or in the bank pipeline. Each
+check was seen to fail on a deliberately broken variant (no set-hazard stall, no
+write slot, no queue-space check, no spare rule). They did find three rules that
+the agents must keep, which are now obligations in interface.rst: an invalidation
+for a line with the agent's own RDS, RDX or UPG open is held until that response
+has been taken; an agent sends no new request for a line before the EACK of its
+own eviction notice; and agents take responses and invalidations without waiting.
 
-   The models are being written and their results are not yet in. Their findings,
-   the decisions taken while writing them, the exact sizes and what each leaves
-   out will be listed here, and each counterexample becomes a directed test.
+Decisions taken while writing them: the reset epoch is left out (no resets are
+modelled); the protocol model makes each decision, its XR step and each
+completion atomic; data values and UPG in the pipeline model are left out; a
+request may issue when the completion at the head is held only by the set hazard;
+``cpl_ready`` counts free completion slots after the current edge; and a record
+returns to the free list when its completion is delivered. Two concurrent rounds
+in the pipeline model are checked with one agent only, because the two-agent,
+two-record size did not finish within five minutes. Parity, mask writes, the
+crossbars, credits and the four-way victim choice are not modelled.
+
+Each counterexample of a broken variant is a directed case of ``+test=directed``
+(invalidation overtaking GU and GS, a request before its EACK, a completion meeting
+a request to its set, the write slot, response-queue space with no response
+credit, and a miss with no spare record).

@@ -78,3 +78,14 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - place-03.rst
+   * - ci-01
+     - c1d718a
+     - ``.ci/run`` in a clean clone with an empty HOME: bench, coverage, mutants, flow to
+       placement, early sign-off, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 17 min 20 s

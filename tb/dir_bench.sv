@@ -11,9 +11,17 @@ package dir_bench;
 
   typedef enum int {
     WAIT_DECISION,
+    WAIT_RESPONSE,
     WAIT_GRANT,
     WAIT_VICTIM_RETRY
   } progress_t;
+
+  // what a message from the block explains
+  typedef enum int {
+    EXPLAIN_RESPONSE,
+    EXPLAIN_ROUND,
+    EXPLAIN_VICTIM
+  } explain_t;
 
   typedef struct {
     opcode_t op;
@@ -31,6 +39,8 @@ package dir_bench;
     longint capture;
     progress_t progress;
     int round;
+    bit ordered;
+    rsp_type_t expected;
   } pending_t;
 
   typedef struct {
@@ -92,6 +102,7 @@ package dir_bench;
     bit done;
     bit observed;
     longint capture;
+    longint answered;
     rsp_type_t response;
     int latency;
     bit round;
@@ -203,6 +214,9 @@ package dir_bench;
     pending_t pending[int];
     int line_open[longint];
     int line_waiting[longint];
+    int agent_line_open[longint];
+    bit ordered;
+    int ordered_keys[$];
     int set_open[int];
     longint set_hold[int];
     round_t rounds[int];
@@ -242,6 +256,7 @@ package dir_bench;
       errors = 0;
       trace = 1'b0;
       strict = 1'b1;
+      ordered = 1'b0;
       alt_mask_valid = 1'b0;
       alt_mask = '0;
       // The ports do not show when a completion without a grant (back-invalidation, round without
@@ -352,6 +367,7 @@ package dir_bench;
       o.done = 1'b0;
       o.observed = 1'b0;
       o.capture = -1;
+      o.answered = -1;
       o.response = RSP_RTY;
       o.latency = -1;
       o.round = 1'b0;
@@ -379,7 +395,12 @@ package dir_bench;
       p.capture = capture;
       p.progress = WAIT_DECISION;
       p.round = -1;
+      p.ordered = ordered;
+      p.expected = RSP_RTY;
       pending[key] = p;
+      if (ordered) begin
+        ordered_keys.push_back(key);
+      end
       if (!line_open.exists(longint'(r.addr))) begin
         line_open[longint'(r.addr)] = 0;
       end
@@ -389,10 +410,15 @@ package dir_bench;
       end
       set_open[set_key(p.bank, p.set)]++;
       if (r.op != OP_EVN) begin
-        if (line_waiting.exists(longint'(r.addr))) begin
+        if (!line_waiting.exists(longint'(r.addr))) begin
+          line_waiting[longint'(r.addr)] = key;
+        end else if (!ordered) begin
           error($sformatf("bench sent two undecided requests to line %h", r.addr));
         end
-        line_waiting[longint'(r.addr)] = key;
+        if (agent_line_open.exists(agent_line(r.agent, r.addr))) begin
+          error($sformatf("bench sent agent %0d a second open request to line %h", r.agent, r.addr));
+        end
+        agent_line_open[agent_line(r.agent, r.addr)] = key;
       end
       clear_outcome(key);
       outcomes[key].capture = capture;
@@ -420,8 +446,68 @@ package dir_bench;
       if (line_waiting.exists(line) && line_waiting[line] == key) begin
         line_waiting.delete(line);
       end
+      if (agent_line_open.exists(agent_line(p.req.agent, p.req.addr)) &&
+          agent_line_open[agent_line(p.req.agent, p.req.addr)] == key) begin
+        agent_line_open.delete(agent_line(p.req.agent, p.req.addr));
+      end
+      if (p.ordered) begin
+        foreach (ordered_keys[i]) begin
+          if (ordered_keys[i] == key) begin
+            ordered_keys.delete(i);
+            break;
+          end
+        end
+      end
       race_open.delete(key);
       pending.delete(key);
+    endfunction
+
+    function longint agent_line(int agent, logic [ADDR_W-1:0] addr);
+      return (longint'(addr) << 6) | longint'(agent);
+    endfunction
+
+    // Requests sent in a known order (one link, one bank) are decided in that order. When a message
+    // explains one of them, the ones ahead of it in its set are decided first. Those must answer at
+    // once, and their responses, which can still wait in the block, are checked when they arrive.
+    function int settle_ahead(int skey, explain_t kind, int key, longint line, logic [TAG_W-1:0] victim_tag);
+      int order[$];
+      order = ordered_keys;
+      foreach (order[i]) begin
+        int k;
+        pending_t p;
+        decision_t d;
+        k = order[i];
+        if (!pending.exists(k)) begin
+          continue;
+        end
+        p = pending[k];
+        if (p.progress != WAIT_DECISION || set_key(p.bank, p.set) != skey) begin
+          continue;
+        end
+        if (kind == EXPLAIN_RESPONSE && k == key) begin
+          return k;
+        end
+        d = model.decide(p.bank, p.set, p.tag, p.req.op, p.req.agent, 1'b1, 1'b0);
+        if (kind == EXPLAIN_ROUND && p.req.op != OP_EVN && longint'(p.req.addr) == line && d.action == ACT_ROUND) begin
+          return k;
+        end
+        if (kind == EXPLAIN_VICTIM && d.action == ACT_VICTIM && d.round_tag == victim_tag) begin
+          return k;
+        end
+        if (d.action != ACT_RESPONSE) begin
+          error($sformatf("%s is decided ahead of a later message but needs a round", describe(p)));
+          return -1;
+        end
+        d = commit(p, 1'b1);
+        count_decision(d.response, 1'b0, 1'b0);
+        note($sformatf("decided ahead: %s expects %s", describe(p), rsp_name(d.response)));
+        pending[k].progress = WAIT_RESPONSE;
+        pending[k].expected = d.response;
+        if (line_waiting.exists(longint'(p.req.addr)) && line_waiting[longint'(p.req.addr)] == k) begin
+          line_waiting.delete(longint'(p.req.addr));
+        end
+      end
+      return -1;
     endfunction
 
     function void observe(int key, longint cycle);
@@ -551,13 +637,10 @@ package dir_bench;
           a.wait_key = -1;
           a.excess = 1'b0;
 
-          // A target with its own request open on the line acks once that request is answered.
-          if (line_waiting.exists(longint'(line_address(r.bank, r.set, r.tag)))) begin
-            int open_key;
-            open_key = line_waiting[longint'(line_address(r.bank, r.set, r.tag))];
-            if (pending[open_key].req.agent == agent) begin
-              a.wait_key = open_key;
-            end
+          // A target with its own RDS, RDX or UPG open on the line acks once that request is
+          // answered, even when the invalidation overtakes the response.
+          if (agent_line_open.exists(agent_line(agent, line_address(r.bank, r.set, r.tag)))) begin
+            a.wait_key = agent_line_open[agent_line(agent, line_address(r.bank, r.set, r.tag))];
           end
 
           if (a.wait_key < 0 && race_permille > 0 && rng.permille(race_permille) && !(agent == r.agent && !r.back_inv)) begin
@@ -657,6 +740,10 @@ package dir_bench;
       observe(key, cycle);
       outcomes[key].done = 1'b1;
       outcomes[key].response = f.kind;
+      outcomes[key].answered = cycle;
+      if (p.ordered && p.progress == WAIT_DECISION) begin
+        void'(settle_ahead(set_key(p.bank, p.set), EXPLAIN_RESPONSE, key, 0, '0));
+      end
 
       case (p.progress)
         WAIT_GRANT: begin
@@ -673,6 +760,12 @@ package dir_bench;
           end
           void'(model.complete(r.bank, r.set, r.way, r.tag, 1'b0, r.grant, r.agent));
           rounds.delete(p.round);
+        end
+
+        WAIT_RESPONSE: begin
+          if (f.kind != p.expected) begin
+            error($sformatf("%s answered %s, expected %s", describe(p), rsp_name(f.kind), rsp_name(p.expected)));
+          end
         end
 
         WAIT_VICTIM_RETRY: begin
@@ -796,11 +889,14 @@ package dir_bench;
         pending_t p;
         decision_t d;
         bit match;
-        if (!line_waiting.exists(longint'(h.addr))) begin
+        key = (ordered_keys.size() > 0) ? settle_ahead(skey, EXPLAIN_ROUND, -1, longint'(h.addr), '0) : -1;
+        if (key < 0 && !line_waiting.exists(longint'(h.addr))) begin
           error($sformatf("invalidation of line %h (targets %h) without a request to it", h.addr, targets));
           return;
         end
-        key = line_waiting[longint'(h.addr)];
+        if (key < 0) begin
+          key = line_waiting[longint'(h.addr)];
+        end
         p = pending[key];
         observe(key, cycle);
         d = model.decide(bank, set, tag, p.req.op, p.req.agent, 1'b1, 1'b0);
@@ -832,6 +928,9 @@ package dir_bench;
       end
 
       // back-invalidation
+      if (ordered_keys.size() > 0) begin
+        void'(settle_ahead(skey, EXPLAIN_VICTIM, -1, 0, tag));
+      end
       if (victim_waits.exists(skey)) begin
         victim_wait_t w;
         decision_t d;
@@ -979,6 +1078,8 @@ package dir_bench;
       pending.delete();
       line_open.delete();
       line_waiting.delete();
+      agent_line_open.delete();
+      ordered_keys.delete();
       set_open.delete();
       set_hold.delete();
       rounds.delete();

@@ -119,6 +119,13 @@ module dir_slice_tb;
   int inv_credits;
   int rsp_owed [2];
   int inv_owed;
+  bit rsp_hold [2];
+  int inv_credit_gap;
+  longint inv_credit_last;
+  bit rsp_logging;
+  int rsp_log_bank [$];
+  int rsp_log_link [$];
+  longint rsp_log_cycle [$];
   bit rsp_credit_driven [2];
   bit inv_credit_driven;
   int rsp_depth;
@@ -239,6 +246,13 @@ module dir_slice_tb;
             rsp_credits[l] = 0;
           end
           rsp_consumed[l].push_back(now + ((consume_max > 0) ? noise.below(consume_max + 1) : 0));
+          if (rsp_logging) begin
+            rsp_flit_t logged;
+            logged = rsp_flit_t'(rsp_flit[l]);
+            rsp_log_bank.push_back(int'(addr_bank(logged.addr)));
+            rsp_log_link.push_back(l);
+            rsp_log_cycle.push_back(now);
+          end
           sb.on_response(rsp_flit_t'(rsp_flit[l]), now);
         end
       end
@@ -316,16 +330,17 @@ module dir_slice_tb;
     // credits to the block, from the eighth cycle after the reset's release
     credits_allowed = links_up && now + 1 >= release_edge + 8;
     for (int l = 0; l < 2; l++) begin
-      rsp_credit_driven[l] = credits_allowed && rsp_owed[l] > 0;
+      rsp_credit_driven[l] = credits_allowed && rsp_owed[l] > 0 && !rsp_hold[l];
       rsp_credit[l] = rsp_credit_driven[l];
       if (rsp_credit_driven[l]) begin
         rsp_owed[l]--;
       end
     end
-    inv_credit_driven = credits_allowed && inv_owed > 0;
+    inv_credit_driven = credits_allowed && inv_owed > 0 && now + 1 >= inv_credit_last + inv_credit_gap;
     inv_credit = inv_credit_driven;
     if (inv_credit_driven) begin
       inv_owed--;
+      inv_credit_last = now + 1;
     end
 
   endfunction
@@ -909,9 +924,15 @@ module dir_slice_tb;
   // every record held by slow agents: new rounds are retried at once and mark nothing busy
   task automatic directed_records_full();
     logic [ADDR_W-1:0] lines [$];
+    logic [ADDR_W-1:0] full [5];
     int owners [$];
     int key;
     int tries;
+    longint invalidations_seen;
+    for (int i = 0; i < 5; i++) begin
+      full[i] = set_line(1, 209, i);
+    end
+    fill_set(full, 48);
     for (int i = 0; i < 96; i++) begin
       lines.push_back(fresh_line(i % BANKS));
       owners.push_back(1 + i % 40);
@@ -945,6 +966,24 @@ module dir_slice_tb;
       if (outcome(key).response != RSP_GS) begin
         fail($sformatf("records full: the retried line of bank %0d was left busy", i % BANKS));
       end
+    end
+
+    // Counterexample 7, no spare record. A miss to a full set is retried at once, starts no
+    // back-invalidation and leaves its victim as it was.
+    invalidations_seen = sb.stat_back_invalidations;
+    key = queue_request(OP_RDS, 55, full[4], 0);
+    wait_observed(key);
+    cycles(40);
+    if (outcome(key).response != RSP_RTY || outcome(key).latency > 7 || sb.stat_back_invalidations != invalidations_seen) begin
+      fail($sformatf("records full: the miss to a full set got %s after %0d cycles and %0d back-invalidations",
+                     rsp_name(outcome(key).response), outcome(key).latency,
+                     sb.stat_back_invalidations - invalidations_seen));
+    end
+    key = queue_request(OP_RDS, 56, full[0], 1);
+    wait_observed(key);
+    cycles(12);
+    if (outcome(key).response != RSP_GS) begin
+      fail("records full: the victim of the retried miss was left busy");
     end
     foreach (sb.hold_agent[i]) begin
       sb.hold_agent[i] = 1'b0;
@@ -1196,6 +1235,264 @@ module dir_slice_tb;
     reg_write_word(REG_PARITY_LOG, 0);
   endtask
 
+  //--------------------------------------------------------------------------------------------------
+  // counterexamples of the protocol and pipeline models
+  //--------------------------------------------------------------------------------------------------
+  localparam int HOLDER = 40;
+
+  // The response partners keep the credits of what they take, until the block has none left.
+  task automatic hold_responses();
+    rsp_hold[0] = 1'b1;
+    rsp_hold[1] = 1'b1;
+    cycles(4);
+    while (rsp_credits[0] + rsp_credits[1] > 0) begin
+      int fillers;
+      fillers = rsp_credits[0] + rsp_credits[1];
+      for (int i = 0; i < fillers; i++) begin
+        void'(queue_request(OP_EVN, 50, line_address(i % BANKS, 254, 26'h3f0_0000 + 26'(line_counter++)), i % 2));
+      end
+      wait_quiet(8);
+    end
+  endtask
+
+  task automatic release_responses();
+    rsp_hold[0] = 1'b0;
+    rsp_hold[1] = 1'b0;
+  endtask
+
+  // a set whose ways 0 to 3 hold the given lines, way 0 with one sharer and the others with two
+  task automatic fill_set(logic [ADDR_W-1:0] lines [5], int first);
+    make_shared(lines[0], '{first});
+    for (int w = 1; w < WAYS; w++) begin
+      make_shared(lines[w], '{first + 2 * w - 1, first + 2 * w});
+    end
+  endtask
+
+  // the held response must still be in the block when the invalidation has left
+  function automatic void expect_overtaken(int held, int round, string what);
+    if (!outcome(round).observed || outcome(held).done) begin
+      fail($sformatf("%s: the invalidation did not leave ahead of the held response", what));
+    end
+  endfunction
+
+  // Counterexample 1, invalidation overtakes GU. A (OWNER) is the only sharer and upgrades, then
+  // B's read starts a round to A while the GU waits in the block for a response credit. A holds
+  // its ack until it has taken the GU, B's grant follows the ack, and B is left as the only sharer.
+  task automatic case_overtaken_upgrade();
+    logic [ADDR_W-1:0] line;
+    int upgrade;
+    int read;
+    int key;
+    line = fresh_line(1);
+    make_shared(line, '{OWNER});
+    hold_responses();
+    sb.ordered = 1'b1;
+    upgrade = queue_request(OP_UPG, OWNER, line, 0);
+    read = queue_request(OP_RDS, REQUESTER, line, 0);
+    wait_observed(read);
+    cycles(40);
+    expect_overtaken(upgrade, read, "overtaken GU");
+    if (outcome(read).done) begin
+      fail("overtaken GU: the read was granted before the upgrader's ack");
+    end
+    release_responses();
+    wait_quiet();
+    sb.ordered = 1'b0;
+    if (outcome(upgrade).response != RSP_GU || outcome(read).response != RSP_GS ||
+        outcome(read).targets != 64'd1 << OWNER || outcome(read).answered <= outcome(upgrade).answered) begin
+      fail("overtaken GU: expected GU, then the round to the upgrader, then GS");
+    end
+    request(OP_RDX, PROBE, line, key);
+    if (outcome(key).targets != 64'd1 << REQUESTER) begin
+      fail("overtaken GU: the reader is not the only sharer left");
+    end
+
+    // The same with a back-invalidation: A's own miss to another line of the full set picks the
+    // upgraded line as its victim.
+    begin
+      logic [ADDR_W-1:0] lines [5];
+      int miss;
+      for (int i = 0; i < 5; i++) begin
+        lines[i] = set_line(2, 207, i);
+      end
+      fill_set(lines, OWNER);
+      hold_responses();
+      sb.ordered = 1'b1;
+      upgrade = queue_request(OP_UPG, OWNER, lines[0], 0);
+      miss = queue_request(OP_RDS, OWNER, lines[4], 0);
+      wait_observed(miss);
+      cycles(40);
+      expect_overtaken(upgrade, miss, "overtaken GU, victim");
+      if (!outcome(miss).back_inv || outcome(miss).targets != 64'd1 << OWNER) begin
+        fail("overtaken GU, victim: the upgraded line was not back-invalidated");
+      end
+      release_responses();
+      wait_quiet(sb.settle_cycles + 10);
+      sb.ordered = 1'b0;
+      if (outcome(upgrade).response != RSP_GU || outcome(miss).response != RSP_RTY) begin
+        fail("overtaken GU, victim: expected GU and RTY");
+      end
+      request(OP_RDX, PROBE, lines[0], key);
+      if (outcome(key).response != RSP_GE || outcome(key).round) begin
+        fail("overtaken GU, victim: the victim's way was not freed");
+      end
+    end
+  endtask
+
+  // Counterexample 2, back-invalidation overtakes GS. A's read takes the last way of a set, and
+  // A's next read to another line of the set picks it as the victim while the GS waits in the
+  // block. A holds the ack until it has the GS, and only then is the way freed.
+  task automatic case_overtaken_read();
+    logic [ADDR_W-1:0] lines [5];
+    int read;
+    int miss;
+    int key;
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = set_line(3, 208, i);
+    end
+    for (int w = 1; w < WAYS; w++) begin
+      make_shared(lines[w], '{OWNER + 2 * w - 1, OWNER + 2 * w});
+    end
+    hold_responses();
+    sb.ordered = 1'b1;
+    read = queue_request(OP_RDS, OWNER, lines[0], 0);
+    miss = queue_request(OP_RDS, OWNER, lines[4], 0);
+    wait_observed(miss);
+    cycles(40);
+    expect_overtaken(read, miss, "overtaken GS");
+    if (!outcome(miss).back_inv || outcome(miss).targets != 64'd1 << OWNER) begin
+      fail("overtaken GS: the line just read was not back-invalidated");
+    end
+    release_responses();
+    wait_quiet(sb.settle_cycles + 10);
+    sb.ordered = 1'b0;
+    if (outcome(read).response != RSP_GS || outcome(miss).response != RSP_RTY) begin
+      fail("overtaken GS: expected GS and RTY");
+    end
+    request(OP_RDX, PROBE, lines[0], key);
+    if (outcome(key).response != RSP_GE || outcome(key).round) begin
+      fail("overtaken GS: the victim's way was not freed");
+    end
+  endtask
+
+  // Counterexample 3, request before EACK. A is the only sharer and evicts. The EACK waits in the
+  // block, and A sends its next read only once it has the EACK, so A is tracked again.
+  task automatic case_request_after_eack();
+    logic [ADDR_W-1:0] line;
+    int evict;
+    int key;
+    line = fresh_line(4);
+    make_shared(line, '{OWNER});
+    hold_responses();
+    evict = queue_request(OP_EVN, OWNER, line, 0);
+    cycles(40);
+    if (outcome(evict).done) begin
+      fail("request after EACK: the EACK left without a response credit");
+    end
+    release_responses();
+    wait_observed(evict);
+    request(OP_RDS, OWNER, line, key);
+    if (outcome(evict).response != RSP_EACK || outcome(key).response != RSP_GS || outcome(key).round) begin
+      fail("request after EACK: expected EACK, then GS without a round");
+    end
+    request(OP_RDX, PROBE, line, key);
+    if (outcome(key).targets != 64'd1 << OWNER) begin
+      fail("request after EACK: the reader is not tracked");
+    end
+  endtask
+
+  // Counterexample 4, completion and request to one set. A back-invalidation completes while a
+  // read of the other way in the victim's macro word arrives. The read is sent 0 to 15 cycles after
+  // the last ack, so that it meets the completion in the bank. Either order must leave the victim's
+  // way free and the read's sharer recorded.
+  task automatic case_completion_meets_request();
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [ADDR_W-1:0] lines [5];
+      int miss;
+      int read;
+      int key;
+      for (int i = 0; i < 5; i++) begin
+        lines[i] = set_line(offset % BANKS, 210 + offset, i);
+      end
+      fill_set(lines, HOLDER);
+      sb.hold_agent[HOLDER] = 1'b1;
+      miss = queue_request(OP_RDS, REQUESTER, lines[4], offset % 2);
+      wait_observed(miss);
+      cycles(30);
+      if (!outcome(miss).back_inv || outcome(miss).response != RSP_RTY) begin
+        fail($sformatf("completion and request, offset %0d: the miss took no victim", offset));
+      end
+      sb.hold_agent[HOLDER] = 1'b0;
+      cycles(offset);
+      read = queue_request(OP_RDS, 7, lines[1], 1 - offset % 2);
+      wait_quiet(sb.settle_cycles + 10);
+      request(OP_RDS, REQUESTER, lines[4], key);
+      if (outcome(key).response != RSP_GS) begin
+        fail($sformatf("completion and request, offset %0d: the victim's way was left busy", offset));
+      end
+      request(OP_RDX, PROBE, lines[1], key);
+      if (outcome(key).targets != ((64'd1 << (HOLDER + 1)) | (64'd1 << (HOLDER + 2)) | (64'd1 << 7))) begin
+        fail($sformatf("completion and request, offset %0d: the read's sharer was lost", offset));
+      end
+    end
+  endtask
+
+  // Counterexample 5, write slot, with the set hazard between requests. Writing requests reach one
+  // bank every cycle from both links, some sets twice at distances of one to three, and probes then
+  // show every entry.
+  task automatic case_write_slot();
+    int sets [12] = '{0, 0, 1, 2, 1, 3, 2, 4, 3, 5, 5, 4};
+    logic [ADDR_W-1:0] lines [12];
+    int keys [12];
+    int key;
+    for (int i = 0; i < 12; i++) begin
+      lines[i] = set_line(0, 230 + sets[i], i);
+      keys[i] = queue_request((i % 3 == 2) ? OP_RDX : OP_RDS, 1 + i, lines[i], i % 2);
+    end
+    wait_quiet();
+    for (int i = 0; i < 12; i++) begin
+      if (!outcome(keys[i]).done || outcome(keys[i]).round) begin
+        fail($sformatf("write slot: request %0d was not granted at once", i));
+      end
+      request(OP_RDX, PROBE, lines[i], key);
+      if (outcome(key).targets != 64'd1 << (1 + i)) begin
+        fail($sformatf("write slot: the entry of request %0d was not written", i));
+      end
+    end
+  endtask
+
+  // Counterexample 6, response queue space. With no response credit, requests that are answered
+  // at once keep arriving at one bank. Every one of them is answered once the credits return.
+  task automatic case_response_space();
+    int keys [10];
+    hold_responses();
+    for (int i = 0; i < 10; i++) begin
+      keys[i] = queue_request(OP_RDS, 1 + i, line_address(5, 240 + i, 26'h2a0_0000 + 26'(line_counter++)), i % 2);
+    end
+    cycles(120);
+    foreach (keys[i]) begin
+      if (outcome(keys[i]).done) begin
+        fail("response space: a response left without a credit");
+      end
+    end
+    release_responses();
+    wait_quiet();
+    foreach (keys[i]) begin
+      if (!outcome(keys[i]).done || outcome(keys[i]).response != RSP_GS) begin
+        fail($sformatf("response space: request %0d was not answered with GS", i));
+      end
+    end
+  endtask
+
+  task automatic directed_counterexamples();
+    case_overtaken_upgrade();
+    case_overtaken_read();
+    case_request_after_eack();
+    case_completion_meets_request();
+    case_write_slot();
+    case_response_space();
+  endtask
+
   task automatic test_directed();
     sb.strict = 1'b1;
     directed_matrix();
@@ -1205,9 +1502,183 @@ module dir_slice_tb;
     directed_zero_targets();
     directed_parity();
     directed_mask_write();
+    directed_counterexamples();
+    check_counters("counterexamples");
     directed_records_full();
     check_counters("directed");
     $display("FIGURE directed_latency_max_cycles %0d", sb.latency_max);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // arbitration
+  //--------------------------------------------------------------------------------------------------
+
+  // A multicast round waits behind a steady stream of unicast rounds from the other banks while
+  // the invalidation partner returns one credit every third cycle. The round robin gives each
+  // winner the link until its credits are in hand, so the multicast header leaves after at most
+  // the other five banks' messages and its own two credits, (5 + 2) x 3 cycles after it reaches
+  // its queue head. With the 7 cycles of latency and the credit loop we bound it by 40.
+  localparam int STREAM_LINES = 20;
+  localparam int MULTICAST_BOUND = 40;
+
+  task automatic arbitration_invalidations();
+    logic [ADDR_W-1:0] lines [STREAM_LINES];
+    logic [ADDR_W-1:0] wide [4];
+    int last [STREAM_LINES];
+    int owner [STREAM_LINES];
+    int requester [STREAM_LINES];
+    int key;
+    int trial;
+    int waiting;
+    int worst;
+    longint unicasts;
+
+    for (int i = 0; i < STREAM_LINES; i++) begin
+      lines[i] = fresh_line(i % (BANKS - 1));
+      requester[i] = 1 + i;
+      last[i] = queue_request(OP_RDX, requester[i], lines[i], i % 2);
+    end
+    wait_quiet();
+    for (int t = 0; t < 4; t++) begin
+      wide[t] = fresh_line(BANKS - 1);
+      make_shared(wide[t], '{44 + 2 * t, 45 + 2 * t});
+    end
+
+    sb.strict = 1'b0;
+    sb.ack_delay = 4;
+    inv_credit_gap = 3;
+    trial = 0;
+    waiting = -1;
+    worst = 0;
+    unicasts = 0;
+    key = -1;
+    for (int cycle = 0; cycle < 2000 && trial < 4; cycle++) begin
+      // each line passes between its two agents, every request a unicast round to the other
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        if (outcome(last[i]).done) begin
+          if (outcome(last[i]).response != RSP_RTY) begin
+            owner[i] = requester[i];
+            unicasts++;
+          end
+          requester[i] = (owner[i] == 1 + i) ? 21 + i : 1 + i;
+          last[i] = queue_request(OP_RDX, requester[i], lines[i], i % 2);
+        end
+      end
+
+      if (waiting < 0 && cycle >= 200 + 150 * trial) begin
+        if (inv_credits >= 2) begin
+          fail("fairness: the unicast stream did not keep the invalidation credits below two");
+        end
+        key = queue_request(OP_RDX, 60, wide[trial], trial % 2);
+        waiting = cycle;
+      end else if (waiting >= 0 && outcome(key).done && outcome(key).response == RSP_RTY) begin
+        key = queue_request(OP_RDX, 60, wide[trial], trial % 2);
+        waiting = cycle;
+      end else if (waiting >= 0 && outcome(key).observed) begin
+        if (outcome(key).latency > worst) begin
+          worst = outcome(key).latency;
+        end
+        if (!outcome(key).round || popcount(outcome(key).targets) != 2) begin
+          fail("fairness: the wide line's round was not a multicast");
+        end
+        if (outcome(key).latency > MULTICAST_BOUND) begin
+          fail($sformatf("fairness: the multicast left %0d cycles after its request, more than %0d",
+                         outcome(key).latency, MULTICAST_BOUND));
+        end
+        waiting = -1;
+        trial++;
+      end else if (waiting >= 0 && cycle - waiting > 1000) begin
+        fail("fairness: the multicast round never left while unicast rounds kept the link busy");
+        break;
+      end
+      cycles(1);
+    end
+    wait_quiet();
+    sb.strict = 1'b1;
+    inv_credit_gap = 1;
+    sb.ack_delay = 12;
+    $display("fairness: %0d unicast rounds, multicast header after at most %0d cycles", unicasts, worst);
+    if (trial < 4) begin
+      fail($sformatf("fairness: only %0d of 4 multicast rounds left", trial));
+    end
+  endtask
+
+  // With four answers queued in every bank and one response credit a cycle on link 0 alone, the
+  // round robin takes the banks in turn.
+  task automatic arbitration_responses();
+    int total;
+    hold_responses();
+    for (int i = 0; i < 4; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        void'(queue_request(OP_EVN, 1 + 4 * b + i, line_address(b, 120 + i, 26'h2b0_0000 + 26'(line_counter++)),
+                            (b + i) % 2));
+      end
+    end
+    cycles(150);
+    total = 4 * BANKS;
+    rsp_log_bank.delete();
+    rsp_log_link.delete();
+    rsp_log_cycle.delete();
+    rsp_logging = 1'b1;
+    rsp_hold[0] = 1'b0;
+    for (int waited = 0; waited < 400 && rsp_log_bank.size() < total; waited++) begin
+      cycles(1);
+    end
+    rsp_logging = 1'b0;
+    rsp_hold[1] = 1'b0;
+    wait_quiet();
+    if (rsp_log_bank.size() != total) begin
+      fail($sformatf("response round robin: %0d of %0d responses left on link 0", rsp_log_bank.size(), total));
+      return;
+    end
+    for (int i = 1; i < total; i++) begin
+      if (rsp_log_link[i] != 0 || rsp_log_cycle[i] != rsp_log_cycle[i - 1] + 1) begin
+        fail($sformatf("response round robin: response %0d did not follow the last one on link 0", i));
+      end else if (rsp_log_bank[i] != (rsp_log_bank[i - 1] + 1) % BANKS) begin
+        fail($sformatf("response round robin: response %0d came from bank %0d after bank %0d", i, rsp_log_bank[i],
+                       rsp_log_bank[i - 1]));
+      end
+    end
+  endtask
+
+  // Rounds in two banks whose last acks arrive together on both ack links complete together. The
+  // select takes the lowest and the highest pending record in one cycle, so both grants leave at
+  // one edge.
+  task automatic arbitration_completions();
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [ADDR_W-1:0] lines [2];
+      int keys [2];
+      int key;
+      lines[0] = fresh_line(trial);
+      lines[1] = fresh_line((trial + 1 + trial / 2) % BANKS);
+      for (int i = 0; i < 2; i++) begin
+        request(OP_RDX, HOLDER + i, lines[i], key);
+        sb.hold_agent[HOLDER + i] = 1'b1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        keys[i] = queue_request(OP_RDX, 50 + i, lines[i], i);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_observed(keys[i]);
+      end
+      cycles(30);
+      sb.hold_agent[HOLDER] = 1'b0;
+      sb.hold_agent[HOLDER + 1] = 1'b0;
+      wait_quiet();
+      if (outcome(keys[0]).answered != outcome(keys[1]).answered) begin
+        fail($sformatf("completions: grants of records %0d and %0d, completed together, left at edges %0d and %0d",
+                       outcome(keys[0]).record, outcome(keys[1]).record, outcome(keys[0]).answered,
+                       outcome(keys[1]).answered));
+      end
+    end
+  endtask
+
+  task automatic test_arbitration();
+    sb.strict = 1'b1;
+    arbitration_completions();
+    arbitration_responses();
+    arbitration_invalidations();
+    check_counters("arbitration");
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -1608,6 +2079,11 @@ module dir_slice_tb;
     inv_credits = 0;
     inv_owed = 0;
     inv_credit_driven = 1'b0;
+    rsp_hold[0] = 1'b0;
+    rsp_hold[1] = 1'b0;
+    inv_credit_gap = 1;
+    inv_credit_last = 0;
+    rsp_logging = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
@@ -1651,6 +2127,7 @@ module dir_slice_tb;
         case (test_name)
           "latency": test_latency();
           "directed": test_directed();
+          "arbitration": test_arbitration();
           "random": test_random();
           "workload": run_workload("workload", 115, 1000, WAYS, 10000, 8000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
