@@ -145,8 +145,9 @@ The bench runs are named by their ``+test=`` argument.
      - serious
      - The mask resets to zero. No request credit is returned until both mask
        words have been written since the reset and ENABLE is set.
-     - ``+test=resets`` and ``+test=regport`` (credits wait for both mask writes
-       and ENABLE, in either order)
+     - ``+test=resets``: after a core reset, the low mask word and ENABLE are
+       written and no credit may come for 100 cycles; the high word then
+       releases them. A copy of the RTL that ignores the high word fails it.
    * - S4
      - A reset asserted asynchronously reaches the synchronous reset logic out of
        step with the clock, so part of a flit's flops reset in one cycle and the

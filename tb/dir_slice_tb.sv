@@ -1808,6 +1808,17 @@ module dir_slice_tb;
     end
   endtask
 
+  // no request credit while only one mask word has been written since the core reset
+  task automatic credits_wait_for_mask();
+    reg_write_word(REG_AGENT_MASK_LO, 32'hffff_ffff);
+    reg_write_word(REG_CONTROL, 32'd1);
+    cycles(100);
+    if (first_credit_edge >= 0) begin
+      fail("resets: a request credit was returned before both mask words were written");
+    end
+    reg_check(REG_STATUS, "status with one mask word written");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int stale_before;
@@ -1839,6 +1850,7 @@ module dir_slice_tb;
         reg_expect(REG_STATUS, {6'd0, 10'(sb.model.epoch), 16'h0001}, "status after core reset");
       end
     join
+    credits_wait_for_mask();
     first_request_after_reset();
     cycles(200);
     $display("resets: epoch %0d after the core reset, %0d stale acks counted", sb.model.epoch, sb.model.cnt_stale);
