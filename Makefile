@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth bench mutants early ci signoff clean
+.PHONY: all synth bumps bench mutants early ci signoff clean
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS ?= 4
@@ -46,6 +46,10 @@ include flow/checks.mk
 
 # Model checking, outside CI
 include model/murphi/model.mk
+
+# Bump feed points for the IR check, written into signoff/bumps.toml (committed)
+bumps: $(PDN_ODB)
+	PDN_ODB=$(PDN_ODB) openroad -exit -no_init scripts/bumps.tcl
 
 # Checks
 bench:

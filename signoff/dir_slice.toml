@@ -1,4 +1,4 @@
-include = "signoff/dir_slice.limits.toml"
+include = ["signoff/dir_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]

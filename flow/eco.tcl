@@ -1,0 +1,117 @@
+# Timing ECO on the routed block: repair on extracted parasitics, reroute only what changed
+
+set_thread_count $::env(NUM_THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(PNR_DIR)/6_final.odb
+
+source $platform/liberty_suppressions.tcl
+source flow/liberty.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  read_libraries $corner $corner
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/7_eco_before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(PNR_DIR)/7_eco_before.spef
+}
+
+proc corner_summary {stage} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+set report $::env(PNR_DIR)/7_eco_timing.rpt
+tee -file $report {corner_summary "Before ECO"}
+
+# Cells as they stand
+# Every cell's master and place are noted, so that the nets of added, resized or moved cells can
+# be found after repair.
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+# Fillers come out first so that repair and legalization have room. The margins are small,
+# because these parasitics are the extracted ones.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+# Nets to route again
+# The router cannot patch a routed block: it takes every net with a guide as new and leaves the
+# old wires in place, which gave over two million shorts in a trial. So every signal wire is
+# removed, the guides of the incremental global route are kept, and detailed routing runs anew.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![info exists before($name)] || $before($name) ne $now} {
+    incr touched
+  }
+}
+puts "ECO cells added, resized or moved: $touched"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+
+set drc_report $::env(PNR_DIR)/7_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Fill and supplies
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# Views
+write_db $::env(PNR_DIR)/7_eco.odb
+write_def $::env(PNR_DIR)/7_eco.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(PNR_DIR)/7_eco.v
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(PNR_DIR)/7_eco.spef
+}
+tee -append -file $report {corner_summary "After ECO"}
+tee -append -file $report {report_checks -path_delay max -scenes SS -group_path_count 10 -format summary}
+tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_count 10 -format summary}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
