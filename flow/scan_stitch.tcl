@@ -125,6 +125,34 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Flops that share a clock net stay together, because the tree gives gated and ungated branches
+# different latencies: a chain that hopped between them at every flop needed over 11,000 hold
+# buffers after the clock tree. Groups follow the serpentine by their centres.
+proc grouped_serpentine {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [center $member] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set band [expr {$sum_y / [llength $members] / 5000}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $item 2]]
+  }
+  return $ordered
+}
+
 proc split_even {insts parts} {
   set chains {}
   set total [llength $insts]
@@ -144,8 +172,8 @@ set reg_flops [dict get $flops reg_clk]
 if {[llength $reg_flops] * ($chain_count - 1) > [llength $core_flops]} {
   error "[llength $reg_flops] reg_clk flops make a chain longer than the core_clk chains"
 }
-set chains [split_even [serpentine $core_flops] [expr {$chain_count - 1}]]
-lappend chains [serpentine $reg_flops]
+set chains [split_even [grouped_serpentine $core_flops] [expr {$chain_count - 1}]]
+lappend chains [grouped_serpentine $reg_flops]
 
 # Second stages follow their first stage
 proc keep_stages_together {chain} {
