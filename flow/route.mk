@@ -44,3 +44,15 @@ $(FINAL_GDS): build/stamps/gds.sha
 	TIMEFORMAT="gds: %0R s"; time klayout -zz -r flow/gds.py \
 	  -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
+
+# Timing ECO on the finished block, run on demand; it writes 7_eco.odb beside 6_final.odb
+.PHONY: eco
+ECO_ODB := $(PNR_DIR)/7_eco.odb
+
+eco: $(ECO_ODB)
+
+build/stamps/eco.sha: $(FINAL_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(ECO_ODB): build/stamps/eco.sha
+	$(call openroad_stage,eco)

@@ -89,3 +89,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 17 min 20 s
+   * - full-01
+     - 6430183
+     - placement, clock tree, global route (stopped in hold repair)
+     - +11.4 at placement; -65.9 at global route before repair
+     - 0 at placement
+     - -147.8 SS after tree repair, 11,496 buffers
+     - 0
+     - 
+     - 26,638 with macros at placement
+     - full-01.rst
+   * - full-02
+     - 6751cc1
+     - see full-01.rst; routed results below when finished
+     - +11.0 at placement; +0.8 after the tree
+     - 0
+     - +15.2 SS, +13.0 FF after the tree, 6,814 buffers
+     - 
+     - 
+     - 
+     - full-01.rst
