@@ -203,8 +203,8 @@ tapcell -distance 25 \
   -halo_width_y [microns $halo]
 
 # Pins
-# North and south pins are on M5, between the M5 power straps that pdn.tcl lays at offset 300 nm
-# and pitch 5.4 um (two 120 nm straps, 72 nm apart). West pins are on M4 at the west end of the
+# North and south pins are on M5, between the M5 power straps that pdn.tcl lays at offset 5.7 um
+# (300 nm modulo the pitch) and pitch 5.4 um (two 120 nm straps, 72 nm apart). West pins are on M4 at the west end of the
 # middle strip, where the register block sits and the core clock enters. Pins go on tracks, in
 # bit order.
 proc bus_bits {name width} {
