@@ -101,11 +101,11 @@ DRC are given only where the run reached that stage.
      - full-01.rst
    * - full-02
      - 6751cc1
-     - see full-01.rst; routed results below when finished
-     - +11.0 at placement; +0.8 after the tree
+     - routed, finished, GDS
+     - +15.1 extracted (flow)
      - 0
-     - +15.2 SS, +13.0 FF after the tree, 6,814 buffers
-     - 
-     - 
-     - 
+     - -10.8 SS, -8.4 FF extracted (flow); 7,271 hold buffers in all
+     - 0
+     - 0 router violations
+     - 27,612 with macros (55%)
      - full-01.rst

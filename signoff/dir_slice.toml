@@ -67,3 +67,21 @@ reason = "scan flops and chains are inserted in placement"
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Reserved flit bits
+[[allow]]
+what = "constant_output"
+names = ["rsp0_flit[54]", "rsp0_flit[55]", "rsp0_flit[56]", "rsp0_flit[57]", "rsp0_flit[58]",
+         "rsp0_flit[59]", "rsp0_flit[60]", "rsp0_flit[61]", "rsp0_flit[62]", "rsp0_flit[63]",
+         "rsp1_flit[54]", "rsp1_flit[55]", "rsp1_flit[56]", "rsp1_flit[57]", "rsp1_flit[58]",
+         "rsp1_flit[59]", "rsp1_flit[60]", "rsp1_flit[61]", "rsp1_flit[62]", "rsp1_flit[63]"]
+reason = "bits 63 to 54 of a response flit are reserved and always sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_flit[53]", "req0_flit[54]", "req0_flit[55]", "req0_flit[56]", "req0_flit[57]",
+         "req0_flit[58]", "req0_flit[59]", "req0_flit[60]", "req0_flit[61]", "req0_flit[62]",
+         "req0_flit[63]", "req1_flit[53]", "req1_flit[54]", "req1_flit[55]", "req1_flit[56]",
+         "req1_flit[57]", "req1_flit[58]", "req1_flit[59]", "req1_flit[60]", "req1_flit[61]",
+         "req1_flit[62]", "req1_flit[63]"]
+reason = "bits 63 to 53 of a request flit are reserved; the partner sends 0 and the block ignores them"
