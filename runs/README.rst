@@ -109,3 +109,13 @@ DRC are given only where the run reached that stage.
      - 0 router violations
      - 27,612 with macros (55%)
      - full-01.rst
+   * - signoff-01
+     - 6751cc1
+     - whole ``signoff run`` on full-02
+     - +15.1 (func SS)
+     - 0
+     - -8.4 (func FF), -4.8 (shift SS)
+     - 0
+     - 0
+     - 10,050 cells, 17,322 macros
+     - signoff-01.rst

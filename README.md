@@ -31,44 +31,62 @@ the early sign-off of the constraints on the placed database, and the floorplan 
 
 ## Layout
 
-![placed block, run place-03](runs/place-03.png)
+![routed block, run full-02](runs/full-02-routed.png)
 
-The placed block of run place-03: six banks in two rows of three, each bank's two macros
-facing across its 20 um channel, and the two record macros in the middle strip. The die is
-205.3 x 246.8 um.
+The routed block of run full-02: six banks in two rows of three, each bank's two macros facing
+across its 20 um channel, and the two record macros in the middle strip. The die is 205.4 x
+246.8 um (50,679 um2). runs/place-03.png shows the placed cells alone.
 
 ## Targets and results
 
-The block is not signed off. It has been taken through placement; the clock tree, routing and
-the full sign-off run are still to come. Figures name the run that made them (runs/) and its
-commit.
+**The block is not signed off.** The first whole sign-off run (signoff-01, on the routed block
+of full-02, commit 6751cc1) passed 23 checks and failed five; each miss stands in
+`signoff/pending` with its figure. Figures name the run that made them (see `runs/`).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock period (func, SS) | 1.176 ns | setup WNS -43.0 ps, TNS -137.9 ps at placement, ideal clocks | place-03, 7e0604b |
-| register clock period | 10 ns | setup slack above 4.8 ns at placement | place-03, 7e0604b |
-| scan shift period, both clocks | 10 ns | not yet timed (needs the clock tree) | |
-| clock uncertainty, setup / hold | 35 ps / 8 ps | in the SDC; early sign-off sdc check passes | early-03, 7e0604b |
-| north links (`req`, `rsp`), input and output delay | 765 ps | in the SDC from the mean clock arrival; early sign-off passes | early-03, 7e0604b |
-| south links (`inv`, `ack`), input and output delay | 530 ps | as above | early-03, 7e0604b |
-| register port, input and output delay | 5 ns | as above | early-03, 7e0604b |
-| every port in scan shift | 5 ns | as above | early-03, 7e0604b |
-| port driver and load | BUFx4, 10 fF | as above | early-03, 7e0604b |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,784 cells, 50,402 without buffers and ties | synth-03, 7e0604b |
-| static IR drop per rail | 3% | not yet run | |
-| top signal layer | M7 | M7 set in the flow; not yet routed | |
-| SLVT share | at most 35% | 0% at placement | place-03, 7e0604b |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | bench-03, 7e0604b |
-| idle latency, worst bank | at most 7 cycles | 7 | bench-03, 7e0604b |
-| idle latency spread between banks | 0 cycles | 0 (every bank 7) | bench-03, 7e0604b |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +15.1 ps worst slack (func); +499 ps (shift) | signoff-01 |
+| hold at SS, TT and FF | 0 ps | -8.4 ps at FF on 12 endpoints (func); -4.8 ps at SS on one scan input (shift) | signoff-01 |
+| register clock and scan shift | 10 ns | met in both modes | signoff-01 |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-01 |
+| port register skew | 5% of the period (58.8 ps) | 108 ps at SS, 77 ps at TT, 60 ps at FF | signoff-01 |
+| clock-pin slew at TT | 60 ps | 79 ps on 84 gated leaf pins | signoff-01 |
+| cell slew | Liberty's 320 ps | 4 pins over, worst 340 ps | signoff-01 |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-01 |
+| static IR drop per rail | 3% | VDD within; VSS 3.106% (21.7 mV) | signoff-01 |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-01 |
+| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-01 |
+| SLVT share | at most 35% | 0.4% | full-02, `make check-vt-mix` |
+| outline | 1:1 to 1.25:1, 52% at first placement | 205.4 x 246.8 um (1.20:1), 53% placed, 54.6% final | full-02, signoff-01 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-01 (bench) |
+| idle latency, worst bank | at most 7 cycles | 7 | signoff-01 (bench) |
+| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-01 (bench) |
+| power on the workload window | none | 94.5 mW (78 mW in the macros, an estimate from their typical views) | signoff-01 |
+
+Timing and power of paths that touch the macros rest on their typical-only views and are
+estimates.
+
+## Own checks
+
+These cover what `signoff` does not measure. Each has a fault target that passes only when the
+check fails on a bad input.
+
+| check | command | result |
+|---|---|---|
+| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-02 |
+| SLVT share | `make check-vt-mix` | 0.4% on full-02 |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles (runs/full-02-bank-latency.rst) |
+
+The block is flat, so no flat-timing script across hierarchy levels is needed.
 
 ## Open items
 
-- The clock tree, routing, GDS and a full `signoff run` in both modes are not done yet.
-- Placement timing at SS misses by 43 ps on the enabled-agent popcount into the result
-  crossbar and on the crossbar's invalidation select; timing repair after the clock tree has not
-  been run.
+- Hold at FF (func and shift) and on one scan input at SS; `flow/eco.tcl` repairs on extracted
+  parasitics but has not been taken through sign-off.
+- Port register skew and clock-pin slew at the gated leaves need clock-tree work.
+- VSS drop of 3.106% in the middle strip.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
-
-The block is flat, so no flat-timing script across hierarchy levels is needed.
+- RTL freeze and the fixed outline are not declared yet.
