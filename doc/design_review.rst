@@ -76,22 +76,27 @@ The bench runs are named by their ``+test=`` argument.
      - serious
      - Each macro is clocked about 40 ps ahead of the flops that drive it, as a
        written deliberate skew. The read paths gain the same amount.
-     - clock-tree run: hold at FF on the macro inputs and the hold-buffer count,
-       recorded in runs/
+     - Clock-tree run full-02: the macros lead their flops by 37 to 45 ps at FF,
+       and no macro input is among the hold misses of signoff-01. The tree still
+       needed 6,814 hold buffers (457 more at global route), most of them on
+       scan hops, after full-01 needed 11,496 and failed (runs/full-01.rst).
    * - R7
      - The flow SDC held ``scan_en`` by case analysis, so hold repair never saw a
        scan path and no clock passed the gates with their test enable held.
      - minor
      - The flow SDC leaves ``scan_en`` and ``test_mode`` free. Only the signoff
        modes hold them.
-     - ``signoff run``, ``shift`` mode at FF: hold slack not negative
+     - ``signoff run``, ``shift`` mode at FF: hold slack not negative. In
+       signoff-01 it was -8.4 ps on 13 endpoints, listed in signoff/pending.
    * - R8
      - One feed point per 50 um bump gave a static drop of 2.8 to 3.2% against 3%
        at the bank rows' 1.7 W/mm2.
      - minor
      - Each bump is modelled as points on the M9 straps under a 16 um pad, and
        the specification states the power estimate.
-     - IR run with the workload's power: at most 3% per rail
+     - IR run with the workload's power: at most 3% per rail. In signoff-01
+       VDD was within and VSS read 3.106% (21.7 mV) at a record macro, listed
+       in signoff/pending.
    * - R9
      - The idle latency case did not exclude a completion in the request's RD
        cycle, three results meeting at XR, two invalidations on one link, or a
@@ -118,7 +123,8 @@ The bench runs are named by their ``+test=`` argument.
        is low during reset is never reset.
      - minor
      - The synchronized reset is ORed into every clock-gate enable.
-     - four-state Icarus run: no control output unknown after reset
+     - four-state Icarus run (``make check-fourstate``): passes; it fails on a
+       copy of the RTL with one control flop's reset removed
    * - S1
      - A broadcast round whose only enabled agent is the requester finds no
        target. DC set only a flag, XR computes zero acks, no ack ever comes, and
