@@ -50,4 +50,8 @@ Causes and next steps, read from the reports:
   VSS bump near the record macros; more VSS feed points or a denser M8/M9 pair over the strip
   are the candidates.
 
-Not run here: the routed-block ECO, and a second whole run after the structure fix.
+Not run here: a second whole run after the structure fix. A first trial of the routed-block ECO
+(flow/eco.tcl) on full-02 inserted 2 hold buffers and changed 6 cells in all on extracted
+parasitics, then was stopped at its detailed routing, so its result is not known. An earlier
+trial of that stage which kept the old wires gave over two million router markers, which is why
+the stage now removes every signal wire and routes again from the guides.
