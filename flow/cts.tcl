@@ -7,10 +7,7 @@ read_db $::env(PNR_DIR)/3_place.odb
 # Corners
 source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  read_libraries $corner $corner
-}
+read_corners
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_flow_dont_use
@@ -382,16 +379,6 @@ proc register_latency {stage} {
   }
 }
 
-proc corner_summary {stage} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
 tee -append -file $report {register_latency "Tree"}
 tee -append -file $report {corner_summary "Before repair"}
 

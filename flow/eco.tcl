@@ -1,4 +1,4 @@
-# Timing ECO on the routed block: repair on extracted parasitics, reroute only what changed
+# Timing ECO on the routed block: repair on extracted parasitics, then route again from the guides
 
 set_thread_count $::env(NUM_THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -6,10 +6,7 @@ read_db $::env(PNR_DIR)/6_final.odb
 
 source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  read_libraries $corner $corner
-}
+read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -17,23 +14,8 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/7_eco_before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(PNR_DIR)/7_eco_before.spef
-}
+extract_corners $::env(PNR_DIR)/7_eco_before.spef
 
-proc corner_summary {stage} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
 set report $::env(PNR_DIR)/7_eco_timing.rpt
 tee -file $report {corner_summary "Before ECO"}
 
@@ -95,22 +77,10 @@ check_placement -verbose
 # Views
 write_db $::env(PNR_DIR)/7_eco.odb
 write_def $::env(PNR_DIR)/7_eco.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $::env(PNR_DIR)/7_eco.v
+write_logic_netlist $::env(PNR_DIR)/7_eco.v
 
 # Timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(PNR_DIR)/7_eco.spef
-}
+extract_corners $::env(PNR_DIR)/7_eco.spef
 tee -append -file $report {corner_summary "After ECO"}
 tee -append -file $report {report_checks -path_delay max -scenes SS -group_path_count 10 -format summary}
 tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_count 10 -format summary}

@@ -7,10 +7,7 @@ read_db $::env(PNR_DIR)/5_2_route.odb
 # Corners
 source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  read_libraries $corner $corner
-}
+read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -40,34 +37,10 @@ check_power_grid -net VSS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $::env(PNR_DIR)/6_final.odb
 write_def $::env(PNR_DIR)/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $::env(PNR_DIR)/6_final.v
+write_logic_netlist $::env(PNR_DIR)/6_final.v
 
 # Timing on extracted parasitics
-# The kit has one set of extraction rules, and the SPEF is read into each corner on its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(PNR_DIR)/6_final.spef
-}
-proc corner_summary {stage} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
+extract_corners $::env(PNR_DIR)/6_final.spef
 set report $::env(PNR_DIR)/6_final_timing.rpt
 tee -file $report {corner_summary "Extracted"}
 tee -append -file $report {report_clock_skew}

@@ -1,4 +1,4 @@
-# Liberty views of the cells and macros for one corner (SS or FF)
+# Liberty views, timing corners, extraction and the reports shared by the stages
 
 # With several corners defined, each call names the timing corner that its files belong to.
 proc read_libraries {corner {timing_corner ""}} {
@@ -22,4 +22,50 @@ proc read_libraries {corner {timing_corner ""}} {
 # design, and the ICGs are only instantiated by the clock gate wrapper.
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+
+# Both timing corners: setup at SS, hold at SS and FF
+proc read_corners {} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    read_libraries $corner $corner
+  }
+}
+
+# Extracted parasitics, written to a SPEF and read into each corner
+# The kit has one set of extraction rules.
+proc extract_corners {spef} {
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc corner_summary {stage} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Netlist without taps and fillers
+proc write_logic_netlist {file} {
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $file
 }

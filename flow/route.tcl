@@ -7,25 +7,12 @@ read_db $::env(PNR_DIR)/4_cts.odb
 # Corners
 source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  read_libraries $corner $corner
-}
+read_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_flow_dont_use
 
-proc corner_summary {stage} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
 
 # Layers
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry the die's power mesh only.
