@@ -45,23 +45,23 @@ of full-02, commit 6751cc1) passed 23 checks and failed five; each miss stands i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +15.1 ps worst slack (func); +499 ps (shift) | signoff-01 |
-| hold at SS, TT and FF | 0 ps | -8.4 ps at FF on 12 endpoints (func); -4.8 ps at SS on one scan input (shift) | signoff-01 |
-| register clock and scan shift | 10 ns | met in both modes | signoff-01 |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-01 |
-| port register skew | 5% of the period (58.8 ps) | 108 ps at SS, 77 ps at TT, 60 ps at FF | signoff-01 |
-| clock-pin slew at TT | 60 ps | 79 ps on 84 gated leaf pins | signoff-01 |
-| cell slew | Liberty's 320 ps | 4 pins over, worst 340 ps | signoff-01 |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-01 |
-| static IR drop per rail | 3% | VDD within; VSS 3.106% (21.7 mV) | signoff-01 |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-01 |
-| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-01 |
-| SLVT share | at most 35% | 0.4% | full-02, `make check-vt-mix` |
-| outline | 1:1 to 1.25:1, 52% at first placement | 205.4 x 246.8 um (1.20:1), 53% placed, 54.6% final | full-02, signoff-01 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-01 (bench) |
-| idle latency, worst bank | at most 7 cycles | 7 | signoff-01 (bench) |
-| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-01 (bench) |
-| power on the workload window | none | 94.5 mW (78 mW in the macros, an estimate from their typical views) | signoff-01 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +15.1 ps worst slack (func); +499 ps (shift) | signoff-01, 6751cc1 |
+| hold at SS, TT and FF | 0 ps | -8.4 ps at FF on 12 endpoints (func); -4.8 ps at SS on one scan input (shift) | signoff-01, 6751cc1 |
+| register clock and scan shift | 10 ns | met in both modes | signoff-01, 6751cc1 |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-01, 6751cc1 |
+| port register skew | 5% of the period (58.8 ps) | 108 ps at SS, 77 ps at TT, 60 ps at FF | signoff-01, 6751cc1 |
+| clock-pin slew at TT | 60 ps | 79 ps on 84 gated leaf pins | signoff-01, 6751cc1 |
+| cell slew | Liberty's 320 ps | 4 pins over, worst 340 ps | signoff-01, 6751cc1 |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-01, 6751cc1 |
+| static IR drop per rail | 3% | VDD within; VSS 3.106% (21.7 mV) | signoff-01, 6751cc1 |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-01, 6751cc1 |
+| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-01, 6751cc1 |
+| SLVT share | at most 35% | 0.4% | full-02, 6751cc1, `make check-vt-mix` |
+| outline | 1:1 to 1.25:1, 52% at first placement | 205.4 x 246.8 um (1.20:1), 53% placed, 54.6% final | full-02 and signoff-01, 6751cc1 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-01 (bench), 6751cc1 |
+| idle latency, worst bank | at most 7 cycles | 7 | signoff-01 (bench), 6751cc1 |
+| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-01 (bench), 6751cc1 |
+| power on the workload window | none | 94.5 mW (78 mW in the macros, an estimate from their typical views) | signoff-01, 6751cc1 |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
 estimates.
