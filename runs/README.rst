@@ -119,3 +119,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 10,050 cells, 17,322 macros
      - signoff-01.rst
+   * - ci-02
+     - 2259861
+     - ``.ci/run`` in a clean clone with an empty HOME, after the sign-off record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 15 min 42 s
