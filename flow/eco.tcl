@@ -1,15 +1,7 @@
 # Timing ECO on the routed block: repair on extracted parasitics, then route again from the guides
 
-set_thread_count $::env(NUM_THREADS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(PNR_DIR)/6_final.odb
-
-source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+open_routed_stage $::env(PNR_DIR)/6_final.odb
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -64,14 +56,7 @@ set drc_report $::env(PNR_DIR)/7_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Fill and supplies
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+fill_and_connect
 check_placement -verbose
 
 # Views

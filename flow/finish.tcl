@@ -1,32 +1,10 @@
 # Finishing: fill, supply connections, final checks, views and picture
 
-set_thread_count $::env(NUM_THREADS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(PNR_DIR)/5_2_route.odb
-
-# Corners
-source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+open_routed_stage $::env(PNR_DIR)/5_2_route.odb
 
-# Fill
-# Only the plain fillers go in after routing. The decap cells carry M1 obstructions that could
-# meet the router's M1 wires. Each gap is filled in the threshold flavour of its neighbours, so
-# all three flavours are offered.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-
-# Supplies
-# Every cell that the tree, repair and fill added takes VDD and VSS from the rails.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+# Fill and supplies
+fill_and_connect
 
 # Final checks
 check_placement -verbose

@@ -69,3 +69,30 @@ proc write_logic_netlist {file} {
   }
   write_verilog -remove_cells $physical_only $file
 }
+
+# Session of a stage after the clock tree: database, both corners, constraints with the tree built
+proc open_routed_stage {odb} {
+  set_thread_count $::env(NUM_THREADS)
+  read_db $odb
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  read_corners
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+# Fill and supply connections of a routed block
+# Only the plain fillers go in after routing. The decap cells carry M1 obstructions that could
+# meet the router's M1 wires. Each gap is filled in the threshold flavour of its neighbours, so
+# all three flavours are offered. Every cell that the tree, repair and fill added takes VDD and
+# VSS from the rails.
+proc fill_and_connect {} {
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

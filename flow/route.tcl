@@ -1,18 +1,8 @@
 # Routing: global route with repair, then detailed route
 
-set_thread_count $::env(NUM_THREADS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(PNR_DIR)/4_cts.odb
-
-# Corners
-source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+open_routed_stage $::env(PNR_DIR)/4_cts.odb
 set_flow_dont_use
-
 
 # Layers
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry the die's power mesh only.
