@@ -695,7 +695,11 @@ Each cycle the result crossbar does three things.
   target if there is one. The first goes on ``rsp0`` if it has credit and on
   ``rsp1`` otherwise, and the second on the other link.
 * It keeps the registered copy of the enabled-agent mask and its registered
-  popcount, both loaded on the same edge from the same register.
+  popcount, both loaded on the same edge from a staging register beside the
+  crossbar. The staging register takes the register file's mask one cycle
+  earlier, because the popcount does not fit in the cycle that crosses the
+  middle strip, so a mask write reaches the crossbar two cycles after the
+  register file holds it.
 
 XR adds the bank number to the response's line address and the current epoch to
 the invalidation. It registers the unicast flit or the multicast header at E6.
