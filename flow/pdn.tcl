@@ -34,9 +34,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Record macros
+# Each fakeregfile_64x64 draws about 6 mW in the workload on an 8.36 um wide block, whose M4
+# supply bars the core grid crosses with only one or two M5 straps. In run signoff-01 its VSS pin
+# read 21.7 mV against 7.3 mV beside it. Their own grid crosses the bars with M5 straps at a
+# fifth of the core pitch, joined to the core's M6.
+define_pdn_grid -name records -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid records -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid records -layers {M4 M5}
+add_pdn_connect -grid records -layers {M5 M6}
 
 pdngen
 
