@@ -774,6 +774,20 @@ the remaining 72 um. Scan insertion replaces every flop with a larger scan flop,
 which adds about 1,000 um2 of cells. The outline is fixed at RTL freeze from the
 synthesized area, keeping the ratio between 1:1 and 1.25:1.
 
+RTL freeze and fixed outline
+----------------------------
+
+The RTL is frozen at commit 5e56e9d, whose last change staged the enabled-agent
+mask in the result crossbar for timing. From there on the RTL changes only for a
+failing test or a functional fault, each with its reason in the commit.
+
+At the freeze, synthesis gives 8,006 um2 of standard cells and 16,970
+um2 of macros; with the scan flops the placed netlist holds 8,988 um2 of cells.
+At 52% utilization and a height over width near 1.2, rounded to the site and row
+grid, the die is fixed at **205.362 um wide and 246.780 um tall (50,679 um2,
+1.20:1, taller north-south)**. flow/floorplan.tcl now uses this outline as given
+and prints the utilization that a netlist reaches in it.
+
 Power and IR drop
 -----------------
 

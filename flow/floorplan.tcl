@@ -70,26 +70,28 @@ if {$bank_count < 6 || $bank_count > 8 || [llength $record_rams] != 2} {
 }
 set north_banks [expr {($bank_count + 1) / 2}]
 
-# Outline
+# Outline, fixed at RTL freeze
 # The core takes the whole width and stops one row short of the north and south edges, so the
-# outer supply rails stay inside the die. Height over width is set near 1.2, inside the allowed
-# 1 to 1.25. A bank row must hold its banks with channels of at least 18 um, which widens the
-# die if the netlist is small.
-set utilization 0.52
-set aspect 1.2
+# outer supply rails stay inside the die. The outline was sized from the frozen RTL's synthesized
+# area at 52% utilization, height over width near 1.2 (allowed 1 to 1.25), rounded to the site
+# and row grid: 205.362 x 246.78 um, 50,679 um2. It is fixed from here on. The utilization that
+# a netlist gives in it is printed, and a bank row must still hold its banks with channels of at
+# least 18 um.
+set width 205362
+set height 246780
 set ram_master [$db findMaster fakeram_256x128]
 set ram_width [$ram_master getWidth]
 set ram_height [$ram_master getHeight]
 set site_width 54
 set row_height 270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {max(sqrt($core_area / $aspect), $north_banks * (2 * $ram_width + 18000))}]
-set width [expr {int(ceil($width / $site_width)) * $site_width}]
-set core_height [expr {int(round($core_area / $width / $row_height)) * $row_height}]
-set height [expr {$core_height + 2 * $row_height}]
+if {$width < $north_banks * (2 * $ram_width + 18000)} {
+  error "the fixed width leaves a bank channel under 18 um"
+}
+set core_height [expr {$height - 2 * $row_height}]
 set ratio [expr {double($height) / $width}]
-puts [format "Outline: %d banks, cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, height/width %.3f" \
-  $bank_count [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [microns $width] [microns $height] $ratio]
+puts [format "Outline: %d banks, cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, height/width %.3f, utilization %.1f%%" \
+  $bank_count [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [microns $width] [microns $height] $ratio \
+  [expr {100.0 * ($cell_area + $macro_area) / (double($width) * $core_height)}]]
 if {$ratio < 1.0 || $ratio > 1.25} {
   error "height over width $ratio is outside 1 to 1.25"
 }
