@@ -78,7 +78,10 @@ if {$test_controls_held} {
   # The scan data ports are timed at half a core period each side, so that placement and hold
   # repair see the chain ends.
   set_input_delay {*}$core -max 588 $core_scan_in
-  set_input_delay {*}$core -min 0 $core_scan_in
+  # A chain's first flop may be a gated one, clocked well after the mean arrival, and the wire
+  # from the west edge is long. Extracted, one such path read 20 ps less hold slack than at
+  # global route (scan_in[14], run signoff-01), so the flow gives these inputs 25 ps of margin.
+  set_input_delay {*}$core -min -25 $core_scan_in
   set_output_delay {*}$core -max 588 $core_scan_out
   set_output_delay {*}$core -min 0 $core_scan_out
   set_input_delay {*}$reg -max 5000 $reg_scan_in

@@ -26,7 +26,9 @@ tee -file $report {corner_summary "Global route, before repair"}
 
 # Repair on global-route parasitics
 # Cells that repair adds or moves are legalized and their nets routed again incrementally.
-repair_design
+# Slew and capacitance are repaired with margins: in run signoff-01 four pins that met the limit
+# here read up to 340 ps of slew against Liberty's 320 once extracted.
+repair_design -slew_margin 15 -cap_margin 10
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin 25 -repair_tns 100
 set cells_after_setup [llength [[ord::get_db_block] getInsts]]
