@@ -181,6 +181,21 @@ foreach iterm [$core_clock_net getITerms] {
 }
 puts "Clock sinks moved to the branches: $moved"
 
+# Clock gates
+# Each gate drives the root of its own subtree, which the builder places at the centre of the
+# gated registers. In run signoff-01 a gate's net reached 137 ps of slew at SS on such a wire,
+# and registers behind it read up to 79 ps at TT against sign-off's 60. The gates are sized up
+# from the synthesized ICGx1 to ICGx3 before the tree is built. Legalization follows the tree.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+  }
+}
+puts "Clock gates sized to ICGx3: $gates_sized"
+
 # Tree below the branches
 # The builder gets the branch nets and every gated clock net by name, so that it leaves the trunk
 # above them as placed. A gated net that is not named gets no tree. reg_clk gets its own small
@@ -204,6 +219,91 @@ clock_tree_synthesis {*}$tree_args
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Slow clock nets
+# The builder's clusters reach 25 um with 19 registers, or 97 um with 6, and in run signoff-01
+# 84 clock pins on such nets read up to 79 ps of slew at TT against sign-off's 60. A buffered
+# clock net whose worst sink slew at SS, on these estimates, exceeds clock_slew_limit is split in
+# two along its longer side (slew_max is the slow corner's here): the far half gets a twin of the driver, fed from the driver's own
+# input net and placed at that half's centre, and the driver moves to the centre of the rest.
+set clock_slew_limit 55.0
+proc sink_slew {iterm} {
+  set pin [get_pins -quiet [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin slew_max]
+}
+set clock_splits 0
+proc split_clock_net {net} {
+  global db block clock_splits
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  set axis [expr {([$box xMax] - [$box xMin]) >= ([$box yMax] - [$box yMin]) ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  set input_net [[$driver findITerm A] getNet]
+  incr clock_splits
+  set twin [odb::dbInst_create $block [$driver getMaster] clock_split_$clock_splits]
+  [$twin findITerm A] connect $input_net
+  set twin_net [odb::dbNet_create $block clock_split_${clock_splits}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach {inst group} [list $driver $near $twin $far] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  return 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [sink_slew $iterm] > $clock_slew_limit} {
+        lappend slow $net
+        break
+      }
+    }
+  }
+  set split 0
+  foreach net $slow {
+    incr split [split_clock_net $net]
+  }
+  estimate_parasitics -placement
+  puts "Clock slew round $round: [llength $slow] nets over $clock_slew_limit ps at SS, $split split"
+  if {$split == 0} {
+    break
+  }
+}
 
 # Arrival of a clock edge at a pin in one corner
 proc clock_arrival {pin_name corner} {
@@ -261,7 +361,8 @@ proc driver_pin {net} {
 # A fakeram_256x128 input has 50 ps of hold, and a flop's clock-to-output at FF is about 27 ps.
 # Each macro is therefore clocked about 40 ps ahead of the flops that drive it (27 + 40 - 50 - 8
 # ps of hold uncertainty leaves 9 ps), which saves several hold buffers on each of its inputs.
-# Its own buffer beside the clock pin is fed from the net of the branch whose arrival at FF
+# Its own BUFx12f beside the clock pin (a BUFx6f left the record macros at 58 ps of clock slew
+# at TT in run signoff-01) is fed from the net of the branch whose arrival at FF
 # comes nearest to that. The flop-to-macro paths have setup slack to give, and the read paths
 # gain the same.
 set macro_lead 40.0
@@ -296,7 +397,7 @@ proc hang_macros {label macros branch_net} {
       }
     }
     lassign [[lindex $macro_pins 0] getAvgXY] found pin_x pin_y
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $branch_net
@@ -342,6 +443,94 @@ dict for {bank macros} $bank_macros {
 }
 set record_column [column_of [lindex [center [lindex $record_macros 0]] 0]]
 hang_macros "records" $record_macros [dict get $tap_nets $record_column middle]
+
+# Port registers
+# Sign-off holds the registers on port paths within 5% of the period (58.8 ps) of the mean clock
+# arrival at every corner. They are ungated, so they hang on shallower branches than the queue
+# and table entries behind the clock gates, and in run signoff-01 they came up to 108 ps early at
+# SS (ingress1.in_slot[9]_reg at 223 ps against a mean of 331). Their hold paths into the gated
+# entries were the func hold misses at FF of that run too. So each leaf net's port registers are
+# moved, one buffer stage at a time, onto a short chain of their own until they arrive no more
+# than port_lead ahead of the mean. The reg_clk port registers, the scan ports and the test
+# controls are left as they are: their limit is 500 ps.
+set port_lead 30.0
+set port_stage BUFx4f_ASAP7_75t_L
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(core_|reg_|scan_|test_mode)} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^(core_|reg_|scan_|test_mode)} [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_regs [dict create]
+foreach inst [concat \
+    [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to $port_outputs -flat -startpoints_only -only_cells]] {
+  set name [get_full_name $inst]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {[llength $clock_pin] && ![string match ICG* [get_property $inst ref_name]]} {
+    dict set port_regs [get_full_name $clock_pin] [[sta::sta_to_db_inst $inst] findITerm CLK]
+  }
+}
+
+proc core_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match *.macro/* $name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set register_pins [core_register_pins]
+set register_mean [mean_arrival $register_pins SS]
+puts [format "Port registers on core_clk: %d, register mean at SS %.1f ps" [dict size $port_regs] $register_mean]
+
+set port_buffers 0
+for {set stage 1} {$stage <= 10} {incr stage} {
+  # Early port registers by leaf net
+  set early [dict create]
+  dict for {pin iterm} $port_regs {
+    set arrival [clock_arrival $pin SS]
+    if {$arrival ne "" && $arrival < $register_mean - $port_lead} {
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  # One stage for each group, placed at its registers' centre and fed from their present net
+  set count 0
+  dict for {net_name iterms} $early {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set name port_delay_[incr port_buffers]
+    set output_net [add_clock_buffer $name $port_stage $x $y [[lindex $iterms 0] getNet]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    incr count [llength $iterms]
+  }
+  estimate_parasitics -placement
+  puts "Port register stage $stage: $count registers on [dict size $early] nets moved one buffer later"
+}
+set port_arrivals [lsort -real [lmap pin [dict keys $port_regs] {clock_arrival $pin SS}]]
+puts [format "Port registers at SS after %d buffers: %.1f to %.1f ps, register mean %.1f ps" \
+  $port_buffers [lindex $port_arrivals 0] [lindex $port_arrivals end] [mean_arrival $register_pins SS]]
 
 # Budgets from the built tree
 # With the tree built the SDC counts the port budgets from the mean clock arrival.
