@@ -959,6 +959,15 @@ skew written in the clock-tree script with its reason (see Macro hold skew).
 ``reg_clk`` drives only the register port's flops at the west end of the middle
 strip.
 
+Most flops sit behind a clock gate, so the mean clock arrival at the registers
+lies a gate and a subtree below the branches. The ungated port registers of the
+ingress and egress would hang higher, and the port budgets count from that mean.
+The clock-tree script therefore moves them onto short buffer chains until each
+arrives within 30 ps of the mean at SS, inside the limit of 5% of the period. The
+clock gates are sized to ICGx3, since each drives a subtree root placed at the
+centre of its registers, and a leaf net whose clock slew exceeds 55 ps at SS on
+placement estimates is split in two.
+
 Power grid and bumps
 ====================
 
@@ -967,7 +976,11 @@ reach the macros' M4 supply pins), and M6 and M7 straps, under the die's own mes
 on M8 and M9. The block is fed at the die's bumps, 50 um apart on each rail. Each
 bump is modelled for IR analysis as ``power.sources`` points on the M9 straps
 under a 16 um pad. The limit is 21 mV static drop per rail with the workload's
-power and 3 mW per directory macro and 1.5 mW per record macro.
+power and 3 mW per directory macro and 1.5 mW per record macro. The record
+macros, 8.36 um wide, have their own grid with M5 straps at a fifth of the core
+pitch across their M4 supply bars: through the core grid's one or two straps a
+macro's VSS pin read 21.7 mV of drop against 7.3 mV in the cells beside it
+(signoff-01).
 
 Vt mix
 ======
