@@ -1,9 +1,10 @@
-# Own checks beside signoff: four-state reset, Vt mix, scan shift and the bank latency note
+# Own checks beside signoff: four-state reset, Vt mix, scan shift, the bank latency note and idle clock gates
 # Each check-NAME-fault target feeds its check a bad input and passes only if the check fails.
 
 .PHONY: checks check-faults
 .PHONY: check-fourstate check-fourstate-fault check-vt-mix check-vt-mix-fault
 .PHONY: check-scan check-scan-fault check-latency check-latency-fault
+.PHONY: check-gating check-gating-fault
 
 CHECKS_DIR := build/checks
 CHECK_ODB ?= $(or $(PLACED_ODB),build/pnr/3_place.odb)
@@ -11,9 +12,9 @@ SCAN_CHAINS ?= $(dir $(CHECK_ODB))scan_chains.txt
 LATENCY_LOG ?= $(firstword $(shell ls -t build/signoff/*/bench/*test=latency*.log build/signoff-bench/bench/*test=latency*.log 2>/dev/null))
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-checks: check-fourstate check-vt-mix check-scan check-latency
+checks: check-fourstate check-vt-mix check-scan check-latency check-gating
 
-check-faults: check-fourstate-fault check-vt-mix-fault check-scan-fault check-latency-fault
+check-faults: check-fourstate-fault check-vt-mix-fault check-scan-fault check-latency-fault check-gating-fault
 
 # Four-state reset run on the RTL
 check-fourstate:
@@ -69,3 +70,18 @@ check-latency-fault: $(CHECK_ODB)
 	grep "^latency_note" $(CHECKS_DIR)/latency-fault/run.log
 	grep -q "takes 8 cycles, more than 7" $(CHECKS_DIR)/latency-fault/run.log
 	@echo "latency_note: fault seen (one bank at 8 cycles)"
+
+# Idle clock gates
+check-gating:
+	tests/clock_gating/run.sh rtl $(CHECKS_DIR)/gating
+
+# The LK-stage clock gate of every bank is enabled for good.
+check-gating-fault:
+	rm -rf $(CHECKS_DIR)/gating-fault
+	mkdir -p $(CHECKS_DIR)/gating-fault/rtl
+	cp rtl/*.sv $(CHECKS_DIR)/gating-fault/rtl/
+	sed -i "s/\.enable(rd_valid || rst),/.enable(1'b1),/" $(CHECKS_DIR)/gating-fault/rtl/dir_bank.sv
+	! cmp -s rtl/dir_bank.sv $(CHECKS_DIR)/gating-fault/rtl/dir_bank.sv
+	! tests/clock_gating/run.sh $(CHECKS_DIR)/gating-fault/rtl $(CHECKS_DIR)/gating-fault
+	grep -q "^BENCH ERROR .*idle after setup: clock gate bank\[2\]\.directory\.lk_gate toggled" $(CHECKS_DIR)/gating-fault/run.log
+	@echo "gating: fault seen (LK-stage clock gates always enabled)"
