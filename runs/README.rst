@@ -129,3 +129,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 15 min 42 s
+   * - ci-03
+     - cb044c2
+     - ``.ci/run`` in a clean clone with an empty HOME, after the clock-tree, grid and outline changes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 18 min 13 s

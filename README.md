@@ -27,7 +27,7 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 17 minutes in runs ci-01 and ci-02). `make signoff` builds the routed block and runs the
+(15 to 18 minutes in runs ci-01 to ci-03). `make signoff` builds the routed block and runs the
 whole sign-off: about 85 minutes of flow on six threads (full-02) and 20 minutes of sign-off on
 twelve (signoff-01). `make model` runs the Murphi models (rumur, from Debian's packages).
 
