@@ -23,15 +23,6 @@ proc microns {value} {
   return [expr {$value / 1000.0}]
 }
 
-proc plain_name {name} {
-  return [string map {\\ ""} $name]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Banks by query
 # The bank index is the generate index of dir_bank. The north row lies above the die's middle.
 set die [$block getDieArea]
@@ -224,79 +215,13 @@ estimate_parasitics -placement
 # The builder's clusters reach 25 um with 19 registers, or 97 um with 6, and in run signoff-01
 # 84 clock pins on such nets read up to 79 ps of slew at TT against sign-off's 60. A buffered
 # clock net whose worst sink slew at SS, on these estimates, exceeds clock_slew_limit is split in
-# two along its longer side (slew_max is the slow corner's here): the far half gets a twin of the driver, fed from the driver's own
-# input net and placed at that half's centre, and the driver moves to the centre of the rest.
+# two, up to three rounds.
 set clock_slew_limit 55.0
-proc sink_slew {iterm} {
-  set pin [get_pins -quiet [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  if {$pin eq ""} {
-    return 0.0
-  }
-  return [get_property $pin slew_max]
-}
-set clock_splits 0
-proc split_clock_net {net} {
-  global db block clock_splits
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2} {
-    return 0
-  }
-  set box [$net getTermBBox]
-  set axis [expr {([$box xMax] - [$box xMin]) >= ([$box yMax] - [$box yMin]) ? 0 : 1}]
-  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
-  set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
-  set input_net [[$driver findITerm A] getNet]
-  incr clock_splits
-  set twin [odb::dbInst_create $block [$driver getMaster] clock_split_$clock_splits]
-  [$twin findITerm A] connect $input_net
-  set twin_net [odb::dbNet_create $block clock_split_${clock_splits}_net]
-  $twin_net setSigType CLOCK
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  foreach {inst group} [list $driver $near $twin $far] {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [center [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
-      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-  }
-  return 1
-}
 for {set round 1} {$round <= 3} {incr round} {
-  set slow {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [sink_slew $iterm] > $clock_slew_limit} {
-        lappend slow $net
-        break
-      }
-    }
-  }
+  set slow [slow_clock_nets $clock_slew_limit]
   set split 0
   foreach net $slow {
-    incr split [split_clock_net $net]
+    incr split [split_clock_net $net clock_split]
   }
   estimate_parasitics -placement
   puts "Clock slew round $round: [llength $slow] nets over $clock_slew_limit ps at SS, $split split"

@@ -25,29 +25,61 @@ foreach inst [$block getInsts] {
 # because these parasitics are the extracted ones.
 remove_fillers
 global_route -start_incremental
+
+# Clock nets
+# Routed, a few leaf nets read over sign-off's 60 ps of clock slew at TT (26 pins in run
+# signoff-02, up to 73.6 ps). Each clock net over 60 ps at SS on the extracted parasitics is split
+# in two as in the tree stage.
+set slow [slow_clock_nets 60.0]
+set split 0
+foreach net $slow {
+  incr split [split_clock_net $net eco_clock_split]
+}
+puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
+
+# Slew, setup and hold
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
+
+# Legalization moves only the new, resized and moved cells: every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets to route again
-# The router cannot patch a routed block: it takes every net with a guide as new and leaves the
-# old wires in place, which gave over two million shorts in a trial. So every signal wire is
-# removed, the guides of the incremental global route are kept, and detailed routing runs anew.
+# Only the nets on cells that repair added, resized or moved lose their wires; the router keeps
+# every other net's wiring as it stands and routes these from the incremental guides.
 set touched 0
+set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![info exists before($name)] || $before($name) ne $now} {
     incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
 }
-puts "ECO cells added, resized or moved: $touched"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+puts "ECO cells added, resized or moved: $touched, nets rerouted: [dict size $nets]"
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental

@@ -96,3 +96,85 @@ proc fill_and_connect {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Instance names without the escapes of bus bits
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock nets with a sink over a slew limit, at the slow corner
+proc slow_clock_nets {limit} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        lappend slow $net
+        break
+      }
+    }
+  }
+  return $slow
+}
+
+# Split of a buffered clock net along its longer side
+# The far half of the sinks gets a twin of the driver, fed from the driver's own input net and
+# placed at that half's centre, and the driver moves to the centre of the rest.
+proc split_clock_net {net prefix} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  set axis [expr {([$box xMax] - [$box xMin]) >= ([$box yMax] - [$box yMin]) ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  set input_net [[$driver findITerm A] getNet]
+  set number [incr ::clock_splits]
+  set twin [odb::dbInst_create $block [$driver getMaster] ${prefix}_$number]
+  [$twin findITerm A] connect $input_net
+  set twin_net [odb::dbNet_create $block ${prefix}_${number}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach {inst group} [list $driver $near $twin $far] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  return 1
+}
+set ::clock_splits 0

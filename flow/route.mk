@@ -45,14 +45,29 @@ $(FINAL_GDS): build/stamps/gds.sha
 	  -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
 
-# Timing ECO on the finished block, run on demand; it writes 7_eco.odb beside 6_final.odb
+# Timing ECO on the finished block
+# It repairs on extracted parasitics and routes the nets it touched again. Its database, DEF and
+# GDS are the block that sign-off reads.
 .PHONY: eco
 ECO_ODB := $(PNR_DIR)/7_eco.odb
+ECO_DEF := $(PNR_DIR)/7_eco.def
+ECO_GDS := $(PNR_DIR)/7_eco.gds
+PNR_CLEAN += build/stamps/eco.sha build/stamps/eco_gds.sha
 
-eco: $(ECO_ODB)
+eco: $(ECO_ODB) $(ECO_GDS)
 
 build/stamps/eco.sha: $(FINAL_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 $(ECO_ODB): build/stamps/eco.sha
 	$(call openroad_stage,eco)
+
+$(ECO_DEF): $(ECO_ODB)
+
+build/stamps/eco_gds.sha: $(ECO_DEF) flow/gds.py
+	$(content_stamp)
+
+$(ECO_GDS): build/stamps/eco_gds.sha
+	TIMEFORMAT="eco gds: %0R s"; time klayout -zz -r flow/gds.py \
+	  -rd def_file=$(ECO_DEF) -rd gds_file=$@ > $(PNR_DIR)/eco_gds.log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/eco_gds.log; exit 1)
