@@ -40,10 +40,15 @@ $(FINAL_DEF): $(FINAL_ODB)
 build/stamps/gds.sha: $(FINAL_DEF) flow/gds.py
 	$(content_stamp)
 
+# GDS from a DEF, with its log and run time under the step's name
+define stream_gds
+	TIMEFORMAT="$(1): %0R s"; time klayout -zz -r flow/gds.py \
+	  -rd def_file=$(2) -rd gds_file=$@ > $(PNR_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
+endef
+
 $(FINAL_GDS): build/stamps/gds.sha
-	TIMEFORMAT="gds: %0R s"; time klayout -zz -r flow/gds.py \
-	  -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(PNR_DIR)/gds.log 2>&1 \
-	  || (tail -20 $(PNR_DIR)/gds.log; exit 1)
+	$(call stream_gds,gds,$(FINAL_DEF))
 
 # Timing ECO on the finished block
 # It repairs on extracted parasitics and routes the nets it touched again. Its database, DEF and
@@ -68,6 +73,4 @@ build/stamps/eco_gds.sha: $(ECO_DEF) flow/gds.py
 	$(content_stamp)
 
 $(ECO_GDS): build/stamps/eco_gds.sha
-	TIMEFORMAT="eco gds: %0R s"; time klayout -zz -r flow/gds.py \
-	  -rd def_file=$(ECO_DEF) -rd gds_file=$@ > $(PNR_DIR)/eco_gds.log 2>&1 \
-	  || (tail -20 $(PNR_DIR)/eco_gds.log; exit 1)
+	$(call stream_gds,eco_gds,$(ECO_DEF))
