@@ -58,28 +58,24 @@ foreach inst $locked {
 }
 
 # Nets to route again
-# Only the nets on cells that repair added, resized or moved lose their wires; the router keeps
-# every other net's wiring as it stands and routes these from the incremental guides.
+# The router cannot patch this routed block: given the incremental guides with the old wires in
+# place, it took every net as new, lost pins on 9,563 nets and crashed (full-03). So every signal
+# wire is removed and detailed routing runs anew from the guides.
 set touched 0
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![info exists before($name)] || $before($name) ne $now} {
     incr touched
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
   }
 }
-puts "ECO cells added, resized or moved: $touched, nets rerouted: [dict size $nets]"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "ECO cells added, resized or moved: $touched"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 global_route -end_incremental
