@@ -63,9 +63,9 @@ early: $(PLACED_ODB)
 
 ci: mutants early check-floorplan
 
-signoff: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(NUM_THREADS)
-	$(MAKE) checks CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) checks CHECK_ODB=$(ECO_ODB)
 
 clean:
 	rm -rf build/stamps build/synth build/signoff build/signoff-bench build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

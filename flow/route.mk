@@ -51,8 +51,8 @@ $(FINAL_GDS): build/stamps/gds.sha
 	$(call stream_gds,gds,$(FINAL_DEF))
 
 # Timing ECO on the finished block
-# It repairs on extracted parasitics and routes the block again from the guides. Its database, DEF and
-# GDS are the block that sign-off reads.
+# It repairs on extracted parasitics and routes the block again from the guides. Its database,
+# DEF and GDS are the block that sign-off reads.
 .PHONY: eco
 ECO_ODB := $(PNR_DIR)/7_eco.odb
 ECO_DEF := $(PNR_DIR)/7_eco.def
