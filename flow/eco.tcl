@@ -1,14 +1,20 @@
 # Timing ECO on the routed block: repair on extracted parasitics, then route again from the guides
 
 source flow/liberty.tcl
-open_routed_stage $::env(PNR_DIR)/6_final.odb
+# A round reads the block it names and writes its views under its own stage name
+set stage $::env(ECO_STAGE)
+open_routed_stage $::env(ECO_FROM)
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extracted parasitics
-extract_corners $::env(PNR_DIR)/7_eco_before.spef
+# The SDC is read again once they are in, so that the port budgets count from the mean clock
+# arrival of the extracted tree. Read before them, it set budgets about 20 ps off in a trial of
+# the second round.
+extract_corners $::env(PNR_DIR)/${stage}_before.spef
+read_sdc $::env(SDC_FILE)
 
-set report $::env(PNR_DIR)/7_eco_timing.rpt
+set report $::env(PNR_DIR)/${stage}_timing.rpt
 tee -file $report {corner_summary "Before ECO"}
 
 # Cells as they stand
@@ -33,7 +39,7 @@ global_route -start_incremental
 set slow [slow_clock_nets 60.0]
 set split 0
 foreach net $slow {
-  incr split [split_clock_net $net eco_clock_split]
+  incr split [split_clock_net $net ${stage}_clock_split]
 }
 puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
 
@@ -80,7 +86,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
-set drc_report $::env(PNR_DIR)/7_eco_drc.rpt
+set drc_report $::env(PNR_DIR)/${stage}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Fill and supplies
@@ -88,12 +94,13 @@ fill_and_connect
 check_placement -verbose
 
 # Views
-write_db $::env(PNR_DIR)/7_eco.odb
-write_def $::env(PNR_DIR)/7_eco.def
-write_logic_netlist $::env(PNR_DIR)/7_eco.v
+write_db $::env(PNR_DIR)/${stage}.odb
+write_def $::env(PNR_DIR)/${stage}.def
+write_logic_netlist $::env(PNR_DIR)/${stage}.v
 
 # Timing after the ECO
-extract_corners $::env(PNR_DIR)/7_eco.spef
+extract_corners $::env(PNR_DIR)/${stage}.spef
+read_sdc $::env(SDC_FILE)
 tee -append -file $report {corner_summary "After ECO"}
 tee -append -file $report {report_checks -path_delay max -scenes SS -group_path_count 10 -format summary}
 tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_count 10 -format summary}
