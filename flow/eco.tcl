@@ -39,7 +39,7 @@ global_route -start_incremental
 set slow [slow_clock_nets 60.0]
 set split 0
 foreach net $slow {
-  incr split [split_clock_net $net ${stage}_clock_split]
+  incr split [split_clock_net $net clock_split_${stage}]
 }
 puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
 
