@@ -34,14 +34,17 @@ global_route -start_incremental
 
 # Clock nets
 # Routed, a few leaf nets read over sign-off's 60 ps of clock slew at TT (26 pins in run
-# signoff-02, up to 73.6 ps). Each clock net over 60 ps at SS on the extracted parasitics is split
-# in two as in the tree stage.
-set slow [slow_clock_nets 60.0]
-set split 0
-foreach net $slow {
-  incr split [split_clock_net $net clock_split_${stage}]
+# signoff-02, up to 73.6 ps). In the first round each clock net over 60 ps at SS on the
+# extracted parasitics is split in two as in the tree stage. Later rounds leave the tree alone:
+# splits in the second round of full-03 moved bank 5's lookup clock and cost 15 ps of setup.
+if {$::env(ECO_CLOCK_SPLIT)} {
+  set slow [slow_clock_nets 60.0]
+  set split 0
+  foreach net $slow {
+    incr split [split_clock_net $net clock_split_${stage}]
+  }
+  puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
 }
-puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
 
 # Slew, setup and hold
 repair_design -slew_margin 15 -cap_margin 10

@@ -51,36 +51,41 @@ $(FINAL_GDS): build/stamps/gds.sha
 	$(call stream_gds,gds,$(FINAL_DEF))
 
 # Timing ECO on the finished block
-# Each round repairs on extracted parasitics and routes the block again from the guides. A
-# second round repairs on the first one's extraction, since the nets that the first split or
-# buffered were timed without wires there. The second round's database, DEF and GDS are the
-# block that sign-off reads.
+# Each round repairs on extracted parasitics and routes the block again from the guides. The
+# first also splits slow clock nets. Each later round repairs on the one before's extraction,
+# since the nets that a round split or buffered were timed without wires there. The third
+# round's database, DEF and GDS are the block that sign-off reads.
 .PHONY: eco
-ECO1_ODB := $(PNR_DIR)/7_eco.odb
-ECO_ODB := $(PNR_DIR)/8_eco.odb
-ECO_DEF := $(PNR_DIR)/8_eco.def
-ECO_GDS := $(PNR_DIR)/8_eco.gds
-PNR_CLEAN += build/stamps/eco1.sha build/stamps/eco2.sha build/stamps/eco_gds.sha
+ECO_ODB := $(PNR_DIR)/9_eco.odb
+ECO_DEF := $(PNR_DIR)/9_eco.def
+ECO_GDS := $(PNR_DIR)/9_eco.gds
+PNR_CLEAN += build/stamps/7_eco.sha build/stamps/8_eco.sha build/stamps/9_eco.sha build/stamps/eco_gds.sha
 
 define eco_round
-	TIMEFORMAT="$(1): %0R s"; time ECO_STAGE=$(1) ECO_FROM=$(2) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -threads $(NUM_THREADS) flow/eco.tcl > $(PNR_DIR)/$(1).log 2>&1 \
-	  || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
+	TIMEFORMAT="$(1): %0R s"; time ECO_STAGE=$(1) ECO_FROM=$(2) ECO_CLOCK_SPLIT=$(3) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/eco.tcl \
+	  > $(PNR_DIR)/$(1).log 2>&1 || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
 endef
 
 eco: $(ECO_ODB) $(ECO_GDS)
 
-build/stamps/eco1.sha: $(FINAL_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
+build/stamps/7_eco.sha: $(FINAL_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(ECO1_ODB): build/stamps/eco1.sha
-	$(call eco_round,7_eco,$(FINAL_ODB))
+$(PNR_DIR)/7_eco.odb: build/stamps/7_eco.sha
+	$(call eco_round,7_eco,$(FINAL_ODB),1)
 
-build/stamps/eco2.sha: $(ECO1_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
+build/stamps/8_eco.sha: $(PNR_DIR)/7_eco.odb
 	$(content_stamp)
 
-$(ECO_ODB): build/stamps/eco2.sha
-	$(call eco_round,8_eco,$(ECO1_ODB))
+$(PNR_DIR)/8_eco.odb: build/stamps/8_eco.sha
+	$(call eco_round,8_eco,$(PNR_DIR)/7_eco.odb,0)
+
+build/stamps/9_eco.sha: $(PNR_DIR)/8_eco.odb
+	$(content_stamp)
+
+$(ECO_ODB): build/stamps/9_eco.sha
+	$(call eco_round,9_eco,$(PNR_DIR)/8_eco.odb,0)
 
 $(ECO_DEF): $(ECO_ODB)
 

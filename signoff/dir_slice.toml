@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dir_slice.v"
-odb = "build/pnr/8_eco.odb"
-gds = "build/pnr/8_eco.gds"
+odb = "build/pnr/9_eco.odb"
+gds = "build/pnr/9_eco.gds"
 
 # Modes
 [[mode]]
