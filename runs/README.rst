@@ -139,3 +139,118 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 18 min 13 s
+   * - cts-trial
+     - cb044c2 (uncommitted then)
+     - clock tree on full-02's placement with the gate sizing, net splits and port-register
+       chains; two earlier starts stopped on script errors
+     - +0.2 after repair (estimate)
+     - 0
+     - +15.0 SS, +13.6 FF after repair; 7,130 buffers
+     - 
+     - 
+     - 
+     - full-03.rst
+   * - full-03
+     - cb044c2
+     - routed, finished, GDS
+     - -70.7 at placement; -1.0 extracted (flow)
+     - -469 at placement; -1.0 extracted
+     - -16.1 SS (with the flow's 25 ps on scan inputs), -13.2 FF extracted (flow); 7,874 hold
+       buffers in all
+     - 0
+     - 0 router violations
+     - 27,680 with macros (55%)
+     - full-03.rst
+   * - signoff-02
+     - 6993292
+     - whole ``signoff run`` on full-03
+     - -0.95 (func SS, one endpoint)
+     - -0.95
+     - -11.3 (func and shift FF, 80 endpoints)
+     - 0
+     - 0
+     - 10,118 cells, 17,322 macros
+     - full-03.rst
+   * - eco-trial
+     - cec1220 (uncommitted then)
+     - ECO on full-02 that kept the untouched nets' wires; stopped by hand in detailed routing at
+       17.6 GB, beside the full-03 route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full-03.rst
+   * - eco-01
+     - cec1220
+     - ECO on full-03 that kept the untouched nets' wires; detailed routing crashed
+     - 
+     - 
+     - 
+     - 
+     - 9,563 nets with unvisited pins, then a segmentation fault
+     - 
+     - full-03.rst
+   * - eco-02
+     - 9d73451
+     - first ECO round on full-03: 10 clock nets split, 13 slew and 503 hold buffers, routed
+       again from the guides
+     - +4.4 extracted (flow)
+     - 0
+     - +25.0 SS, -12.7 FF on one scan hop (flow)
+     - 
+     - 0 router violations
+     - 
+     - full-03.rst
+   * - signoff-03
+     - 6e26778
+     - whole ``signoff run`` on eco-02
+     - +4.4 (func SS)
+     - 0
+     - -12.7 (func and shift FF, one endpoint)
+     - 0
+     - 0
+     - 10,158 cells, 17,322 macros
+     - full-03.rst
+   * - eco-03
+     - 5e4c5cd
+     - second ECO round, on eco-02's extraction: 4 clock nets split, 224 hold buffers
+     - -15.2 at SS (sign-off)
+     - 
+     - met at FF; -2.5 at SS (sign-off)
+     - 
+     - 0 router violations
+     - 
+     - full-03.rst
+   * - signoff-04
+     - cbffbf8
+     - whole ``signoff run`` on eco-03
+     - -15.2 (func SS, 4 endpoints)
+     - -23.3
+     - -2.5 (func and shift SS, 7 endpoints); FF met
+     - 0
+     - 0
+     - 10,175 cells, 17,322 macros
+     - full-03.rst
+   * - eco-04
+     - 228b937
+     - third ECO round, on eco-03's extraction, no clock split: 55 hold buffers, six setup
+       endpoints repaired
+     - +7.6 extracted (flow)
+     - 0
+     - +7.0 SS, +6.6 FF (flow)
+     - 
+     - 0 router violations
+     - 
+     - full-03.rst
+   * - signoff-05
+     - 228b937
+     - whole ``signoff run`` on eco-04, with signoff/pending empty: SIGNOFF PASS
+     - +7.6 (func SS)
+     - 0
+     - +7.0 (SS), +15.8 (TT), +6.6 (FF)
+     - 0
+     - 0
+     - 10,179 cells, 17,322 macros (54.4%)
+     - full-03.rst

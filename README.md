@@ -27,43 +27,50 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 18 minutes in runs ci-01 to ci-03). `make signoff` builds the routed block and runs the
-whole sign-off: about 85 minutes of flow on six threads (full-02) and 20 minutes of sign-off on
-twelve (signoff-01). `make model` runs the Murphi models (rumur, from Debian's packages).
+(15 to 18 minutes in runs ci-01 to ci-03). `make signoff` builds the routed block, takes it
+through three ECO rounds (flow/eco.tcl) and runs the whole sign-off and our own checks: about 90
+minutes of flow and about 35 a round of ECO on eight threads (full-03), and 20 minutes of sign-off on twelve.
+`make model` runs the Murphi models (rumur, from Debian's packages).
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 5e56e9d. The outline is fixed at 205.362 um wide and 246.780 um
+tall (50,679 um2, 1.20:1, taller north-south), from 52% utilization of the frozen RTL's
+synthesized area; flow/floorplan.tcl uses it as given.
 
 ## Layout
 
-![routed block, run full-02](runs/full-02-routed.png)
+![routed block, run full-03](runs/full-03-routed.png)
 
-The routed block of run full-02: six banks in two rows of three, each bank's two macros facing
-across its 20 um channel, and the two record macros in the middle strip. The die is 205.4 x
-246.8 um (50,679 um2). runs/place-03.png shows the placed cells alone.
+The routed block of run full-03 before its ECO rounds: six banks in two rows of three, each
+bank's two macros facing across its 20 um channel, and the two record macros in the middle
+strip. runs/place-03.png shows the placed cells of an earlier run alone.
 
 ## Targets and results
 
-**The block is not signed off.** The first whole sign-off run (signoff-01, on the routed block
-of full-02, commit 6751cc1) passed 23 checks and failed five; each miss stands in
-`signoff/pending` with its figure. Figures name the run that made them (see `runs/`).
+**The block is signed off.** `signoff run` gave SIGNOFF PASS with 28 checks passed and
+signoff/pending empty (run signoff-05, commit 228b937), on the block of run full-03 after its
+three ECO rounds. Figures name the run that made them (see `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +15.1 ps worst slack (func); +499 ps (shift) | signoff-01, 6751cc1 |
-| hold at SS, TT and FF | 0 ps | -8.4 ps at FF on 12 endpoints (func); -4.8 ps at SS on one scan input (shift) | signoff-01, 6751cc1 |
-| register clock and scan shift | 10 ns | met in both modes | signoff-01, 6751cc1 |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-01, 6751cc1 |
-| port register skew | 5% of the period (58.8 ps) | 108 ps at SS, 77 ps at TT, 60 ps at FF | signoff-01, 6751cc1 |
-| clock-pin slew at TT | 60 ps | 79 ps on 84 gated leaf pins | signoff-01, 6751cc1 |
-| cell slew | Liberty's 320 ps | 4 pins over, worst 340 ps | signoff-01, 6751cc1 |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-01, 6751cc1 |
-| static IR drop per rail | 3% | VDD within; VSS 3.106% (21.7 mV) | signoff-01, 6751cc1 |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-01, 6751cc1 |
-| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-01, 6751cc1 |
-| SLVT share | at most 35% | 0.4% | full-02, 6751cc1, `make check-vt-mix` |
-| outline | 1:1 to 1.25:1, 52% at first placement | 205.4 x 246.8 um (1.20:1), 53% placed, 54.6% final | full-02 and signoff-01, 6751cc1 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-01 (bench), 6751cc1 |
-| idle latency, worst bank | at most 7 cycles | 7 | signoff-01 (bench), 6751cc1 |
-| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-01 (bench), 6751cc1 |
-| power on the workload window | none | 94.5 mW (78 mW in the macros, an estimate from their typical views) | signoff-01, 6751cc1 |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +7.6 ps worst slack (func SS); +494 ps (shift SS) | signoff-05, 228b937 |
+| hold at SS, TT and FF | 0 ps | +7.0 ps at SS, +15.8 ps at TT, +6.6 ps at FF (both modes) | signoff-05, 228b937 |
+| register clock and scan shift | 10 ns | met in both modes | signoff-05, 228b937 |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-05, 228b937 |
+| port register skew | 5% of the period (58.8 ps) | 35.9 ps at SS, 29.1 ps at TT, 25.1 ps at FF (323 port registers) | signoff-05, 228b937 |
+| clock-pin slew at TT | 60 ps | 52.3 ps, no pin over | signoff-05, 228b937 |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273 ps, no pin over either limit | signoff-05, 228b937 |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-05, 228b937 |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-05, 228b937 |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-05, 228b937 |
+| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-05, 228b937 |
+| SLVT share | at most 35% | 0.5% | signoff-05, 228b937, `make check-vt-mix` |
+| outline | 1:1 to 1.25:1, 52% at first placement | 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-03, signoff-05, 228b937 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-05, 228b937 (bench) |
+| idle latency, worst bank | at most 7 cycles | 7 | signoff-05, 228b937 (bench) |
+| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-05, 228b937 (bench) |
+| power on the workload window | none | 94.9 mW, of which 38.9 mW in the 14 macros (an estimate from their typical views) | signoff-05, 228b937 |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
 estimates.
@@ -76,19 +83,33 @@ check fails on a bad input.
 | check | command | result |
 |---|---|---|
 | four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-02 |
-| SLVT share | `make check-vt-mix` | 0.4% on full-02 |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles (runs/full-02-bank-latency.rst) |
+| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-03 (eco-04) |
+| SLVT share | `make check-vt-mix` | 0.5% on full-03 (eco-04) |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block of full-03 |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles (runs/full-03-bank-latency.rst) |
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
 ## Open items
 
-- Hold at FF (func and shift) and on one scan input at SS; `flow/eco.tcl` repairs on extracted
-  parasitics but has not been taken through sign-off.
-- Port register skew and clock-pin slew at the gated leaves need clock-tree work.
-- VSS drop of 3.106% in the middle strip.
+- The signed-off block was made by scripts that the final commit has since changed. full-03 ran
+  its tree stage before the clock-net split moved into flow/liberty.tcl (no change of
+  behaviour), eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
+  `8_eco_clock_split_N` (renamed by hand before sign-off), and placement ran on four threads
+  and the later stages on eight. A clean `make signoff` from the final commit has not been run.
+- Hold after extraction reads about 20 ps worse than at global route, so the block needs ECO
+  rounds of about 35 minutes each to close; a tighter estimate before detailed routing would
+  save them.
+- The mean clock latency rose from 359 to 421 ps at SS with the larger clock gates (full-02 to
+  full-03), which costs clock power.
+- Two mutants survive in the draw of 30: two clock-gate enables stuck open. Sign-off's proof did
+  not decide them in its time limit. The RTL reading and a simulation of all bench runs plus a
+  reset sweep with both mutants in gave port traces identical to the design's, so no test at
+  the ports can catch them; `make check-gating` does, by watching the gates.
+- The reference model of the bench cannot predict the epoch after a core reset in the middle of
+  traffic, so the bench resets the core only with the block idle.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
-- RTL freeze and the fixed outline are not declared yet.
+- CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
+  (`make signoff`).
