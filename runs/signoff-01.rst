@@ -34,7 +34,8 @@ with ``--record``.
    * - electrical
      - 4 pins over the 320 ps slew limit at SS, worst 340 ps
    * - power, ir
-     - 94.5 mW on the workload window (78 mW of it in the macros); static drop 3.106% on VSS
+     - 94.5 mW on the workload window (38.9 mW of it in the 14 macros, read again from the run's
+       instance table; this record first said 78 mW); static drop 3.106% on VSS
        (21.7 mV) at a record macro in the middle strip, against 3%
 
 Causes and next steps, read from the reports:

@@ -28,9 +28,10 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
 (15 to 18 minutes in runs ci-01 to ci-03). `make signoff` builds the routed block, takes it
-through three ECO rounds (flow/eco.tcl) and runs the whole sign-off and our own checks: about 90
-minutes of flow and about 35 a round of ECO on eight threads (full-03), and 20 minutes of sign-off on twelve.
-`make model` runs the Murphi models (rumur, from Debian's packages).
+through three ECO rounds (flow/eco.tcl) and runs the whole sign-off and our own checks. In
+full-03 the flow took about 90 minutes and each ECO round about 35, on eight threads, and
+sign-off took 20 minutes on twelve. `make model` runs the Murphi models (rumur, from Debian's
+packages).
 
 ## RTL freeze and outline
 
@@ -94,8 +95,8 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
 ## Open items
 
 - The signed-off block was made by scripts that the final commit has since changed. full-03 ran
-  its tree stage before the clock-net split moved into flow/liberty.tcl (no change of
-  behaviour), eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
+  its tree stage before the clock-net split moved into flow/liberty.tcl (meant to change no
+  behaviour, and not run since), eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
   `8_eco_clock_split_N` (renamed by hand before sign-off), and placement ran on four threads
   and the later stages on eight. A clean `make signoff` from the final commit has not been run.
 - Hold after extraction reads about 20 ps worse than at global route, so the block needs ECO
@@ -104,11 +105,13 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
 - The mean clock latency rose from 359 to 421 ps at SS with the larger clock gates (full-02 to
   full-03), which costs clock power.
 - Two mutants survive in the draw of 30: two clock-gate enables stuck open. Sign-off's proof did
-  not decide them in its time limit. The RTL reading and a simulation of all bench runs plus a
-  reset sweep with both mutants in gave port traces identical to the design's, so no test at
-  the ports can catch them; `make check-gating` does, by watching the gates.
+  not decide them in its time limit. Read in the RTL, and simulated in a scratch copy of the
+  bench (all nine runs and a reset sweep, each mutant in), they gave port traces identical to
+  the design's, so no test at the ports can catch them; `make check-gating` does, by watching
+  the gates.
 - The reference model of the bench cannot predict the epoch after a core reset in the middle of
-  traffic, so the bench resets the core only with the block idle.
+  traffic (in a scratch sweep of 84 such resets it was one behind the design twice), so no bench
+  run resets the core with traffic in flight.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
