@@ -79,7 +79,9 @@ The bench runs are named by their ``+test=`` argument.
      - Clock-tree run full-02: the macros lead their flops by 37 to 45 ps at FF,
        and no macro input is among the hold misses of signoff-01. The tree still
        needed 6,814 hold buffers (457 more at global route), most of them on
-       scan hops, after full-01 needed 11,496 and failed (runs/full-01.rst).
+       scan hops, after full-01 needed 11,496 and failed (runs/full-01.rst). In
+       full-03 the macros lead their flops by 35 to 46 ps at FF, and signoff-05
+       meets hold everywhere (+6.6 ps worst at FF).
    * - R7
      - The flow SDC held ``scan_en`` by case analysis, so hold repair never saw a
        scan path and no clock passed the gates with their test enable held.
@@ -87,7 +89,8 @@ The bench runs are named by their ``+test=`` argument.
      - The flow SDC leaves ``scan_en`` and ``test_mode`` free. Only the signoff
        modes hold them.
      - ``signoff run``, ``shift`` mode at FF: hold slack not negative. In
-       signoff-01 it was -8.4 ps on 13 endpoints, listed in signoff/pending.
+       signoff-01 it was -8.4 ps on 13 endpoints; in signoff-05 (full-03 after
+       its ECO rounds) it is +6.6 ps.
    * - R8
      - One feed point per 50 um bump gave a static drop of 2.8 to 3.2% against 3%
        at the bank rows' 1.7 W/mm2.
@@ -95,8 +98,8 @@ The bench runs are named by their ``+test=`` argument.
      - Each bump is modelled as points on the M9 straps under a 16 um pad, and
        the specification states the power estimate.
      - IR run with the workload's power: at most 3% per rail. In signoff-01
-       VDD was within and VSS read 3.106% (21.7 mV) at a record macro, listed
-       in signoff/pending.
+       VSS read 3.106% (21.7 mV) at a record macro. With the record macros'
+       own M5 straps, signoff-05 reads VDD 1.44% and VSS 2.15%.
    * - R9
      - The idle latency case did not exclude a completion in the request's RD
        cycle, three results meeting at XR, two invalidations on one link, or a
