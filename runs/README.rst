@@ -254,3 +254,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 10,179 cells, 17,322 macros (54.4%)
      - full-03.rst
+   * - ci-04
+     - 1068822
+     - ``.ci/run`` in a clean clone with an empty HOME, at the signed-off configuration
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 14 min 45 s
