@@ -180,6 +180,11 @@ scan hop read -12.7 ps once routed and extracted. Neither flop of the hop is on 
 round split, and the cause of the 20 ps was not found. A second round (eco-03) repairs on
 eco-02's extraction.
 
+A first start of the second round stopped at once with a Tcl error, since its split buffers
+took the first round's names; each round now names them after its stage. A second start read
+the SDC before extraction and saw setup at -15.3 ps where signoff-03 had +4.4 ps; it was
+stopped after a minute, and the SDC is now read again after extraction.
+
 eco-03 (commit 5e4c5cd's script, eight threads, 34 minutes) repaired on eco-02's extraction,
 with the SDC read again after it (setup +4.4 ps and hold -12.7 ps at FF before, as in
 signoff-03). It split 4 of 10 clock nets over 60 ps at SS, inserted 224 hold buffers, moved or
