@@ -180,10 +180,10 @@ scan hop read -12.7 ps once routed and extracted. Neither flop of the hop is on 
 round split, and the cause of the 20 ps was not found. A second round (eco-03) repairs on
 eco-02's extraction.
 
-A first start of the second round stopped at once with a Tcl error, since its split buffers
-took the first round's names; each round now names them after its stage. A second start read
-the SDC before extraction and saw setup at -15.3 ps where signoff-03 had +4.4 ps; it was
-stopped after a minute, and the SDC is now read again after extraction.
+A first start of the second round read the SDC before extraction and saw setup at -15.3 ps
+where signoff-03 had +4.4 ps, then stopped with a Tcl error in the clock split, since its split
+buffers took the first round's names. Each round now names them after its stage. A second
+start was stopped by hand within seconds so that the SDC could be read again after extraction.
 
 eco-03 (commit 5e4c5cd's script, eight threads, 34 minutes) repaired on eco-02's extraction,
 with the SDC read again after it (setup +4.4 ps and hold -12.7 ps at FF before, as in
