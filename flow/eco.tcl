@@ -18,12 +18,15 @@ set report $::env(PNR_DIR)/${stage}_timing.rpt
 tee -file $report {corner_summary "Before ECO"}
 
 # Cells as they stand
-# Every cell's master and place are noted, so that the nets of added, resized or moved cells can
-# be found after repair.
+# Every cell's master and place are noted, so that only added, resized or moved cells are
+# legalized after repair.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [cell_state $inst]
 }
 
 # Repair
@@ -53,10 +56,12 @@ repair_timing -hold -hold_margin 8
 
 # Legalization moves only the new, resized and moved cells: every other cell is locked around it.
 set locked {}
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![info exists before($name)] || $before($name) ne [cell_state $inst]} {
+    incr touched
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -65,20 +70,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+puts "ECO cells added, resized or moved: $touched"
 
 # Nets to route again
 # The router cannot patch this routed block: given the incremental guides with the old wires in
 # place, it took every net as new, lost pins on 9,563 nets and crashed (full-03). So every signal
 # wire is removed and detailed routing runs anew from the guides.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![info exists before($name)] || $before($name) ne $now} {
-    incr touched
-  }
-}
-puts "ECO cells added, resized or moved: $touched"
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]

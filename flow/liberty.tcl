@@ -1,4 +1,4 @@
-# Liberty views, timing corners, extraction and the reports shared by the stages
+# Liberty views, timing corners, extraction, reports and clock-net helpers shared by the stages
 
 # With several corners defined, each call names the timing corner that its files belong to.
 proc read_libraries {corner {timing_corner ""}} {
