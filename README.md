@@ -83,20 +83,21 @@ check fails on a bad input.
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL) |
-| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-03 (eco-04) |
-| SLVT share | `make check-vt-mix` | 0.5% on full-03 (eco-04) |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block of full-03 |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles (runs/full-03-bank-latency.rst) |
+| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, 228b937 tree) |
+| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, f63b35b) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-03 (eco-04, 228b937) |
+| SLVT share | `make check-vt-mix` | 0.5% on full-03 (eco-04, 228b937) |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block of full-03 (cb044c2) |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on eco-04 with the bench log of signoff-05 (runs/full-03-bank-latency.rst) |
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
 ## Open items
 
 - The signed-off block was made by scripts that the final commit has since changed. full-03 ran
-  its tree stage before the clock-net split moved into flow/liberty.tcl (meant to change no
-  behaviour, and not run since), eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
+  its tree stage before the clock-net split moved into flow/liberty.tcl, and the ECO stage's
+  lock and count loops were merged after eco-04 (both meant to change no behaviour, and not run
+  since). eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
   `8_eco_clock_split_N` (renamed by hand before sign-off), and placement ran on four threads
   and the later stages on eight. A clean `make signoff` from the final commit has not been run.
 - Hold after extraction reads about 20 ps worse than at global route, so the block needs ECO
