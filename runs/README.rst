@@ -139,6 +139,16 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 18 min 13 s
+   * - pdn-trial
+     - cfa57de (uncommitted then)
+     - power grid only, on full-02's scan database, with the record macros' own M5 straps: VSS vias from M4 to M5 over a record macro 38 before, 228 after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full-03.rst
    * - cts-trial
      - cb044c2 (uncommitted then)
      - clock tree on full-02's placement with the gate sizing, net splits and port-register
@@ -171,6 +181,26 @@ DRC are given only where the run reached that stage.
      - 0
      - 10,118 cells, 17,322 macros
      - full-03.rst
+   * - mutants-gating
+     - f63b35b (uncommitted then)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` with a trial extra bench that watched the clock gates from inside the block: 30 of 30 and 20 of 20 caught; not kept, since a bench may not reach inside the design
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-02.rst
+   * - mutants-ports
+     - f63b35b
+     - the same checks with the design's own bench: 28 of 30 and 20 of 20; the two survivors then simulated in a scratch copy of the bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-02.rst
    * - eco-trial
      - cec1220 (uncommitted then)
      - ECO on full-02 that kept the untouched nets' wires; stopped by hand in detailed routing at
@@ -212,6 +242,16 @@ DRC are given only where the run reached that stage.
      - 0
      - 0
      - 10,158 cells, 17,322 macros
+     - full-03.rst
+   * - eco-03-starts
+     - 5e4c5cd (uncommitted then)
+     - two starts of the second ECO round: the first read the SDC before extraction (setup -15.3 ps where signoff-03 had +4.4) and stopped on duplicate split-buffer names; the second was stopped by hand within seconds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - full-03.rst
    * - eco-03
      - 5e4c5cd
