@@ -2,12 +2,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it and worked concrete cases through it. Rows R1 to
-R12 are the findings of that review. Rows S1 to S5 come from a second review of
-the specification's reset, epoch and broadcast rules. Rows W1 to W3 are weaknesses
-found in the RTL and its first synthesis and timing trials, and their fix column
-gives the status. Each row gives the failing case, its severity, what the design
+Rows R1 to R12 are the findings of the plan's review against the requirements,
+which worked concrete cases through it before design work began. Rows S1 to S5
+come from a second review of the specification's reset, epoch and broadcast
+rules. Rows W1 to W7 are weaknesses found in the RTL, the bench and the flow
+runs, and their fix column gives the status. Each row gives the failing case, its severity, what the design
 now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
 
@@ -214,3 +213,28 @@ The bench runs are named by their ``+test=`` argument.
        reset, while acks are ignored.
      - Placement run place-03 (the family is gone from the failing paths) and
        every bench run
+   * - W5
+     - Two mutants survive every mutants run: bank 2's LK-stage clock gate stuck
+       open, and bank 4's RD-stage gate closed during reset. The same sweep showed
+       that the bench's reference model cannot predict the epoch after a core
+       reset with traffic in flight (one behind the design in 2 of 84 resets).
+     - minor
+     - Open. Neither mutant changes any output, since the valid bits are ungated
+       and reset and the gated data registers have no reset term, so no test at
+       the ports can catch them. ``make check-gating`` catches both by watching
+       the gates. No bench run resets the core with traffic in flight.
+     - Runs mutants-gating and mutants-ports (runs/mutants-02.rst); signoff-05
+       mutants 28 of 30 and 20 of 20
+   * - W6
+     - Hold read about 20 to 24 ps worse once extracted than at global route, in
+       full-02 and full-03, so the block missed hold at FF after routing.
+     - serious
+     - Closed by ECO rounds on the flow's own extraction (flow/eco.tcl), about 35
+       minutes each. A tighter estimate before detailed routing is open.
+     - Runs eco-02 to eco-04 and signoff-03 to signoff-05 (runs/full-03.rst)
+   * - W7
+     - Clock nets split in a second ECO round moved an upper level of bank 5's
+       lookup clock tree and cost 15.2 ps of setup and 2.5 ps of hold at SS.
+     - serious
+     - Fixed. Only the first ECO round splits clock nets.
+     - Runs eco-03, signoff-04, eco-04 and signoff-05 (runs/full-03.rst)
