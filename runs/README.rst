@@ -304,3 +304,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 14 min 45 s
+   * - ci-05
+     - 900fb61
+     - ``.ci/run`` in a clean clone with an empty HOME, after the final read-through
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 15 min 50 s

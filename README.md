@@ -27,7 +27,7 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(about 15 to 18 minutes in runs ci-01 to ci-04). `make signoff` builds the routed block, takes it
+(about 15 to 18 minutes in runs ci-01 to ci-05). `make signoff` builds the routed block, takes it
 through three ECO rounds (flow/eco.tcl) and runs the whole sign-off and our own checks. In
 full-03 the flow took about 90 minutes and each ECO round about 35, on eight threads, and
 sign-off took 20 minutes on twelve. `make model` runs the Murphi models (rumur, from Debian's
