@@ -5,7 +5,13 @@ SHELL := /bin/bash
 .PHONY: all synth bumps bench mutants early ci signoff clean
 
 export FLOW_HOME ?= /opt/orfs/flow
-export NUM_THREADS ?= 4
+
+# Threads
+# Fixed here and not taken from the caller, so that a stage run twice gives the same database.
+# Every OpenROAD stage, ECO round and own check runs on 8 threads, and sign-off on 12 jobs.
+override NUM_THREADS := 8
+export NUM_THREADS
+SIGNOFF_JOBS := 12
 export TMPDIR := /tmp
 
 CONFIG := signoff/dir_slice.toml
@@ -53,18 +59,18 @@ bumps: $(PDN_ODB)
 
 # Checks
 bench:
-	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	signoff run $(CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 early: $(PLACED_ODB)
-	signoff run $(CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out build/signoff-early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
 
 ci: mutants early check-floorplan
 
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
-	signoff run $(CONFIG) -j $(NUM_THREADS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks CHECK_ODB=$(ECO_ODB)
 
 clean:

@@ -91,3 +91,10 @@ max = 7
 figure = "idle_latency_spread_cycles"
 value = "bench_idle_latency_max_cycles - bench_idle_latency_min_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 205.362 um wide, 246.780 um tall (50,679.2 um2). Sign-off passes
+# with the outline unchanged.
+[[goal]]
+figure = "die_area_um2"
+min = 50679.0
+max = 50679.5
