@@ -70,8 +70,8 @@ early: $(PLACED_ODB)
 ci: mutants early check-floorplan
 
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks CHECK_ODB=$(ECO_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) checks report CHECK_ODB=$(ECO_ODB)
 
 clean:
 	rm -rf build/stamps build/synth build/signoff build/signoff-bench build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

@@ -94,3 +94,13 @@ build/stamps/eco_gds.sha: $(ECO_DEF) flow/gds.py
 
 $(ECO_GDS): build/stamps/eco_gds.sha
 	$(call stream_gds,eco_gds,$(ECO_DEF))
+
+# Report of the signed-off block
+.PHONY: report
+REPORT_DIR := build/report
+
+report: $(ECO_ODB)
+	@mkdir -p $(REPORT_DIR)
+	TIMEFORMAT="report: %0R s"; time REPORT_ODB=$(ECO_ODB) REPORT_SPEF=$(ECO_ODB:.odb=.spef) REPORT_DIR=$(REPORT_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/report.tcl \
+	  > $(REPORT_DIR)/report.log 2>&1 || (tail -20 $(REPORT_DIR)/report.log; exit 1)
