@@ -314,3 +314,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 15 min 50 s
+   * - repeat-01
+     - 1e2d4d2
+     - ``make place`` twice side by side from one commit, eight threads each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every database identical (repeat-01.rst)
