@@ -50,6 +50,9 @@ include flow/route.mk
 # Own checks beside sign-off
 include flow/checks.mk
 
+# Hand-off views for the fabric die
+include flow/handoff.mk
+
 # Model checking, outside CI
 include model/murphi/model.mk
 
@@ -71,6 +74,7 @@ ci: mutants early check-floorplan
 
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -j3 handoff
 	$(MAKE) checks report CHECK_ODB=$(ECO_ODB)
 
 clean:

@@ -73,5 +73,10 @@ for cell in final.each_cell():
 if errors:
     fail(f"{errors} cells without layout")
 
-final.write(gds_file)
+# The GDS header carries no dates, so a stream of the same DEF gives the same bytes and the
+# hand-off manifest's digest repeats.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"Wrote {gds_file}")
