@@ -85,3 +85,36 @@ names = ["req0_flit[53]", "req0_flit[54]", "req0_flit[55]", "req0_flit[56]", "re
          "req1_flit[57]", "req1_flit[58]", "req1_flit[59]", "req1_flit[60]", "req1_flit[61]",
          "req1_flit[62]", "req1_flit[63]"]
 reason = "bits 63 to 53 of a request flit are reserved; the partner sends 0 and the block ignores them"
+
+# Design review faults, each put back into a copy of the RTL
+[[fault]]
+patch = "tests/faults/r1_record_budget.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r2_victim_while_busy.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/r3_count_from_live_mask.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/r4_busy_without_spare.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/r5_ack_epoch_ignored.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/s1_zero_target_never_completes.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/s3_credit_without_high_mask.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/s5_one_bit_epoch.patch"
+fails = "bench:run/test=resets"

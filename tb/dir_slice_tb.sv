@@ -1029,6 +1029,7 @@ module dir_slice_tb;
     if (sb.stat_old_mask == old_before || sb.stat_new_mask == new_before) begin
       fail("mask write: the trials did not cover both sides of the write");
     end
+    reg_check(REG_CNT_STALE_ACKS, "mask write");
     reg_write_word(REG_AGENT_MASK_LO, DIRECTED_MASK[31:0]);
     reg_write_word(REG_AGENT_MASK_HI, DIRECTED_MASK[63:32]);
   endtask
