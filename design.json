@@ -62,6 +62,7 @@
       "+test=arbitration",
       "+test=regport",
       "+test=resets",
+      "+test=reset_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

@@ -219,12 +219,21 @@ The bench runs are named by their ``+test=`` argument.
        that the bench's reference model cannot predict the epoch after a core
        reset with traffic in flight (one behind the design in 2 of 84 resets).
      - minor
-     - Open. Neither mutant changes any output, since the valid bits are ungated
-       and reset and the gated data registers have no reset term, so no test at
-       the ports can catch them. ``make check-gating`` catches both by watching
-       the gates. No bench run resets the core with traffic in flight.
+     - Mutants open. Neither mutant changes any output, since the valid bits are
+       ungated and reset and the gated data registers have no reset term, so no
+       test at the ports can catch them. ``make check-gating`` catches both by
+       watching the gates. Epoch fixed in the bench, as the design follows the
+       epoch rule. The block takes rounds until its internal reset begins, two
+       edges after the pin falls, while the bench stopped watching at the pin
+       and told the model of a round only from its flits. The bench now watches
+       the outputs until the internal reset begins and counts a round at its
+       header. A round taken in the last cycle before the internal reset shows
+       at no port, so where one may have been taken the bench reads the epoch
+       from STATUS and accepts the model's value or the next.
      - Runs mutants-gating and mutants-ports (runs/mutants-02.rst); signoff-05
-       mutants 28 of 30 and 20 of 20
+       mutants 28 of 30 and 20 of 20. ``+test=reset_traffic`` (core resets with
+       requests, rounds and acks in flight, one of them followed by a second
+       reset during its sweep, a lone round at three offsets from the pin)
    * - W6
      - Hold read about 20 to 24 ps worse once extracted than at global route, in
        full-02 and full-03, so the block missed hold at FF after routing.

@@ -542,6 +542,12 @@ so advances lie at least 257 cycles apart and an epoch value comes back after no
 less than 309 us. Agents ack within 100 us (obligation 8), so an old ack can
 never match.
 
+A round counts as issued once the result crossbar has taken it, up to the cycle
+before the internal core reset begins. A round taken after ``core_rst_n`` falls,
+or whose flits are still in the block then, therefore advances the epoch although
+the partners never see its invalidation. Software that needs the epoch after a
+core reset reads it from STATUS.
+
 Obligations of the agents, fabric and software
 ==============================================
 

@@ -167,6 +167,12 @@ package dir_model;
       round_since_advance = 1'b0;
     endfunction
 
+    // A round counts toward the next epoch advance once XR has taken it, which the bench learns
+    // from the round's first flit, or from the grant or retry of a round without target.
+    function void round_issued();
+      round_since_advance = 1'b1;
+    endfunction
+
     function void cold_reset();
       round_since_advance = 1'b0;
       core_reset();
@@ -447,7 +453,6 @@ package dir_model;
         end
         if (spare && d.action != ACT_RESPONSE) begin
           cnt_rounds++;
-          round_since_advance = 1'b1;
           if (d.broadcast) begin
             cnt_broadcasts++;
           end

@@ -118,3 +118,7 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/s5_one_bit_epoch.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/w5_epoch_every_reset.patch"
+fails = "bench:run/test=reset_traffic"

@@ -800,6 +800,7 @@ package dir_bench;
           if (d.broadcast && kind == grant_response(d.grant) &&
               broadcast_matches('0, 1'b0, p.req.agent)) begin
             d = commit(p, 1'b1);
+            model.round_issued();
             count_decision(kind, 1'b1, 1'b1);
             stat_zero_target++;
             bank_round_seen[p.bank] = now;
@@ -826,6 +827,7 @@ package dir_bench;
             victim_wait_t w;
             d = commit(p, 1'b1);
             if (d.broadcast && model.broadcast_targets(model.mask, 1'b1, 0) == '0) begin
+              model.round_issued();
               add_deferred(p.bank, p.set, d.way, d.round_tag, 1'b1, GRANT_GS, p.req.agent);
             end else begin
               w.expected = 1'b1;
@@ -1067,6 +1069,50 @@ package dir_bench;
     function bit hold_any();
       foreach (hold_agent[i]) begin
         if (hold_agent[i]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // The block takes rounds until its internal core reset begins, two edges after the pin
+    // falls. The partners ignore the outputs by then, but a grant seen there may still show a
+    // round without target.
+    function void reset_response(rsp_flit_t f);
+      int key;
+      pending_t p;
+      decision_t d;
+      key = key_of(int'(f.agent), int'(f.txn));
+      if (!pending.exists(key) || pending[key].progress != WAIT_DECISION) begin
+        return;
+      end
+      p = pending[key];
+      d = model.decide(p.bank, p.set, p.tag, p.req.op, p.req.agent, 1'b1, 1'b0);
+      if (d.action == ACT_ROUND && d.broadcast && f.kind == grant_response(d.grant) &&
+          model.broadcast_targets(model.mask, 1'b0, p.req.agent) == '0) begin
+        model.round_issued();
+      end
+    endfunction
+
+    // A round taken in the last cycle before the internal reset never shows at the ports. It is
+    // possible when a request that starts one was captured six or more edges earlier and its
+    // round was not seen, or when a set holds more than one undecided request.
+    function bit round_possibly_unseen();
+      if (victim_waits.size() > 0) begin
+        return 1'b1;
+      end
+      foreach (pending[key]) begin
+        pending_t p;
+        decision_t d;
+        p = pending[key];
+        if (p.progress != WAIT_DECISION || p.req.op == OP_EVN || p.capture + 6 > now) begin
+          continue;
+        end
+        if (set_open[set_key(p.bank, p.set)] > 1) begin
+          return 1'b1;
+        end
+        d = model.decide(p.bank, p.set, p.tag, p.req.op, p.req.agent, 1'b1, 1'b0);
+        if (d.action != ACT_RESPONSE) begin
           return 1'b1;
         end
       end

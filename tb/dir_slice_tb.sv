@@ -138,6 +138,9 @@ module dir_slice_tb;
   longint held_header_cycle;
   request_t link_queue [2][$];
   bit traffic_on;
+  bit reset_watch;
+  bit epoch_unsure;
+  int epoch_unsure_count;
   bit acks_on;
   bit acks_counted;
   logic [15:0] raw_acks [$];
@@ -224,11 +227,13 @@ module dir_slice_tb;
           sb.on_invalidation(held_header, inv_flit, 1'b1, held_header_cycle);
           mask_due = 1'b0;
         end else if (inv_multicast) begin
+          sb.model.round_issued();
           held_header = inv_flit_t'(inv_flit);
           held_header_cycle = now;
           mask_due = 1'b1;
         end else begin
           inv_flit_t h;
+          sb.model.round_issued();
           h = inv_flit_t'(inv_flit);
           sb.on_invalidation(h, 64'd1 << h.target, 1'b0, now);
         end
@@ -269,6 +274,19 @@ module dir_slice_tb;
       while (inv_consumed.size() > 0 && inv_consumed[0] <= now) begin
         void'(inv_consumed.pop_front());
         inv_owed++;
+      end
+    end else if (reset_watch) begin
+      // rounds taken before the internal reset begins
+      if (inv_valid && mask_due) begin
+        mask_due = 1'b0;
+      end else if (inv_valid) begin
+        sb.model.round_issued();
+        mask_due = inv_multicast;
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (rsp_valid[l]) begin
+          sb.reset_response(rsp_flit_t'(rsp_flit[l]));
+        end
       end
     end
 
@@ -560,25 +578,85 @@ module dir_slice_tb;
     inv_owed = inv_depth;
   endfunction
 
+  // The pin falls a quarter cycle after a falling edge, once that edge's outputs are judged. The
+  // model resets two edges later, with the rounds that the block took until then.
   task automatic core_reset(int length);
+    bit header_open;
     @(negedge core_clk);
+    #(period_ns / 4.0);
     core_rst_n = 1'b0;
     traffic_on = 1'b0;
+    header_open = mask_due;
     partner_reset();
+    mask_due = header_open;
+    reset_watch = 1'b1;
+    cycles(2);
+    #(period_ns / 4.0);
+    reset_watch = 1'b0;
+    mask_due = 1'b0;
+    if (!sb.model.round_since_advance && sb.round_possibly_unseen()) begin
+      epoch_unsure = 1'b1;
+    end
     sb.core_reset();
-    cycles(length);
+    cycles(length - 2);
     core_rst_n = 1'b1;
     partner_release();
     sb.model.sweep_done = 1'b1;
   endtask
 
+  // Where the block may have taken a round that never showed, STATUS tells whether the epoch
+  // advanced. It must read the model's epoch or the one after it.
+  task automatic settle_epoch();
+    logic [31:0] status;
+    int design_epoch;
+    if (!epoch_unsure) begin
+      return;
+    end
+    epoch_unsure = 1'b0;
+    epoch_unsure_count++;
+    reg_read_word(REG_STATUS, status);
+    design_epoch = int'(status[25:16]);
+    if (design_epoch == int'(sb.model.epoch)) begin
+      return;
+    end
+    if (design_epoch != int'((sb.model.epoch + 1) % 1024)) begin
+      fail($sformatf("epoch %0d after a core reset, expected %0d or %0d", design_epoch, sb.model.epoch,
+                     (sb.model.epoch + 1) % 1024));
+    end
+    sb.model.epoch = design_epoch;
+  endtask
+
   // mask, enable and the eight credits of each link
-  task automatic bring_up(logic [63:0] mask);
+  task automatic bring_up(logic [63:0] mask, int order = 0);
     int waited;
-    reg_write_word(REG_AGENT_MASK_LO, mask[31:0]);
-    reg_write_word(REG_AGENT_MASK_HI, mask[63:32]);
-    core_swept = 1'b1;
-    reg_write_word(REG_CONTROL, 32'd1);
+    int addresses [3];
+    logic [31:0] values [3];
+    settle_epoch();
+    case (order)
+      1: addresses = '{REG_AGENT_MASK_LO, REG_CONTROL, REG_AGENT_MASK_HI};
+      2: addresses = '{REG_CONTROL, REG_AGENT_MASK_HI, REG_AGENT_MASK_LO};
+      default: addresses = '{REG_AGENT_MASK_LO, REG_AGENT_MASK_HI, REG_CONTROL};
+    endcase
+    foreach (addresses[i]) begin
+      case (addresses[i])
+        REG_CONTROL: values[i] = 32'd1;
+        REG_AGENT_MASK_LO: values[i] = mask[31:0];
+        default: values[i] = mask[63:32];
+      endcase
+    end
+
+    // no request credit before the last of the three writes
+    for (int i = 0; i < 2; i++) begin
+      reg_write_word(addresses[i], values[i]);
+      core_swept = 1'b1;
+      if (order != 0) begin
+        cycles(40);
+        if (first_credit_edge >= 0) begin
+          fail($sformatf("a request credit came after %0d of the three bring-up writes", i + 1));
+        end
+      end
+    end
+    reg_write_word(addresses[2], values[2]);
     waited = 0;
     while (first_credit_edge < 0 && waited < 200) begin
       @(negedge core_clk);
@@ -1937,6 +2015,110 @@ module dir_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // core resets in mid-traffic
+  // Each reset falls while requests wait for their answers, rounds are open and the agents hold
+  // acks. The third is followed by a second reset during its sweep, when no round can issue, so
+  // the epoch advances once for the pair. The bring-up writes come in a different order each time.
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_reset_traffic();
+    int resets;
+    int old_acks_total;
+    resets = 0;
+    old_acks_total = 0;
+    for (int i = 0; i < 5; i++) begin
+      int old_epoch;
+      int old_acks;
+      int waited;
+      int key;
+      random_traffic(150 + sb.rng.below(300));
+      waited = 0;
+      while ((sb.pending.size() == 0 || sb.rounds.size() == 0 || sb.acks.size() == 0) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (sb.pending.size() == 0 || sb.rounds.size() == 0 || sb.acks.size() == 0) begin
+        fail("reset_traffic: no request, round and ack in flight at the reset");
+      end
+      $display("reset_traffic: reset %0d at cycle %0d with %0d requests, %0d rounds and %0d acks in flight", i,
+               edge_count, sb.pending.size(), sb.rounds.size(), sb.acks.size());
+      old_epoch = int'(sb.model.epoch);
+      core_reset(4 + sb.rng.below(9));
+      old_acks = sb.acks.size();
+      resets++;
+
+      // a second reset during the sweep
+      if (i == 2) begin
+        cycles(30 + sb.rng.below(150));
+        core_reset(4 + sb.rng.below(9));
+        resets++;
+      end
+      if (sb.model.epoch != (old_epoch + 1) % 1024) begin
+        fail($sformatf("reset_traffic: the model's epoch went from %0d to %0d", old_epoch, sb.model.epoch));
+      end
+
+      // old-epoch acks during the sweep are ignored and not counted
+      if (i == 1) begin
+        cycles(60);
+        for (int r = 0; r < 4; r++) begin
+          raw_acks.push_back({10'(old_epoch), 6'(r)});
+          raw_counted.push_back(1'b0);
+        end
+      end
+
+      // the first request after the reset comes in the cycle after the first credit
+      key = -1;
+      if (i == 4) begin
+        key = queue_request(OP_RDS, 1, fresh_line(2), 0);
+      end
+      bring_up(64'hffff_ffff_ffff_ffff, i % 3);
+      reg_check(REG_STATUS, "reset_traffic: status after the core reset");
+      if (key >= 0) begin
+        wait_observed(key);
+        if (outcome(key).response != RSP_GS || outcome(key).capture != first_credit_edge + 1) begin
+          fail($sformatf("reset_traffic: first request captured at edge %0d and answered %s, first credit at %0d",
+                         outcome(key).capture, rsp_name(outcome(key).response), first_credit_edge));
+        end
+      end
+
+      // the acks that the agents held at the reset arrive with the old epoch and are counted
+      waited = 0;
+      while (sb.acks.size() > 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(8);
+      if (sb.model.cnt_stale < old_acks) begin
+        fail($sformatf("reset_traffic: %0d stale acks counted after %0d old acks", sb.model.cnt_stale, old_acks));
+      end
+      old_acks_total += old_acks;
+      reg_check(REG_CNT_STALE_ACKS, "reset_traffic: old-epoch acks");
+    end
+
+    // A lone round taken around the pin's fall, with none since the last advance. At offset 3 the
+    // block takes it in the last cycle before its internal reset, where no port shows it.
+    for (int offset = 3; offset <= 5; offset++) begin
+      logic [ADDR_W-1:0] line;
+      int key;
+      line = fresh_line(offset);
+      make_shared(line, '{1, 2});
+      key = queue_request(OP_RDX, 3, line, 0);
+      while (outcome(key).capture < 0) begin
+        cycles(1);
+      end
+      while (edge_count < outcome(key).capture + offset) begin
+        cycles(1);
+      end
+      core_reset(6);
+      resets++;
+      bring_up(64'hffff_ffff_ffff_ffff);
+      reg_check(REG_STATUS, $sformatf("reset_traffic: status after a reset at offset %0d", offset));
+    end
+    drain("reset_traffic");
+    $display("reset_traffic: %0d core resets, %0d old acks, epoch %0d, %0d resets where the epoch was read back",
+             resets, old_acks_total, sb.model.epoch, epoch_unsure_count);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // register port
   //--------------------------------------------------------------------------------------------------
   task automatic test_regport();
@@ -2068,6 +2250,9 @@ module dir_slice_tb;
     consume_max = 0;
     mask_due = 1'b0;
     traffic_on = 1'b0;
+    reset_watch = 1'b0;
+    epoch_unsure = 1'b0;
+    epoch_unsure_count = 0;
     acks_on = 1'b0;
     acks_counted = 1'b0;
     first_credit_edge = -1;
@@ -2142,6 +2327,7 @@ module dir_slice_tb;
           "directed": test_directed();
           "arbitration": test_arbitration();
           "random": test_random();
+          "reset_traffic": test_reset_traffic();
           "workload": run_workload("workload", 115, 1000, WAYS, 10000, 8000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));

@@ -110,9 +110,10 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
   bench (all nine runs and a reset sweep, each mutant in), they gave port traces identical to
   the design's, so no test at the ports can catch them; `make check-gating` does, by watching
   the gates.
-- The reference model of the bench cannot predict the epoch after a core reset in the middle of
-  traffic (in a scratch sweep of 84 such resets it was one behind the design twice), so no bench
-  run resets the core with traffic in flight.
+- A round that the block takes in the last cycle before its internal core reset counts toward
+  the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
+  reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
+  the nine resets of `+test=reset_traffic`).
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
