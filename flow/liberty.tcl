@@ -57,6 +57,17 @@ proc corner_summary {stage} {
   }
 }
 
+# Wire RC of the estimates
+# The platform's figures are kept. Against the extraction of run full-03 they give the global
+# route 12% more capacitance and 22% more resistance, mostly on short nets (a stub on M2 from each
+# pin to its grid point, each pin via counted twice), but the mean slack moves by only 1 to 2 ps
+# at hold. The extraction rules' own layer figures left hold as it was and took setup's worst
+# cases 20 ps to the optimistic side on high-fanout M2 and M3 nets, because the detailed route has
+# twice the V2 and V3 vias that the global route shows.
+proc set_flow_wire_rc {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
 # Netlist without taps and fillers
 proc write_logic_netlist {file} {
   set physical_only {}
@@ -78,7 +89,7 @@ proc open_routed_stage {odb} {
   read_corners
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_flow_wire_rc
 }
 
 # Fill and supply connections of a routed block
