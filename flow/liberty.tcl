@@ -163,6 +163,13 @@ proc split_clock_net {net prefix} {
   set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
   set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
   set input_net [[$driver findITerm A] getNet]
+
+  # A buffer fed from the clock port stays whole. Its twin would hang on the port net, which then
+  # ran 215 um unbuffered to half the tree in run full-03, and that half's extracted arrival came
+  # out about 12 ps later than the estimate, the cause of 78 of the 80 FF hold misses after routing.
+  if {[llength [$input_net getBTerms]] > 0} {
+    return 0
+  }
   set number [incr ::clock_splits]
   set twin [odb::dbInst_create $block [$driver getMaster] ${prefix}_$number]
   [$twin findITerm A] connect $input_net
