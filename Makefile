@@ -75,7 +75,7 @@ ci: mutants early check-floorplan
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j3 handoff
-	$(MAKE) checks report CHECK_ODB=$(ECO_ODB)
+	$(MAKE) checks report tree-reports CHECK_ODB=$(ECO_ODB) TREE_ODB=$(ECO_ODB) TREE_SPEF=$(ECO_ODB:.odb=.spef)
 
 clean:
 	rm -rf build/stamps build/synth build/signoff build/signoff-bench build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

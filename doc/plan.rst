@@ -803,10 +803,21 @@ Macro hold skew
 A ``fakeram_256x128`` input has a 50 ps hold time, and a flop's clock-to-output
 is about 27 ps at FF. With both on one clock and 8 ps of hold uncertainty the
 slack is 27 - 50 - 8 = -31 ps on each of the 1,656 address, control and
-write-data inputs of the twelve directory macros. Clocking each macro 40 ps
-ahead of the flops that drive it gives 27 + 40 - 50 - 8 = +9 ps without hold
-buffers. The flop-to-macro paths have several hundred picoseconds of setup slack
-to give, and the macro read paths gain the same 40 ps.
+write-data inputs of the twelve directory macros. The write data, 128 of a
+macro's 138 inputs, comes straight from the ``write_word`` flops. Each macro is
+therefore clocked ahead of the earliest flop that drives its write data by 50 -
+27 + 8 ps, plus the 15 ps hold margin of the clock-tree stage's repair and about
+9 ps for the derates on the clock paths below the branch that macro and flop
+share: 55 ps at FF on the tree's placement estimates. The address and control
+flops are spread over about 100 ps of the tree, and their paths give setup slack
+for the lead.
+
+The macro models have one typical view, so a macro's clock-to-output is the same
+at every corner while the tree's delay grows by about half at SS. A lead taken
+at FF is therefore larger at SS, and it costs the read data into the LK-stage
+flops hold slack there. A macro moves no further ahead than leaves its read
+data 15 ps of hold slack at SS, and where the two bounds cross it sits half way
+between them.
 
 Epoch wrap
 ----------
@@ -954,7 +965,7 @@ trunk in that strip. At each channel mouth a branch rises into the bank channel,
 north for banks 0 to 2 and south for banks 3 to 5, and continues through the
 channel to the flops of the edge strip beyond it. The macros' clock pins face the
 channel and are clocked from the bank's own branch, not from a separate tree.
-Each macro is clocked about 40 ps ahead of the flops that drive it, a deliberate
+Each macro is clocked ahead of the flops that drive its write data, a deliberate
 skew written in the clock-tree script with its reason (see Macro hold skew).
 ``reg_clk`` drives only the register port's flops at the west end of the middle
 strip.
@@ -966,7 +977,8 @@ The clock-tree script therefore moves them onto short buffer chains until each
 arrives within 30 ps of the mean at SS, inside the limit of 5% of the period. The
 clock gates are sized to ICGx3, since each drives a subtree root placed at the
 centre of its registers, and a leaf net whose clock slew exceeds 55 ps at SS on
-placement estimates is split in two.
+placement estimates is split in two. The trunk is never split, so its buffers
+stay at the port, at the middle strip's centre and at the channel mouths.
 
 Power grid and bumps
 ====================

@@ -85,3 +85,31 @@ check-gating-fault:
 	! tests/clock_gating/run.sh $(CHECKS_DIR)/gating-fault/rtl $(CHECKS_DIR)/gating-fault
 	grep -q "^BENCH ERROR .*idle after setup: clock gate bank\[2\]\.directory\.lk_gate toggled" $(CHECKS_DIR)/gating-fault/run.log
 	@echo "gating: fault seen (LK-stage clock gates always enabled)"
+
+# Clock tree reports: hold buffers by path class, clock latency by level and bank
+# TREE_ODB names another stage's database, with TREE_SPEF for its extracted parasitics.
+.PHONY: tree-reports tree-reports-fault
+TREE_ODB ?= $(CTS_ODB)
+TREE_SPEF ?=
+TREE_DIR := $(CHECKS_DIR)/tree
+
+tree-reports: $(TREE_ODB)
+	@mkdir -p $(TREE_DIR)
+	ODB=$(TREE_ODB) $(if $(TREE_SPEF),SPEF=$(TREE_SPEF)) REPORT=$(TREE_DIR)/hold_classes.rpt \
+	  $(OPENROAD_CHECK) scripts/hold_classes.tcl > $(TREE_DIR)/hold_classes.log 2>&1 \
+	  || (tail -5 $(TREE_DIR)/hold_classes.log; exit 1)
+	ODB=$(TREE_ODB) $(if $(TREE_SPEF),SPEF=$(TREE_SPEF)) REPORT=$(TREE_DIR)/clock_latency.rpt \
+	  $(OPENROAD_CHECK) scripts/clock_latency.tcl > $(TREE_DIR)/clock_latency.log 2>&1 \
+	  || (tail -5 $(TREE_DIR)/clock_latency.log; exit 1)
+	@cat $(TREE_DIR)/hold_classes.rpt $(TREE_DIR)/clock_latency.rpt
+
+# The placed block has no hold buffers and no tree, and a missing database cannot be read.
+tree-reports-fault: $(PLACED_ODB)
+	@mkdir -p $(TREE_DIR)
+	! ODB=$(PLACED_ODB) $(OPENROAD_CHECK) scripts/hold_classes.tcl > $(TREE_DIR)/fault_placed.log 2>&1
+	grep -q "no hold buffers" $(TREE_DIR)/fault_placed.log
+	! ODB=$(PLACED_ODB) $(OPENROAD_CHECK) scripts/clock_latency.tcl > $(TREE_DIR)/fault_latency.log 2>&1
+	grep -q "is not below the trunk" $(TREE_DIR)/fault_latency.log
+	! ODB=$(TREE_DIR)/missing.odb $(OPENROAD_CHECK) scripts/hold_classes.tcl > $(TREE_DIR)/fault_missing.log 2>&1
+	grep -q "no readable database" $(TREE_DIR)/fault_missing.log
+	@echo "tree reports: faults seen (placed block, missing database)"

@@ -134,11 +134,13 @@ set root_net [add_clock_buffer clock_root BUFx16f_ASAP7_75t_L 3000 $port_y $core
 set center_net [add_clock_buffer clock_center BUFx16f_ASAP7_75t_L $center_x $trunk_y $root_net]
 
 # Column taps and their branches
+set trunk_nets [list $root_net $center_net]
 set tap_nets [dict create]
 set index 0
 foreach column $columns {
   lassign $column channel_x west_x east_x north_bank south_bank
   set column_net [add_clock_buffer clock_tap_$index BUFx12f_ASAP7_75t_L $channel_x $trunk_y $center_net]
+  lappend trunk_nets $column_net
   dict set tap_nets $index north [add_clock_buffer clock_bank_$north_bank BUFx12f_ASAP7_75t_L \
     $channel_x [expr {$middle_high - 1500}] $column_net]
   dict set tap_nets $index south [add_clock_buffer clock_bank_$south_bank BUFx12f_ASAP7_75t_L \
@@ -215,10 +217,22 @@ estimate_parasitics -placement
 # The builder's clusters reach 25 um with 19 registers, or 97 um with 6, and in run signoff-01
 # 84 clock pins on such nets read up to 79 ps of slew at TT against sign-off's 60. A buffered
 # clock net whose worst sink slew at SS, on these estimates, exceeds clock_slew_limit is split in
-# two, up to three rounds.
+# two, up to three rounds. The trunk is left as placed. In run full-03 the splits reached it,
+# moved the centre and tap buffers into the south bank row and the root buffer 57 um away from
+# the port, and put 37 fF on the port's net.
 set clock_slew_limit 55.0
+dict for {column branches} $tap_nets {
+  lappend trunk_nets {*}[dict values $branches]
+}
 for {set round 1} {$round <= 3} {incr round} {
-  set slow [slow_clock_nets $clock_slew_limit]
+  set slow {}
+  foreach net [slow_clock_nets $clock_slew_limit] {
+    if {[lsearch -exact $trunk_nets $net] >= 0} {
+      puts "Clock slew round $round: trunk net [$net getName] over $clock_slew_limit ps at SS, left as placed"
+    } else {
+      lappend slow $net
+    }
+  }
   set split 0
   foreach net $slow {
     incr split [split_clock_net $net clock_split]
@@ -228,35 +242,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$split == 0} {
     break
   }
-}
-
-# Arrival of a clock edge at a pin in one corner
-proc clock_arrival {pin_name corner} {
-  set pin [get_pins $pin_name]
-  sta::find_timing
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner && [string match "*clock prop*" [$path tag]]} {
-      set arrival [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
-proc mean_arrival {pin_names corner} {
-  set sum 0.0
-  set count 0
-  foreach pin_name $pin_names {
-    set arrival [clock_arrival $pin_name $corner]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
 }
 
 # Nets of a branch's tree above its clock gates
@@ -284,31 +269,83 @@ proc driver_pin {net} {
 
 # Macro clocks
 # A fakeram_256x128 input has 50 ps of hold, and a flop's clock-to-output at FF is about 27 ps.
-# Each macro is therefore clocked about 40 ps ahead of the flops that drive it (27 + 40 - 50 - 8
-# ps of hold uncertainty leaves 9 ps), which saves several hold buffers on each of its inputs.
-# Its own BUFx12f beside the clock pin (a BUFx6f left the record macros at 58 ps of clock slew
-# at TT in run signoff-01) is fed from the net of the branch whose arrival at FF
-# comes nearest to that. The flop-to-macro paths have setup slack to give, and the read paths
-# gain the same.
-set macro_lead 40.0
+# The write data, 128 of a directory macro's 138 inputs, comes straight from the write_word
+# flops, so each macro is clocked macro_lead ahead of the earliest flop that drives its largest
+# input bus, at FF. That is 50 - 27 + 8 ps of hold uncertainty, the 15 ps hold margin of the
+# repair below, and 9 ps for the derates on the clock paths below their common branch. The
+# flop-to-macro paths have setup slack to give, and the read paths gain the same.
+# The macros have a typical view only, so their clock-to-output does not grow at SS while the
+# tree's delay does, and the read data into the LK flops loses hold at SS as a macro moves ahead.
+# A macro therefore moves no further ahead than leaves its read data the hold margin at SS.
+# Where the two bounds cross, it sits half way between them.
+# Each macro has its own BUFx12f beside the clock pin (a BUFx6f left the record macros at 58 ps
+# of clock slew at TT in run signoff-01), fed from the net of its branch whose arrival comes
+# nearest to the target. Arrivals are read only after the parasitics of the new nets are
+# estimated: in run full-03 they were read before, and the macros came 11 to 37 ps (FF) later
+# than planned.
+set macro_lead 55.0
+set hold_margin 15.0
+
+# Macro buffers onto the candidate net whose arrival comes nearest to a target
+proc feed_macro_buffers {buffers candidates target} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+  estimate_parasitics -placement
+  return $best
+}
+
+# Worst hold slack at SS on paths from a set of pins
+# The slack is taken at once, because the next timing update frees the path ends.
+proc hold_slack_from {pins} {
+  set paths [find_timing_paths -from [get_pins $pins] -path_delay min -corner SS -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc hang_macros {label macros branch_net} {
-  global db block macro_lead macro_clock_pins
-  set inputs {}
+  global db block macro_lead hold_margin macro_clock_pins
+
+  # Largest input bus and the outputs
+  set buses [dict create]
+  set outputs {}
   foreach macro $macros {
     foreach iterm [$macro getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch $macro_clock_pins $iterm] < 0} {
-        lappend inputs [plain_name [$macro getName]]/[[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || [lsearch $macro_clock_pins $iterm] >= 0} {
+        continue
+      }
+      set pin [plain_name [$macro getName]]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        dict lappend buses [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""] $pin
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
       }
     }
   }
+  set data_pins {}
+  dict for {bus pins} $buses {
+    if {[llength $pins] > [llength $data_pins]} {
+      set data_pins $pins
+    }
+  }
   set launch_pins {}
-  foreach inst [get_fanin -to [get_pins $inputs] -flat -startpoints_only -only_cells] {
+  foreach inst [get_fanin -to [get_pins $data_pins] -flat -startpoints_only -only_cells] {
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {[llength $clock_pin]} {
       lappend launch_pins [get_full_name $clock_pin]
     }
   }
-  set target [expr {[mean_arrival $launch_pins FF] - $macro_lead}]
+  set launch [tcl::mathfunc::min {*}[lmap pin $launch_pins {clock_arrival $pin FF}]]
+  set latest [expr {$launch - $macro_lead}]
 
   # One buffer for each macro, placed at its clock pin and fed first from the branch net
   set buffers {}
@@ -334,31 +371,33 @@ proc hang_macros {label macros branch_net} {
     }
     lappend buffers $buffer
   }
+  estimate_parasitics -placement
+  set macro_pins [lmap buffer $buffers {string cat [plain_name [$buffer getName]]/Y}]
 
-  # The buffer's own delay, measured once, then the best net of the branch
-  set first_pin [plain_name [[lindex $buffers 0] getName]]/Y
-  set buffer_delay [expr {[clock_arrival $first_pin FF] - [clock_arrival [driver_pin $branch_net] FF]}]
-  set best $branch_net
-  set best_error ""
+  # The buffer's own delay, measured once, then the net of the branch nearest to a target
+  set buffer_delay [expr {[clock_arrival [lindex $macro_pins 0] FF] - [clock_arrival [driver_pin $branch_net] FF]}]
+  set candidates {}
   foreach net [branch_nets $branch_net] {
     set arrival [clock_arrival [driver_pin $net] FF]
-    if {$arrival eq ""} {
-      continue
-    }
-    set error [expr {abs($arrival + $buffer_delay - $target)}]
-    if {$best_error eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
+    if {$arrival ne ""} {
+      lappend candidates [list $net [expr {$arrival + $buffer_delay}]]
     }
   }
-  foreach buffer $buffers {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
+  set best [feed_macro_buffers $buffers $candidates $latest]
+
+  # Read data hold at SS
+  set read_slack [hold_slack_from $outputs]
+  set arrival_ff [mean_arrival $macro_pins FF]
+  set ratio [expr {[mean_arrival $macro_pins SS] / $arrival_ff}]
+  set earliest [expr {$arrival_ff - ($read_slack - $hold_margin) / $ratio}]
+  if {$earliest > $latest} {
+    set best [feed_macro_buffers $buffers $candidates [expr {($earliest + $latest) / 2}]]
   }
-  set macro_pins [lmap buffer $buffers {string cat [plain_name [$buffer getName]]/Y}]
-  puts [format "%s: macros at %.1f ps (FF) and %.1f ps (SS), their launching flops at %.1f and %.1f, from net %s" \
-    $label [mean_arrival $macro_pins FF] [mean_arrival $macro_pins SS] \
-    [mean_arrival $launch_pins FF] [mean_arrival $launch_pins SS] [$best getName]]
+
+  set read_slack [hold_slack_from $outputs]
+  puts [format "%s: macros at %.1f ps (FF) and %.1f ps (SS), bounds %.1f to %.1f ps (FF), earliest write data flop %.1f ps (FF), read data hold at SS %.1f ps, from net %s" \
+    $label [mean_arrival $macro_pins FF] [mean_arrival $macro_pins SS] $earliest $latest $launch \
+    $read_slack [$best getName]]
 }
 
 dict for {bank macros} $bank_macros {
@@ -502,7 +541,7 @@ tee -append -file $report {corner_summary "Before repair"}
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
 set cells_after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 detailed_placement
 check_placement -verbose

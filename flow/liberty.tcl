@@ -196,3 +196,32 @@ proc split_clock_net {net prefix} {
   return 1
 }
 set ::clock_splits 0
+
+# Arrival of a rising clock edge at a pin in one corner, in ps
+proc clock_arrival {pin_name corner} {
+  set pin [get_pins $pin_name]
+  sta::find_timing
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner && [string match "*clock prop*" [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc mean_arrival {pin_names corner} {
+  set sum 0.0
+  set count 0
+  foreach pin_name $pin_names {
+    set arrival [clock_arrival $pin_name $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}

@@ -294,6 +294,29 @@ DRC are given only where the run reached that stage.
      - 0
      - 10,179 cells, 17,322 macros (54.4%)
      - full-03.rst
+   * - cts-01
+     - uncommitted, on 5aa69be
+     - clock tree stage from full-03's placement: macros clocked from their write data flops, trunk
+       kept out of the slew split; 4,571 hold buffers (7,152 in full-03), mean latency 354.8 ps
+       at SS (421.0)
+     - +0.1 (flow, SS)
+     - 0
+     - +14.9 SS, +14.6 FF (flow)
+     -
+     -
+     -
+     - cts-01.rst
+   * - cts-02
+     - uncommitted, on 5aa69be
+     - as cts-01 with every ungated register on delay stages: 4,292 hold buffers but 568 clock
+       delay buffers; not kept
+     - +0.1 (flow, SS)
+     - 0
+     - +14.9 SS, +14.6 FF (flow)
+     -
+     -
+     -
+     - cts-01.rst
    * - ci-04
      - 1068822
      - ``.ci/run`` in a clean clone with an empty HOME, at the signed-off configuration
