@@ -1,4 +1,5 @@
-# Timing ECO on the routed block: repair on extracted parasitics, then route again from the guides
+# Timing ECO round on the routed block: repair on extracted parasitics, then route again from
+# the guides
 
 source flow/liberty.tcl
 # A round reads the block it names and writes its views under its own stage name
@@ -8,10 +9,17 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Extracted parasitics
+# They come from the SPEF that the stage before extracted from this same database. Extraction
+# in this session would rewrite every wire of the database (7.1 MB of wire data became 3.2 MB
+# on full-03), and a router that keeps wires then takes each of them as broken: two million
+# violations, over 9,500 nets with unvisited pins and a crash, in eco-01 and in a later trial.
+foreach corner {SS FF} {
+  read_spef -corner $corner [file rootname $::env(ECO_FROM)].spef
+}
+
 # The SDC is read again once they are in, so that the port budgets count from the mean clock
 # arrival of the extracted tree. Read before them, it set budgets about 20 ps off in a trial of
 # the second round.
-extract_corners $::env(PNR_DIR)/${stage}_before.spef
 read_sdc $::env(SDC_FILE)
 
 set report $::env(PNR_DIR)/${stage}_timing.rpt
@@ -36,18 +44,16 @@ remove_fillers
 global_route -start_incremental
 
 # Clock nets
-# Routed, a few leaf nets read over sign-off's 60 ps of clock slew at TT (26 pins in run
-# signoff-02, up to 73.6 ps). In the first round each clock net over 60 ps at SS on the
-# extracted parasitics is split in two as in the tree stage. Later rounds leave the tree alone:
-# splits in the second round of full-03 moved bank 5's lookup clock and cost 15 ps of setup.
-if {$::env(ECO_CLOCK_SPLIT)} {
-  set slow [slow_clock_nets 60.0]
-  set split 0
-  foreach net $slow {
-    incr split [split_clock_net $net clock_split_${stage}]
-  }
-  puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
+# Routed, a few leaf nets read over sign-off's 60 ps of clock slew at TT. Each buffered clock net
+# over 60 ps at SS on the extracted parasitics is split in two as in the tree stage. A split
+# after the first round can cost setup (15 ps in full-03's second round), which the next round
+# repairs.
+set slow [slow_clock_nets 60.0]
+set split 0
+foreach net $slow {
+  incr split [split_clock_net $net clock_split_${stage}]
 }
+puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
 
 # Slew, setup and hold
 repair_design -slew_margin 15 -cap_margin 10
@@ -73,9 +79,11 @@ foreach inst $locked {
 puts "ECO cells added, resized or moved: $touched"
 
 # Nets to route again
-# The router cannot patch this routed block: given the incremental guides with the old wires in
-# place, it took every net as new, lost pins on 9,563 nets and crashed (full-03). So every signal
-# wire is removed and detailed routing runs anew from the guides.
+# Every signal wire is removed and detailed routing runs anew from the guides. Routing only the
+# 808 nets on the 415 added, resized or moved cells of a first round on full-03, with every other
+# wire kept and only those nets given guides, left 23 shorts on M2 between new and kept nets.
+# Routing both nets of each short again left the same 23, and the two passes took 39 minutes,
+# since each repeats pin access and sweeps the whole block.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
@@ -105,3 +113,8 @@ tee -append -file $report {corner_summary "After ECO"}
 tee -append -file $report {report_checks -path_delay max -scenes SS -group_path_count 10 -format summary}
 tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_count 10 -format summary}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# Violations left
+# The Makefile runs another round while the count is above zero.
+set left [write_violations_left $drc_report $::env(PNR_DIR)/${stage}_left.txt]
+tee -append -file $report [list puts "Violations left: $left"]

@@ -6,6 +6,7 @@ CTS_ODB := $(PNR_DIR)/4_cts.odb
 GRT_ODB := $(PNR_DIR)/5_1_grt.odb
 ROUTED_ODB := $(PNR_DIR)/5_2_route.odb
 FINAL_DEF := $(PNR_DIR)/6_final.def
+FINAL_SPEF := $(PNR_DIR)/6_final.spef
 PNR_CLEAN += build/stamps/cts.sha build/stamps/route.sha build/stamps/finish.sha build/stamps/gds.sha
 
 cts: $(CTS_ODB)
@@ -19,13 +20,17 @@ build/stamps/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/liberty.tcl $(SDC)
 $(CTS_ODB): build/stamps/cts.sha
 	$(call openroad_stage,cts)
 
+# Detailed routing takes most of the flow's time, so routing and the ECO rounds run on more threads
+# than the other stages.
+ROUTE_THREADS := 12
+
 # Global and detailed routing run in one session, which writes 5_1_grt.odb on the way and stops
 # there if global routing leaves overflow.
 build/stamps/route.sha: $(CTS_ODB) flow/route.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 $(ROUTED_ODB): build/stamps/route.sha
-	$(call openroad_stage,route)
+	$(call openroad_stage,route,$(ROUTE_THREADS))
 
 $(GRT_ODB): $(ROUTED_ODB)
 
@@ -35,7 +40,7 @@ build/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl
 $(FINAL_ODB): build/stamps/finish.sha
 	$(call openroad_stage,finish)
 
-$(FINAL_DEF): $(FINAL_ODB)
+$(FINAL_DEF) $(FINAL_SPEF): $(FINAL_ODB)
 
 build/stamps/gds.sha: $(FINAL_DEF) flow/gds.py
 	$(content_stamp)
@@ -51,41 +56,53 @@ $(FINAL_GDS): build/stamps/gds.sha
 	$(call stream_gds,gds,$(FINAL_DEF))
 
 # Timing ECO on the finished block
-# Each round repairs on extracted parasitics and routes the block again from the guides. The
-# first also splits slow clock nets. Each later round repairs on the one before's extraction,
-# since the nets that a round split or buffered were timed without wires there. The third
-# round's database, DEF and GDS are the block that sign-off reads.
+# The finishing stage counts the violations on the flow's extraction (setup, hold, slew,
+# capacitance, clock slew that a split can mend, routing). With none, the finished block is the
+# one that sign-off reads. Otherwise rounds run while violations remain, up to ECO_ROUNDS. Round N
+# reads the database and SPEF of the one before and writes 7_eco_N. The stage fails if violations
+# remain after the last round, and only a clean block is copied to 9_eco, which sign-off reads.
 .PHONY: eco
+ECO_ROUNDS := 3
 ECO_ODB := $(PNR_DIR)/9_eco.odb
 ECO_DEF := $(PNR_DIR)/9_eco.def
 ECO_GDS := $(PNR_DIR)/9_eco.gds
-PNR_CLEAN += build/stamps/7_eco.sha build/stamps/8_eco.sha build/stamps/9_eco.sha build/stamps/eco_gds.sha
-
-define eco_round
-	TIMEFORMAT="$(1): %0R s"; time ECO_STAGE=$(1) ECO_FROM=$(2) ECO_CLOCK_SPLIT=$(3) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/eco.tcl \
-	  > $(PNR_DIR)/$(1).log 2>&1 || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
-endef
+PNR_CLEAN += build/stamps/eco.sha build/stamps/eco_gds.sha
 
 eco: $(ECO_ODB) $(ECO_GDS)
 
-build/stamps/7_eco.sha: $(FINAL_ODB) flow/eco.tcl flow/liberty.tcl $(SDC)
+build/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(PNR_DIR)/7_eco.odb: build/stamps/7_eco.sha
-	$(call eco_round,7_eco,$(FINAL_ODB),1)
+# Views of a clean stage under the name that sign-off reads
+define take_eco_views
+	cp $(PNR_DIR)/$(1).def $(ECO_DEF); \
+	cp $(PNR_DIR)/$(1).v $(PNR_DIR)/9_eco.v; \
+	cp $(PNR_DIR)/$(1).spef $(PNR_DIR)/9_eco.spef; \
+	cp $(PNR_DIR)/$(1).odb $(ECO_ODB)
+endef
 
-build/stamps/8_eco.sha: $(PNR_DIR)/7_eco.odb
-	$(content_stamp)
-
-$(PNR_DIR)/8_eco.odb: build/stamps/8_eco.sha
-	$(call eco_round,8_eco,$(PNR_DIR)/7_eco.odb,0)
-
-build/stamps/9_eco.sha: $(PNR_DIR)/8_eco.odb
-	$(content_stamp)
-
-$(ECO_ODB): build/stamps/9_eco.sha
-	$(call eco_round,9_eco,$(PNR_DIR)/8_eco.odb,0)
+$(ECO_ODB): build/stamps/eco.sha
+	rm -f $(PNR_DIR)/7_eco_* $(PNR_DIR)/9_eco.*
+	cat $(PNR_DIR)/6_final_left.txt
+	if grep -qx "violations 0" $(PNR_DIR)/6_final_left.txt; then \
+	  echo "ECO: the finished block is clean, no round needed"; \
+	  $(call take_eco_views,6_final); \
+	  exit 0; \
+	fi; \
+	from=$(FINAL_ODB); \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  stage=7_eco_$$round; \
+	  TIMEFORMAT="$$stage: %0R s"; time ECO_STAGE=$$stage ECO_FROM=$$from NUM_THREADS=$(ROUTE_THREADS) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl \
+	    > $(PNR_DIR)/$$stage.log 2>&1 || { tail -20 $(PNR_DIR)/$$stage.log; exit 1; }; \
+	  cat $(PNR_DIR)/$${stage}_left.txt; \
+	  from=$(PNR_DIR)/$$stage.odb; \
+	  if grep -qx "violations 0" $(PNR_DIR)/$${stage}_left.txt; then \
+	    $(call take_eco_views,$$stage); \
+	    exit 0; \
+	  fi; \
+	done; \
+	echo "ECO: violations left after $(ECO_ROUNDS) rounds"; exit 1
 
 $(ECO_DEF): $(ECO_ODB)
 
