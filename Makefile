@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Threads
 # Fixed here and not taken from the caller, so that a stage run twice gives the same database.
-# Every OpenROAD stage, ECO round and own check runs on 8 threads, and sign-off on 12 jobs.
+# OpenROAD stages and own checks run on 8 threads, routing and the ECO rounds on 12
+# (ROUTE_THREADS in flow/route.mk), and sign-off on 12 jobs.
 override NUM_THREADS := 8
 export NUM_THREADS
 SIGNOFF_JOBS := 12
