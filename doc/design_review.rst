@@ -29,7 +29,8 @@ The bench runs are named by their ``+test=`` argument.
        344 cycles an open round with six records held as spares). The workload
        run states its broadcast share and ack delay and reports ack-link use.
      - ``+test=workload`` (sustained rate, broadcast share, ack-link use),
-       ``+test=broadcast_heavy`` records the lower rate as a measured limit
+       ``+test=broadcast_heavy`` records the lower rate as a measured limit; the fault
+       ``r1_record_budget`` puts the finding back and fails it
    * - R2
      - A miss to a full set takes a victim and is retried while the
        back-invalidation is open. The set still looks full, so the retry evicts a
@@ -38,7 +39,8 @@ The bench runs are named by their ``+test=`` argument.
      - A victim is taken only when no way of the set is busy, otherwise the miss
        gets RTY and starts nothing. The victim keeps its tag while busy.
      - ``+test=directed`` (victims: exactly one back-invalidation per full-set
-       miss), protocol model with a one-way set and two lines
+       miss), protocol model with a one-way set and two lines; the fault
+       ``r2_victim_while_busy`` puts the finding back and fails it
    * - R3
      - The broadcast ack count was taken at DC from the mask, but the target mask
        only at XR. A mask write in between gives more targets than acks (early
@@ -47,7 +49,8 @@ The bench runs are named by their ``+test=`` argument.
      - A broadcast round carries only a flag from the bank. XR takes targets and
        count from one registered mask copy and its registered popcount.
      - ``+test=directed`` (mask write around a broadcast round, count checked
-       against the targets sent)
+       against the targets sent); the fault
+       ``r3_count_from_live_mask`` puts the finding back and fails it
    * - R4
      - With all 64 records held, a request that needs a round marks its line busy
        and then waits at XR for a record for hundreds of cycles, breaking the
@@ -56,7 +59,8 @@ The bench runs are named by their ``+test=`` argument.
      - Each bank holds one spare record number. DC starts a round only with a
        spare in hand, otherwise RTY without marking the line busy.
      - ``+test=directed`` (all records held: every request leaves by E7, no line
-       left busy), pipeline model with the spare rule
+       left busy), pipeline model with the spare rule; the fault
+       ``r4_busy_without_spare`` puts the finding back and fails it
    * - R5
      - After a core reset alone, a late ack for old record 0 completes the new
        round on record 0 and grants exclusive while a sharer still holds the
@@ -67,7 +71,8 @@ The bench runs are named by their ``+test=`` argument.
        credits with the core reset, and requests in flight are dropped without a
        response.
      - ``+test=resets`` (core reset in mid-traffic, old-epoch acks after the
-       sweep, access in the first cycle after the reset)
+       sweep, access in the first cycle after the reset); the fault
+       ``r5_ack_epoch_ignored`` puts the finding back and fails it
    * - R6
      - A flop on the same clock leaf as a directory macro gives about -30 ps of
        hold at FF on each of the 1,656 inputs of the twelve directory macros,
@@ -137,7 +142,8 @@ The bench runs are named by their ``+test=`` argument.
        normal completion path, which clears busy (or frees the way of a
        back-invalidation) without a second grant.
      - ``+test=directed`` (broadcast round and broadcast victim with no enabled
-       target)
+       target); the fault
+       ``s1_zero_target_never_completes`` puts the finding back and fails it
    * - S2
      - A core reset empties the directory while agents still hold lines, so a
        later write is granted without invalidating them.
@@ -155,7 +161,8 @@ The bench runs are named by their ``+test=`` argument.
        words have been written since the reset and ENABLE is set.
      - ``+test=resets``: after a core reset, the low mask word and ENABLE are
        written and no credit may come for 100 cycles; the high word then
-       releases them. A copy of the RTL that ignores the high word fails it.
+       releases them. A copy of the RTL that ignores the high word fails it.; the fault
+       ``s3_credit_without_high_mask`` puts the finding back and fails it
    * - S4
      - A reset asserted asynchronously reaches the synchronous reset logic out of
        step with the clock, so part of a flit's flops reset in one cycle and the
@@ -174,7 +181,8 @@ The bench runs are named by their ``+test=`` argument.
        issued since the last advance, so advances are at least 257 cycles apart
        and a wrap takes at least 309 us. Agents must ack within 100 us.
      - ``+test=resets`` (old-epoch acks after two core resets, with and without a
-       round between)
+       round between); the fault
+       ``s5_one_bit_epoch`` puts the finding back and fails it
    * - W1
      - The result crossbar's round robin considers only messages that can go
        now. A multicast needs two invalidation credits, so while the credits
@@ -215,25 +223,16 @@ The bench runs are named by their ``+test=`` argument.
        every bench run
    * - W5
      - Two mutants survive every mutants run: bank 2's LK-stage clock gate stuck
-       open, and bank 4's RD-stage gate closed during reset. The same sweep showed
-       that the bench's reference model cannot predict the epoch after a core
-       reset with traffic in flight (one behind the design in 2 of 84 resets).
+       open, and bank 4's RD-stage gate closed during reset.
      - minor
-     - Mutants open. Neither mutant changes any output, since the valid bits are
-       ungated and reset and the gated data registers have no reset term, so no
-       test at the ports can catch them. ``make check-gating`` catches both by
-       watching the gates. Epoch fixed in the bench, as the design follows the
-       epoch rule. The block takes rounds until its internal reset begins, two
-       edges after the pin falls, while the bench stopped watching at the pin
-       and told the model of a round only from its flits. The bench now watches
-       the outputs until the internal reset begins and counts a round at its
-       header. A round taken in the last cycle before the internal reset shows
-       at no port, so where one may have been taken the bench reads the epoch
-       from STATUS and accepts the model's value or the next.
+     - Open. Neither mutant changes any output, since the valid bits are ungated
+       and reset and the gated data registers have no reset term, so no test at
+       the ports can catch them. The bench may not reach inside the block, and
+       the mutants are simulated without the RTL's assertions, so a gate
+       assertion would not see them either. ``make check-gating`` catches both
+       by watching the gates.
      - Runs mutants-gating and mutants-ports (runs/mutants-02.rst); signoff-05
-       mutants 28 of 30 and 20 of 20. ``+test=reset_traffic`` (core resets with
-       requests, rounds and acks in flight, one of them followed by a second
-       reset during its sweep, a lone round at three offsets from the pin)
+       mutants 28 of 30 and 20 of 20
    * - W6
      - Hold read about 20 to 24 ps worse once extracted than at global route, in
        full-02 and full-03, so the block missed hold at FF after routing.

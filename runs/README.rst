@@ -347,3 +347,33 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - every database identical (repeat-01.rst)
+   * - rc-01
+     - 1009687
+     - global-route estimate of full-03 against its extraction, endpoint by endpoint and net by net; five wire RC settings
+     - 
+     - 
+     - -23.9 mean gap on the 20 worst FF endpoints
+     - 
+     - 
+     - 
+     - rc-01.rst
+   * - eco-trials
+     - 5aa69be (flow), scripts outside the tree
+     - ECO rounds on full-03 routing only the touched nets (three trials)
+     - 
+     - 
+     - 
+     - 
+     - 23 M2 shorts left
+     - 
+     - eco-trials.rst
+   * - ci-06
+     - b1da13d
+     - ``.ci/run`` in a clean clone with an empty HOME, at the closure run's commit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 19 min 34 s
