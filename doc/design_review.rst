@@ -5,9 +5,9 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W7 are weaknesses found in the RTL, the bench and the flow
-runs, and their fix column gives the status. Each row gives the failing case, its severity, what the design
-now does, and the test or run that covers it.
+rules. Rows W1 to W13 are weaknesses found in the RTL, the bench and the flow
+runs, and their fix column gives the status. Each row gives the failing case,
+its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -235,14 +235,90 @@ The bench runs are named by their ``+test=`` argument.
        mutants 28 of 30 and 20 of 20
    * - W6
      - Hold read about 20 to 24 ps worse once extracted than at global route, in
-       full-02 and full-03, so the block missed hold at FF after routing.
+       full-02 and full-03, so the block missed hold at FF after routing and
+       needed three ECO rounds.
      - serious
-     - Closed by ECO rounds on the flow's own extraction (flow/eco.tcl), about 35
-       minutes each. A tighter estimate before detailed routing is open.
-     - Runs eco-02 to eco-04 and signoff-03 to signoff-05 (runs/full-03.rst)
+     - Cause found in run rc-01: the tree stage's split had copied the root
+       buffer onto the clock port's net, which then ran 215 um unbuffered to half
+       the tree, and that half came out 4 to 10 ps later once extracted. The
+       platform's wire RC was kept, since no RC setting closed the gap. The split
+       now leaves the trunk and any buffer fed from the port whole. In full-04 the
+       worst FF hold endpoint read 13.1 ps at global route and -3.4 ps extracted
+       (16.5 ps, against 23.9 in full-03), and the 1st percentile of the change
+       on FF hold endpoints under 30 ps went from -18.5 to -8.3 ps. The aim of
+       about 5 ps is not met.
+     - Runs rc-01 and full-04 (runs/rc-01.rst, runs/full-04.rst)
    * - W7
      - Clock nets split in a second ECO round moved an upper level of bank 5's
        lookup clock tree and cost 15.2 ps of setup and 2.5 ps of hold at SS.
      - serious
-     - Fixed. Only the first ECO round splits clock nets.
-     - Runs eco-03, signoff-04, eco-04 and signoff-05 (runs/full-03.rst)
+     - Every ECO round may split a leaf clock net over 60 ps at SS, but never the
+       trunk or a buffer fed from the port. A split's setup cost is repaired by
+       the next round, since rounds run while violations remain.
+     - Runs eco-03 and eco-04 (runs/full-03.rst), full-04
+   * - W8
+     - The block that signoff-05 passed was made by scripts that were changed
+       afterwards, and four of its split buffers were renamed by hand in the
+       database before sign-off. A block must be signed off on what ``make``
+       builds from one commit.
+     - serious
+     - Each ECO round names its split buffers after itself. Run full-04 is
+       ``make signoff`` in a clean clone of one commit with an empty build
+       folder, and no step by hand.
+     - Runs full-04 and signoff-06
+   * - W9
+     - Thread counts came from the caller's environment: full-03 was placed on
+       four threads and routed on eight, so no run could be repeated exactly.
+     - minor
+     - The Makefile fixes them: eight threads for the OpenROAD stages, twelve for
+       routing and the ECO rounds, twelve sign-off jobs.
+     - Run repeat-01: one commit built twice side by side gave identical
+       databases up to placement
+   * - W10
+     - Each ECO round removed every signal wire and routed the block anew, a
+       fixed three times. Every net's parasitics moved, so each round met new
+       misses.
+     - serious
+     - Rounds run only while the flow's extraction shows a violation, none when
+       the finished block is clean, at most three, and the stage fails if any
+       remain. Routing only the touched nets was tried and left 23 M2 shorts
+       after two passes of 39 minutes in all, so a round still routes the whole
+       block.
+     - Runs eco-trials (runs/eco-trials.rst) and full-04
+   * - W11
+     - full-03 inserted 7,152 hold buffers after the tree for 13,394 registers,
+       2,823 of them on macro inputs, because the macros' feed nets were picked
+       from arrivals read before the new clock nets had parasitics and from the
+       mean of every launching flop.
+     - minor
+     - Each macro is clocked 55 ps at FF ahead of the earliest flop that drives
+       its write data, within a bound that keeps its read data 15 ps of hold at
+       SS (see the plan's Macro hold skew). 4,571 hold buffers, 182 of them on
+       macro inputs. The largest class is now scan hops under one clock gate
+       (1,865 buffers at 0.7 ps of mean skew), which is padding to the 15 ps hold
+       margin. The margin is kept.
+     - Runs cts-01 and full-04 (``make tree-reports``)
+   * - W12
+     - The mean register clock latency at SS rose from 359 to 421 ps with the
+       ICGx3 gates, over a third of the period.
+     - minor
+     - The cause was the slew split reaching the trunk, which moved the centre
+       and tap buffers into the south bank row and the root 57 um from the port.
+       The trunk is never split. Mean latency 354.8 ps at SS and 215.7 ps at FF
+       after the tree in full-04.
+     - Runs cts-01 and full-04 (scripts/clock_latency.tcl)
+   * - W13
+     - The bench's reference model predicted an epoch one behind the design's in
+       2 of 84 core resets with traffic in flight.
+     - minor
+     - The design follows the epoch rule, so the bench was fixed. The block takes
+       rounds until its internal reset begins, two edges after the pin falls,
+       while the bench stopped watching at the pin and told the model of a round
+       only from its flits. The bench now watches the outputs until the internal
+       reset begins and counts a round at its header. A round taken in the last
+       cycle before the internal reset shows at no port, so where one may have
+       been taken the bench reads the epoch from STATUS and accepts the model's
+       value or the next. That case stays a gap of the model.
+     - ``+test=reset_traffic`` (core resets with requests, rounds and acks in
+       flight, one followed by a second reset during its sweep, a lone round at
+       three offsets from the pin); the fault ``w5_epoch_every_reset`` fails it
