@@ -59,10 +59,8 @@ $(FINAL_GDS): build/stamps/gds.sha
 # The finishing stage counts the violations on the flow's extraction (setup, hold, slew,
 # capacitance, clock slew that a split can mend, routing). With none, the finished block is the
 # one that sign-off reads. Otherwise rounds run while violations remain, up to ECO_ROUNDS. Round N
-# reads the database and SPEF of the one before and writes 7_eco_N. Only the first round splits
-# clock nets, so clock slew counts toward a round only before it, and sign-off judges the clock
-# pins at TT. The stage fails if violations remain after the last round, and only a clean block
-# is copied to 9_eco, which sign-off reads.
+# reads the database and SPEF of the one before and writes 7_eco_N. The stage fails if violations
+# remain after the last round, and only a clean block is copied to 9_eco, which sign-off reads.
 .PHONY: eco
 ECO_ROUNDS := 3
 ECO_ODB := $(PNR_DIR)/9_eco.odb
@@ -94,15 +92,12 @@ $(ECO_ODB): build/stamps/eco.sha
 	from=$(FINAL_ODB); \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  stage=7_eco_$$round; \
-	  split=$$([ $$round = 1 ] && echo 1 || echo 0); \
-	  TIMEFORMAT="$$stage: %0R s"; time ECO_STAGE=$$stage ECO_FROM=$$from ECO_CLOCK_SPLIT=$$split \
-	    NUM_THREADS=$(ROUTE_THREADS) \
+	  TIMEFORMAT="$$stage: %0R s"; time ECO_STAGE=$$stage ECO_FROM=$$from NUM_THREADS=$(ROUTE_THREADS) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl \
 	    > $(PNR_DIR)/$$stage.log 2>&1 || { tail -20 $(PNR_DIR)/$$stage.log; exit 1; }; \
 	  cat $(PNR_DIR)/$${stage}_left.txt; \
 	  from=$(PNR_DIR)/$$stage.odb; \
-	  if awk '$$1 != "clock_slew" && $$1 != "violations" {left += $$2} END {exit left > 0}' \
-	      $(PNR_DIR)/$${stage}_left.txt; then \
+	  if grep -qx "violations 0" $(PNR_DIR)/$${stage}_left.txt; then \
 	    $(call take_eco_views,$$stage); \
 	    exit 0; \
 	  fi; \
