@@ -252,10 +252,14 @@ The bench runs are named by their ``+test=`` argument.
      - Clock nets split in a second ECO round moved an upper level of bank 5's
        lookup clock tree and cost 15.2 ps of setup and 2.5 ps of hold at SS.
      - serious
-     - Every ECO round may split a leaf clock net over 60 ps at SS, but never the
-       trunk or a buffer fed from the port. A split's setup cost is repaired by
-       the next round, since rounds run while violations remain.
-     - Runs eco-03 and eco-04 (runs/full-03.rst), full-04
+     - Open. Every ECO round may split a leaf clock net over 60 ps at SS, but
+       never the trunk or a buffer fed from the port, and rounds run while
+       violations remain. In full-04 the three splits of the second round cost
+       22.8 ps of hold at SS in bank 5 (113 endpoints), which the third round
+       repaired. A split net is timed without wires in its own round. Splitting
+       in the first round only was written and reverted untried, so that the
+       signed-off flow stays the final one.
+     - Runs eco-03 and eco-04 (runs/full-03.rst), full-04 (runs/full-04.rst)
    * - W8
      - The block that signoff-05 passed was made by scripts that were changed
        afterwards, and four of its split buffers were renamed by hand in the

@@ -12,10 +12,10 @@ Views
 =====
 
 ``make handoff`` writes every view to build/handoff/. Each OpenROAD session runs
-on one thread and logs to build/handoff-work/. The text views and the manifest
-are committed in handoff/, and ``make handoff-update`` copies a new build there.
-Sign-off's rebuilt check compares the committed files with the built ones, and
-``make signoff`` builds the views before it runs.
+on one thread and logs to build/handoff-work/. ``make signoff`` builds the views
+once sign-off has passed. The text views and the manifest are committed in
+handoff/, and ``make handoff-update`` copies a new build there. Sign-off's rebuilt
+check compares the committed files with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +59,8 @@ Sign-off's rebuilt check compares the committed files with the built ones, and
 Each text view names its generator in its first line and holds no date or
 absolute path, so a rebuild from the same database gives the same file. The GDS
 is streamed without timestamps (flow/gds.py), so its digest in the manifest
-repeats as well. The GDS of run full-03 was streamed before that change and still
-carries the dates of its stream, so its digest is that of this one file. The SPEF
-is not in the manifest, because its header carries the date of the extraction.
+repeats as well. The SPEF is not in the manifest, because its header carries the
+date of the extraction.
 
 Clocks and modes
 ================

@@ -122,3 +122,24 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/w5_epoch_every_reset.patch"
 fails = "bench:run/test=reset_traffic"
+
+# Hand-off views, committed in handoff/ and rebuilt from the signed-off block by make handoff
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.rst"
+built = "build/handoff/*.rst"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/handoff/MANIFEST"
