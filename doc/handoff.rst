@@ -6,7 +6,8 @@ The fabric die places eight copies of dir_slice as a hard block, each with its
 north edge towards a mesh stop and its south edge towards the multicast engine.
 The views below are written from the database that sign-off passed (the last ECO
 round, ``ECO_ODB`` in flow/route.mk) and from the GDS that sign-off read, so the
-die sees exactly the block that was signed off.
+die sees exactly the block that was signed off. The committed views come from run
+full-04, which signoff-06 passed.
 
 Views
 =====
@@ -268,8 +269,8 @@ The macros of bank N are ``bank[N].directory.sram_west.macro`` and
 transaction table sit in the middle strip. The latency is the bench's
 measurement of a request to an idle, non-busy line, from its input flop to the
 output flop of its response or invalidation header, in its latency run
-(signoff-05). handoff/dir_slice_banks.rst records the same table as built from the
-database and the bench's log of the run that made the views.
+(signoff-06). handoff/dir_slice_banks.rst records the same table as built from the
+signed-off database of run full-04 and the bench's log of signoff-06.
 
 Bring-up
 ========

@@ -377,3 +377,33 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 19 min 34 s
+   * - full-04
+     - b1da13d
+     - ``make signoff`` in a clean clone with an empty build folder: tree with the macro lead and an unsplit trunk, three ECO rounds
+     - +9.9 (flow extraction, SS)
+     - 0
+     - +13.7 (SS), +7.4 (FF)
+     - 0
+     - 0
+     - 9,947 cells, 17,322 macros (54.4%)
+     - full-04.rst
+   * - eco-05
+     - e67f7b6
+     - the ECO stage again on a copy of full-04's finished block, splitting in the first round only; stopped by hand in its first round once full-04 ended clean
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full-04.rst
+   * - signoff-06
+     - b1da13d
+     - whole ``signoff run --record`` on full-04, inside its ``make signoff``, with signoff/pending empty: SIGNOFF PASS
+     - +9.9 (func SS)
+     - 0
+     - +13.7 (SS), +15.6 (TT), +7.4 (FF)
+     - 0
+     - 0
+     - 9,947 cells, 17,322 macros (54.4%)
+     - full-04.rst
