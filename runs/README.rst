@@ -407,3 +407,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 9,947 cells, 17,322 macros (54.4%)
      - full-04.rst
+   * - release-01
+     - 0439b22
+     - ``signoff run --release`` on full-04's block, with the committed hand-off views: SIGNOFF PASS, nothing open (rebuilt 9 of 9, record 37 of 37, faults 9 of 9)
+     - +9.9 (func SS)
+     - 0
+     - +13.7 (SS), +7.4 (FF)
+     - 0
+     - 0
+     - 
+     - full-04.rst

@@ -27,94 +27,170 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(about 15 to 18 minutes in runs ci-01 to ci-05). `make signoff` builds the routed block, takes it
-through three ECO rounds (flow/eco.tcl) and runs the whole sign-off and our own checks. In
-full-03 the flow took about 90 minutes and each ECO round about 35, on eight threads, and
-sign-off took 20 minutes on twelve. `make model` runs the Murphi models (rumur, from Debian's
-packages).
+(15 to 20 minutes in runs ci-01 to ci-06). `make model` runs the Murphi models (rumur, from
+Debian's packages), outside CI.
+
+## Build and sign-off
+
+    make signoff
+
+This builds the block from the committed files, runs the whole sign-off with `--record`, writes
+the hand-off views (`make handoff`), and runs our own checks and the reports of the signed-off
+block (`make checks report tree-reports`). Each stage is redone only when the content of one of
+its inputs changes. The Makefile fixes the threads, so that a stage run twice gives the same
+database (run repeat-01). The times are those of run full-04, at commit b1da13d, on this
+15-core machine with 47 GB of memory.
+
+| stage | threads | time in full-04 |
+|---|---|---|
+| synthesis (Yosys) | 1 | 73 s |
+| floorplan, scan, power grid | 8 | 123 s |
+| placement | 8 | 872 s |
+| clock tree | 8 | 649 s |
+| global and detailed routing | 12 | 1,980 s |
+| finishing and extraction | 8 | 343 s |
+| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,570 s, 1,545 s and 2,201 s (three rounds) |
+| sign-off (`signoff run`) | 12 jobs | about 18 min |
+| hand-off views, own checks, reports | 1 to 8 | about 12 min |
+
+The whole run took 3 h 11 min. Its largest process (the ECO router) held 17.6 GB, and the build
+folder reached 13 GB. `build/` should be a link to a folder outside the checkout.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 5e56e9d. The outline is fixed at 205.362 um wide and 246.780 um
-tall (50,679 um2, 1.20:1, taller north-south), from 52% utilization of the frozen RTL's
-synthesized area; flow/floorplan.tcl uses it as given.
+The RTL is frozen at commit 5e56e9d and has not changed since. The outline is fixed at 205.362
+um wide and 246.780 um tall (50,679 um2, 1.20:1, taller north-south), from 52% utilization of
+the frozen RTL's synthesized area. flow/floorplan.tcl uses it as given, and the limits hold the
+die area to it as a goal. A scratch sweep of core resets with traffic in flight found the bench's
+model one epoch behind the design in 2 of 84 resets. The design follows the epoch rule, so the
+bench was fixed and the RTL left as frozen (doc/design_review.rst, row W13).
 
 ## Layout
 
-![routed block, run full-03](runs/full-03-routed.png)
+![routed block, run full-04](runs/full-04-routed.png)
 
-The routed block of run full-03 before its ECO rounds: six banks in two rows of three, each
-bank's two macros facing across its 20 um channel, and the two record macros in the middle
-strip. runs/place-03.png shows the placed cells of an earlier run alone.
+The signed-off block of run full-04, with signal and supply wires hidden so that the clock nets
+show: six banks in two rows of three, each bank's two macros facing across its 20 um channel, the
+two record macros in the middle strip, and the clock trunk entering from the west along that
+strip.
 
 ## Targets and results
 
-**The block is signed off.** `signoff run` gave SIGNOFF PASS with 28 checks passed and
-signoff/pending empty (run signoff-05, commit 228b937), on the block of run full-03 after its
-three ECO rounds. Figures name the run that made them (see `runs/`).
+**The block is signed off.** `make signoff` in a clean clone of commit b1da13d, with an empty
+build folder and no step by hand (run full-04), gave SIGNOFF PASS with 29 checks passed and
+signoff/pending empty (run signoff-06). Every figure below comes from signoff-06 unless the run
+column says otherwise; runs/full-04.rst has the details, and runs/signoff.csv the recorded
+figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns | +7.6 ps worst slack (func SS); +494 ps (shift SS) | signoff-05, 228b937 |
-| hold at SS, TT and FF | 0 ps | +7.0 ps at SS, +15.8 ps at TT, +6.6 ps at FF (both modes) | signoff-05, 228b937 |
-| register clock and scan shift | 10 ns | met in both modes | signoff-05, 228b937 |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-05, 228b937 |
-| port register skew | 5% of the period (58.8 ps) | 35.9 ps at SS, 29.1 ps at TT, 25.1 ps at FF (323 port registers) | signoff-05, 228b937 |
-| clock-pin slew at TT | 60 ps | 52.3 ps, no pin over | signoff-05, 228b937 |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273 ps, no pin over either limit | signoff-05, 228b937 |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells | signoff-05, 228b937 |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-05, 228b937 |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-05, 228b937 |
-| DRC, LVS | clean | 0 DRC violations beyond a stock block's; LVS passes | signoff-05, 228b937 |
-| SLVT share | at most 35% | 0.5% | signoff-05, 228b937, `make check-vt-mix` |
-| outline | 1:1 to 1.25:1, 52% at first placement | 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-03, signoff-05, 228b937 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-05, 228b937 (bench) |
-| idle latency, worst bank | at most 7 cycles | 7 | signoff-05, 228b937 (bench) |
-| idle latency spread between banks | 0 cycles | 0 (every bank 7) | signoff-05, 228b937 (bench) |
-| power on the workload window | none | 94.9 mW, of which 38.9 mW in the 14 macros (an estimate from their typical views) | signoff-05, 228b937 |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +9.9 ps at SS, +174.7 ps at TT, +210.5 ps at FF; shift: +486.9 ps at SS | signoff-06 |
+| hold | 0 ps | +13.7 ps at SS, +15.6 ps at TT, +7.4 ps at FF (both modes) | signoff-06 |
+| register clock and scan shift | 10 ns | met in both modes | signoff-06 |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-06 |
+| port register skew | 5% of the period (58.8 ps) | 27.6 ps at SS, 18.9 ps at TT, 16.9 ps at FF (323 port registers) | signoff-06 |
+| clock-pin slew at TT | 60 ps | 54.6 ps, no pin over | signoff-06 |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 271.2 ps and 15.5 fF, no pin over either limit | signoff-06 |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-06 |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-04, signoff-06 |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-06 |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-06 |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-06 |
+| SLVT share | at most 35% | 0.5% | full-04, `make check-vt-mix` |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-06 (bench) |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-06 (bench) |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-06 |
+| design review faults | each fails the bench | 9 of 9 | signoff-06 |
+| power on the workload window | none | 94.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-06 |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
-estimates.
+estimates. The flow's own figures for the same block (``make report``, runs/full-04.rst) agree:
+setup +9.9 ps at SS, hold +13.7 ps at SS and +7.4 ps at FF.
+
+| clock tree of the signed-off block | full-03 | full-04 |
+|---|---|---|
+| hold buffers after the tree stage | 7,152 | 4,571 |
+| hold buffers in the signed-off block | 7,152 and more in three ECO rounds | 5,525 |
+| mean register clock latency at SS (own script) | 421.0 ps | 355.8 ps |
+| register clock latency at SS, min to max | 280.6 to 523.2 ps | 235.8 to 448.1 ps |
+| ECO rounds | 3, fixed | 3, while violations remained |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has a fault target that passes only when the
-check fails on a bad input.
+check fails on a bad input. `make check-faults tree-reports-fault` on full-04's signed-off block
+saw every one of them fail as it should.
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, 228b937 tree) |
-| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, f63b35b) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the final netlist of full-03 (eco-04, 228b937) |
-| SLVT share | `make check-vt-mix` | 0.5% on full-03 (eco-04, 228b937) |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block of full-03 (cb044c2) |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on eco-04 with the bench log of signoff-05 (runs/full-03-bank-latency.rst) |
+| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, in full-04) |
+| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, in full-04) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the signed-off netlist of full-04 |
+| SLVT share | `make check-vt-mix` | 0.5% on full-04 |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block (ci-06, b1da13d) |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on full-04 with the bench log of signoff-06 |
+| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on full-04's abstract (474 pins) |
+| hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (runs/full-04.rst) |
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
+## Hand-off
+
+`make handoff` writes the views that the fabric die takes (GDS, netlist, LEF abstract, pin order,
+SDC of each mode, Liberty at SS, TT and FF, and the bank note) to build/handoff/. The text views
+and a manifest of the GDS and netlist digests are committed in handoff/, and sign-off's rebuilt
+check compares them with a new build. doc/handoff.rst is the note for the die's integrator.
+
+## Release 1.0
+
+Release 1.0 is commit 0439b22, tagged `v1.0`. `signoff run signoff/dir_slice.toml --release`
+at that commit gave SIGNOFF PASS with nothing open: 31 checks passed, among them rebuilt (the
+nine committed hand-off views equal the ones built), record (37 figures within 2% of
+runs/signoff.csv) and faults (9 of 9), and frozen, antenna and levels did not apply (run
+release-01). It judged the block that `make signoff` built in run full-04 at commit b1da13d.
+0439b22 differs from b1da13d only in the committed hand-off views, their rebuilt entries, the
+recorded figures, one fault patch's header and the documents, none of them an input of a flow
+stage, and `make -q` on the signed-off database and GDS at 0439b22 found nothing to rebuild. A
+clean build at 0439b22 itself was not run. The figures of each target are those in Targets and
+results (signoff-06 and full-04); the release run measured the same.
+
+Closed with this release: the closure of the block from one commit with nothing done by hand,
+pinned threads, the cause of the estimate gap, the ECO rounds driven by the violations left, the
+hold buffers on macro inputs, the clock latency, the epoch model of the bench, faults for the
+review findings, and the hand-off views with their checks. Open: the items below.
+
+To rebuild, check out the commit, make `build/` a link to an empty folder outside the checkout,
+and run `make signoff` (about 3 h 11 min, 17.6 GB in its largest process, 13 GB of disk; see
+Build and sign-off), then `signoff run signoff/dir_slice.toml --release` (about 25 minutes).
+`make handoff` is part of `make signoff`; `make handoff-update` copies the views into handoff/
+after a change.
+
 ## Open items
 
-- The signed-off block was made by scripts that the final commit has since changed. full-03 ran
-  its tree stage before the clock-net split moved into flow/liberty.tcl, and the ECO stage's
-  lock and count loops were merged after eco-04 (both meant to change no behaviour, and not run
-  since). eco-02 read the SDC only before extraction, eco-03 split clock nets and named them
-  `8_eco_clock_split_N` (renamed by hand before sign-off), and placement ran on four threads
-  and the later stages on eight. A clean `make signoff` from the final commit has not been run.
-- Hold after extraction reads about 20 ps worse than at global route, so the block needs ECO
-  rounds of about 35 minutes each to close; a tighter estimate before detailed routing would
-  save them.
-- The mean clock latency rose from 359 to 421 ps at SS with the larger clock gates (full-02 to
-  full-03), which costs clock power.
-- Two mutants survive in the draw of 30: two clock-gate enables stuck open. Sign-off's proof did
-  not decide them in its time limit. Read in the RTL, and simulated in a scratch copy of the
-  bench (all nine runs and a reset sweep, each mutant in), they gave port traces identical to
-  the design's, so no test at the ports can catch them; `make check-gating` does, by watching
-  the gates.
+- The ECO stage routes the whole block again in every round, about 26 minutes a round, so each
+  round moves every net's parasitics and can meet new misses. full-04 needed three rounds.
+  Routing only the touched nets was tried on full-03 and left 23 M2 shorts after two passes
+  (runs/eco-trials.rst).
+- Every ECO round may still split a leaf clock net. In full-04 the second round's three splits
+  cost 22.8 ps of hold at SS in bank 5, which the third round repaired. Splitting in the first
+  round only was written (e67f7b6) and reverted (7dac4ad) without a completed run, so that the
+  signed-off flow stays the final one.
+- The worst FF hold endpoint still moves 16.5 ps from global route to extraction in full-04
+  (23.9 ps in full-03), against an aim of about 5 ps.
+- The largest class of hold buffers is now scan hops under one clock gate (2,053 in the
+  signed-off block, at 0.7 ps of mean skew). They pad to the 15 ps hold margin, which is kept.
+- Two mutants survive in the draw of 30: two clock-gate enables stuck open. No test at the ports
+  can catch them, the bench may not reach inside the block, and the mutants are simulated
+  without the RTL's assertions; `make check-gating` catches both by watching the gates.
 - A round that the block takes in the last cycle before its internal core reset counts toward
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
-  the nine resets of `+test=reset_traffic`).
+  the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
+- repeat-01 built one commit twice to placement with identical databases. The stages after
+  placement were not built twice, and full-04's placed database (a later commit, whose
+  flow/liberty.tcl had changed) differs in its bytes from repeat-01's while giving the same
+  timing; the cause was not looked for.
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
-  (`make signoff`).
+  (`make signoff`, about three hours).
