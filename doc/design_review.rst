@@ -78,14 +78,16 @@ The bench runs are named by their ``+test=`` argument.
        hold at FF on each of the 1,656 inputs of the twelve directory macros,
        which would need thousands of hold buffers.
      - serious
-     - Each macro is clocked about 40 ps ahead of the flops that drive it, as a
-       written deliberate skew. The read paths gain the same amount.
-     - Clock-tree run full-02: the macros lead their flops by 37 to 45 ps at FF,
-       and no macro input is among the hold misses of signoff-01. The tree still
-       needed 6,814 hold buffers (457 more at global route), most of them on
-       scan hops, after full-01 needed 11,496 and failed (runs/full-01.rst). In
-       full-03 the macros lead their flops by 35 to 46 ps at FF, and signoff-05
-       meets hold everywhere (+6.6 ps worst at FF).
+     - Each macro is clocked 55 ps at FF ahead of the earliest flop that drives
+       its write data, as a written deliberate skew, within a bound that keeps
+       its read data 15 ps of hold at SS (the plan's Macro hold skew). A lead of
+       about 40 ps from the mean of the driving flops, as first planned, still
+       left a hold buffer on most macro inputs (W11).
+     - Clock-tree runs full-02 and full-03 with the first rule: 2,823 of
+       full-03's 7,152 hold buffers sat on macro inputs (runs/cts-01.rst). Run
+       full-04 with the present rule: 182 of 4,571 after the tree, 195 of 5,525
+       in the signed-off block, and signoff-06 meets hold everywhere (+7.4 ps
+       worst at FF).
    * - R7
      - The flow SDC held ``scan_en`` by case analysis, so hold repair never saw a
        scan path and no clock passed the gates with their test enable held.
