@@ -96,7 +96,7 @@ The bench runs are named by their ``+test=`` argument.
        modes hold them.
      - ``signoff run``, ``shift`` mode at FF: hold slack not negative. In
        signoff-01 it was -8.4 ps on 13 endpoints; in signoff-05 (full-03 after
-       its ECO rounds) it is +6.6 ps.
+       its ECO rounds) it is +6.6 ps, and in signoff-06 (full-04) +7.4 ps.
    * - R8
      - One feed point per 50 um bump gave a static drop of 2.8 to 3.2% against 3%
        at the bank rows' 1.7 W/mm2.
@@ -105,7 +105,7 @@ The bench runs are named by their ``+test=`` argument.
        the specification states the power estimate.
      - IR run with the workload's power: at most 3% per rail. In signoff-01
        VSS read 3.106% (21.7 mV) at a record macro. With the record macros'
-       own M5 straps, signoff-05 reads VDD 1.44% and VSS 2.15%.
+       own M5 straps, signoff-05 and signoff-06 read VDD 1.44% and VSS 2.15%.
    * - R9
      - The idle latency case did not exclude a completion in the request's RD
        cycle, three results meeting at XR, two invalidations on one link, or a
