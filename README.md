@@ -38,7 +38,7 @@ This builds the block from the committed files, runs the whole sign-off with `--
 the hand-off views (`make handoff`), and runs our own checks and the reports of the signed-off
 block (`make checks report tree-reports`). Each stage is redone only when the content of one of
 its inputs changes. The Makefile fixes the threads, so that a stage run twice gives the same
-database (run repeat-01). The times are those of run full-04, at commit b1da13d, on this
+database (run repeat-01 showed this up to placement). The times are those of run full-04, at commit b1da13d, on this
 15-core machine with 47 GB of memory.
 
 | stage | threads | time in full-04 |
@@ -49,7 +49,7 @@ database (run repeat-01). The times are those of run full-04, at commit b1da13d,
 | clock tree | 8 | 649 s |
 | global and detailed routing | 12 | 1,980 s |
 | finishing and extraction | 8 | 343 s |
-| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,570 s, 1,545 s and 2,201 s (three rounds) |
+| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,570 s, 1,545 s and 2,201 s (three rounds; the third shared the machine with another router) |
 | sign-off (`signoff run`) | 12 jobs | about 18 min |
 | hand-off views, own checks, reports | 1 to 8 | about 12 min |
 
