@@ -417,3 +417,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 
      - full-04.rst
+   * - ci-07
+     - 6ded9b5
+     - ``.ci/run`` in a clean clone with an empty HOME, after the release documents
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 17 min 51 s
