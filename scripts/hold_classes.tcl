@@ -2,31 +2,8 @@
 # Usage: ODB=build/pnr/4_cts.odb [SPEF=build/pnr/6_final.spef] [REPORT=build/pnr/hold_classes.rpt] \
 #          openroad -exit -no_init -threads 4 scripts/hold_classes.tcl
 
-if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
-  error "hold_classes: no readable database in ODB"
-}
-if {[info exists ::env(SPEF)] && ![file readable $::env(SPEF)]} {
-  error "hold_classes: SPEF $::env(SPEF) cannot be read"
-}
-if {![info exists ::env(SDC_FILE)]} {
-  set ::env(SDC_FILE) constraints/dir_slice_func.sdc
-}
-if {![info exists ::env(NUM_THREADS)]} {
-  set ::env(NUM_THREADS) 4
-}
-
-source flow/liberty.tcl
-open_routed_stage $::env(ODB)
-if {[info exists ::env(SPEF)]} {
-  foreach corner {SS FF} {
-    read_spef -corner $corner $::env(SPEF)
-  }
-} else {
-  # Clock wires as the clock tree stage estimates them
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
-set block [ord::get_db_block]
+set report_name hold_classes
+source scripts/tree_session.tcl
 
 # Hold buffers
 # Repair names every buffer that it inserts for hold holdN.
