@@ -33,15 +33,6 @@ proc clock_stages {pin} {
   return $stages
 }
 
-set arrivals [dict create]
-proc arrival {pin corner} {
-  global arrivals
-  if {![dict exists $arrivals $pin $corner]} {
-    dict set arrivals $pin $corner [clock_arrival $pin $corner]
-  }
-  return [dict get $arrivals $pin $corner]
-}
-
 proc group_of {name} {
   if {[regexp {^bank\[([0-9]+)\]} $name -> bank]} {
     return "bank $bank"

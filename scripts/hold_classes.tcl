@@ -68,16 +68,6 @@ proc clock_gate {inst} {
   return ""
 }
 
-# Arrivals, cached by pin and corner
-set arrivals [dict create]
-proc arrival {pin corner} {
-  global arrivals
-  if {![dict exists $arrivals $pin $corner]} {
-    dict set arrivals $pin $corner [clock_arrival $pin $corner]
-  }
-  return [dict get $arrivals $pin $corner]
-}
-
 # Mean register arrival, the reference of the port budgets
 set register_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {

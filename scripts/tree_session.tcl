@@ -26,3 +26,13 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
+
+# Clock arrivals, cached by pin and corner
+set arrivals [dict create]
+proc arrival {pin corner} {
+  global arrivals
+  if {![dict exists $arrivals $pin $corner]} {
+    dict set arrivals $pin $corner [clock_arrival $pin $corner]
+  }
+  return [dict get $arrivals $pin $corner]
+}
