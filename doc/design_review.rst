@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W13 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W15 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -163,7 +163,7 @@ The bench runs are named by their ``+test=`` argument.
        words have been written since the reset and ENABLE is set.
      - ``+test=resets``: after a core reset, the low mask word and ENABLE are
        written and no credit may come for 100 cycles; the high word then
-       releases them. A copy of the RTL that ignores the high word fails it.; the fault
+       releases them. A copy of the RTL that ignores the high word fails it, and the fault
        ``s3_credit_without_high_mask`` puts the finding back and fails it
    * - S4
      - A reset asserted asynchronously reaches the synchronous reset logic out of
@@ -184,7 +184,9 @@ The bench runs are named by their ``+test=`` argument.
        and a wrap takes at least 309 us. Agents must ack within 100 us.
      - ``+test=resets`` (old-epoch acks after two core resets, with and without a
        round between); the fault
-       ``s5_one_bit_epoch`` puts the finding back and fails it
+       ``s5_one_bit_epoch`` puts the finding back and fails it. No run sends an
+       ack from two epochs back, so a one-bit compare in the ack ingress alone
+       would not be caught.
    * - W1
      - The result crossbar's round robin considers only messages that can go
        now. A multicast needs two invalidation credits, so while the credits
@@ -328,3 +330,21 @@ The bench runs are named by their ``+test=`` argument.
      - ``+test=reset_traffic`` (core resets with requests, rounds and acks in
        flight, one followed by a second reset during its sweep, a lone round at
        three offsets from the pin); the fault ``w5_epoch_every_reset`` fails it
+   * - W14
+     - The trunk is kept out of the clock-net split twice: by a list of trunk
+       nets in the tree stage and by the trunk buffer names in the split itself
+       (flow/liberty.tcl). The first is now redundant.
+     - minor
+     - Open. Removing the list from flow/cts.tcl would change a stage input of
+       the signed-off block, so it waits for the next flow run.
+     - Reading of flow/cts.tcl and flow/liberty.tcl; full-04 logs every trunk
+       net that the list skips
+   * - W15
+     - The hold-buffer report names one example path for each class, and two
+       runs on the same database named different capture pins of the same tree
+       at the same skew. The class table itself repeated exactly.
+     - minor
+     - Open. The example is for reading only, and no figure rests on it.
+     - ``make tree-reports`` on full-04, run twice (in ``make signoff`` and
+       after the session script was shared)
+

@@ -84,35 +84,35 @@ figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +9.9 ps at SS, +174.7 ps at TT, +210.5 ps at FF; shift: +486.9 ps at SS | signoff-06 |
-| hold | 0 ps | +13.7 ps at SS, +15.6 ps at TT, +7.4 ps at FF (both modes) | signoff-06 |
-| register clock and scan shift | 10 ns | met in both modes | signoff-06 |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-06 |
-| port register skew | 5% of the period (58.8 ps) | 27.6 ps at SS, 18.9 ps at TT, 16.9 ps at FF (323 port registers) | signoff-06 |
-| clock-pin slew at TT | 60 ps | 54.6 ps, no pin over | signoff-06 |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 271.2 ps and 15.5 fF, no pin over either limit | signoff-06 |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-06 |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-04, signoff-06 |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-06 |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-06 |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-06 |
-| SLVT share | at most 35% | 0.5% | full-04, `make check-vt-mix` |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-06 (bench) |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-06 (bench) |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-06 |
-| design review faults | each fails the bench | 9 of 9 | signoff-06 |
-| power on the workload window | none | 94.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-06 |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +9.9 ps at SS, +174.7 ps at TT, +210.5 ps at FF; shift: +486.9 ps at SS | signoff-06, b1da13d |
+| hold | 0 ps | +13.7 ps at SS, +15.6 ps at TT, +7.4 ps at FF (both modes) | signoff-06, b1da13d |
+| register clock and scan shift | 10 ns | met in both modes | signoff-06, b1da13d |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-06, b1da13d |
+| port register skew | 5% of the period (58.8 ps) | 27.6 ps at SS, 18.9 ps at TT, 16.9 ps at FF (323 port registers) | signoff-06, b1da13d |
+| clock-pin slew at TT | 60 ps | 54.6 ps, no pin over | signoff-06, b1da13d |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 271.2 ps and 15.5 fF, no pin over either limit | signoff-06, b1da13d |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-06, b1da13d |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-04, signoff-06, b1da13d |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-06, b1da13d |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-06, b1da13d |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-06, b1da13d |
+| SLVT share | at most 35% | 0.5% | full-04, b1da13d, `make check-vt-mix` |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-06 (bench), b1da13d |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-06 (bench), b1da13d |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-06, b1da13d |
+| design review faults | each fails the bench | 9 of 9 | signoff-06, b1da13d |
+| power on the workload window | none | 94.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-06, b1da13d |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
 estimates. The flow's own figures for the same block (``make report``, runs/full-04.rst) agree:
 setup +9.9 ps at SS, hold +13.7 ps at SS and +7.4 ps at FF.
 
-| clock tree of the signed-off block | full-03 | full-04 |
+| clock tree (own scripts, `make tree-reports`) | full-03, cb044c2 | full-04, b1da13d |
 |---|---|---|
 | hold buffers after the tree stage | 7,152 | 4,571 |
-| hold buffers in the signed-off block | 7,152 and more in three ECO rounds | 5,525 |
-| mean register clock latency at SS (own script) | 421.0 ps | 355.8 ps |
-| register clock latency at SS, min to max | 280.6 to 523.2 ps | 235.8 to 448.1 ps |
+| hold buffers in the signed-off block | not counted | 5,525 |
+| register clock latency at SS after the tree stage, mean (min to max) | 421.0 ps (280.6 to 523.2) | 354.8 ps (241.8 to 464.2) |
+| register clock latency at SS in the signed-off block, mean (min to max) | not measured | 355.8 ps (235.8 to 448.1) |
 | ECO rounds | 3, fixed | 3, while violations remained |
 
 ## Own checks
@@ -152,7 +152,11 @@ release-01). It judged the block that `make signoff` built in run full-04 at com
 recorded figures, one fault patch's header and the documents, none of them an input of a flow
 stage, and `make -q` on the signed-off database and GDS at 0439b22 found nothing to rebuild. A
 clean build at 0439b22 itself was not run. The figures of each target are those in Targets and
-results (signoff-06 and full-04); the release run measured the same.
+results (signoff-06 and full-04); the release run measured the same figures, the bench's
+simulation time aside. After release-01, the two tree-report scripts were made to share one
+session script (scripts/tree_session.tcl). They belong to no flow stage and to no sign-off check,
+and on full-04 they give the same tables as before. No other design, flow or check file changed
+after release-01.
 
 Closed with this release: the closure of the block from one commit with nothing done by hand,
 pinned threads, the cause of the estimate gap, the ECO rounds driven by the violations left, the
