@@ -196,5 +196,10 @@ after a change.
   placement were not built twice, and full-04's placed database (a later commit, whose
   flow/liberty.tcl had changed) differs in its bytes from repeat-01's while giving the same
   timing; the cause was not looked for.
+- The tree stage's own list of trunk nets duplicates the trunk guard of the split in
+  flow/liberty.tcl. It stays until the next flow run, since removing it changes a stage input
+  of the signed-off block (doc/design_review.rst, W14).
+- The hold-buffer report's example path for a class can name another capture pin of the same
+  tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
   (`make signoff`, about three hours).
