@@ -427,3 +427,53 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 17 min 51 s
+   * - epoch-sweep
+     - 5aa69be, then 35dbd51
+     - scratch sweep of core resets with traffic in flight, before and after the bench fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - epoch-sweep.rst
+   * - faults-01
+     - 35dbd51
+     - ``signoff run --only lock,design,bench,faults``: the nine review faults each fail their bench run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - faults 9 of 9
+   * - mutants-03
+     - 35dbd51 (bench of the epoch fix)
+     - ``signoff run --only design,bench,coverage,mutants`` with the new bench runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 100% and 99.7% coverage, mutants 28 of 30 and 20 of 20, the two clock-gate survivors
+   * - cts-merge
+     - 6c9201e
+     - the tree stage by hand on six threads from repeat-01's placement, with the merged scripts
+     - 
+     - 
+     - +14.9 (SS), +14.6 (FF) on estimates
+     - 
+     - 
+     - 
+     - 4,571 hold buffers and 354.8 ps mean latency at SS, as in cts-01
+   * - checks-04
+     - 0439b22
+     - ``make check-faults tree-reports-fault`` on full-04's signed-off block
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every own check fails on its bad input
