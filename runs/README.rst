@@ -448,7 +448,7 @@ DRC are given only where the run reached that stage.
      - 
      - faults 9 of 9
    * - mutants-03
-     - 35dbd51 (bench of the epoch fix)
+     - working copy of the epoch fix, later committed as 35dbd51
      - ``signoff run --only design,bench,coverage,mutants`` with the new bench runs
      - 
      - 
