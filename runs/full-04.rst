@@ -77,7 +77,8 @@ FF. The second round split three more clock nets, and once routed they cost 22.8
 in bank 5's RD to LK paths (113 endpoints), the failure that full-03's second round showed as a
 setup loss. The third round repaired it and ended clean. A change that splits in the first round
 only was written afterwards and reverted without a completed run, so that the signed-off flow is
-the final one; a second router was started with it beside the third round and stopped.
+the final one. That version ran as eco-05 on a copy of the finished block, beside the third
+round, and was stopped by hand in its first round once the third round ended clean.
 
 Estimate against extraction
 ---------------------------
