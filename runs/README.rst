@@ -477,3 +477,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - every own check fails on its bad input
+   * - ci-08
+     - 5f54d8f
+     - ``.ci/run`` in a clean clone with an empty HOME, after the final read-through
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 17 min 3 s

@@ -27,7 +27,7 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 20 minutes in runs ci-01 to ci-07). `make model` runs the Murphi models (rumur, from
+(15 to 20 minutes in runs ci-01 to ci-08). `make model` runs the Murphi models (rumur, from
 Debian's packages), outside CI.
 
 ## Build and sign-off
