@@ -18,6 +18,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/dir_slice.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SYNTH_NETLIST := build/synth/dir_slice.v
 FINAL_ODB := build/pnr/6_final.odb
 FINAL_GDS := build/pnr/6_final.gds
@@ -44,6 +45,21 @@ $(SYNTH_NETLIST): build/stamps/synth.sha
 	TIMEFORMAT="synthesis: %0R s"; time yosys -q -c flow/synth.tcl -l build/synth/synth.log
 	@cat build/synth/cells.txt
 
+# Bench on the RTL
+# The bank note of the hand-off and the latency check read this run's latency log, so neither
+# waits for a sign-off folder.
+BENCH_DIR := build/signoff-bench
+LATENCY_LOG := $(BENCH_DIR)/bench/run.test=latency.log
+
+build/stamps/bench.sha: design.json $(CONFIG) signoff/dir_slice.limits.toml $(RTL) $(BENCH)
+	$(content_stamp)
+
+bench: $(LATENCY_LOG)
+
+$(LATENCY_LOG): build/stamps/bench.sha
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BENCH_DIR)
+	@test -f $@ || { echo "bench: no latency log in $(BENCH_DIR)"; exit 1; }
+
 # Floorplan, scan, power grid, placement, clock tree and routing
 include flow/pnr.mk
 include flow/route.mk
@@ -62,9 +78,6 @@ bumps: $(PDN_ODB)
 	PDN_ODB=$(PDN_ODB) openroad -exit -no_init scripts/bumps.tcl
 
 # Checks
-bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
-
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
@@ -73,10 +86,21 @@ early: $(PLACED_ODB)
 
 ci: mutants early check-floorplan
 
+# Sign-off of the finished block
+# The hand-off views are built first, because the rebuilt check compares them with the committed
+# ones. A run that fails puts back the committed runs/signoff.csv, which --record has rewritten,
+# so that only a passing run records its figures. The own checks and reports run either way.
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -j3 handoff
-	$(MAKE) checks report tree-reports CHECK_ODB=$(ECO_ODB) TREE_ODB=$(ECO_ODB) TREE_SPEF=$(ECO_ODB:.odb=.spef)
+	@mkdir -p build/record
+	cp runs/signoff.csv build/record/signoff.csv
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	if [ $$status -ne 0 ]; then cp build/record/signoff.csv runs/signoff.csv; \
+	  echo "signoff: failed, runs/signoff.csv put back as it was before the run"; fi; \
+	$(MAKE) checks report tree-reports CHECK_ODB=$(ECO_ODB) TREE_ODB=$(ECO_ODB) TREE_SPEF=$(ECO_ODB:.odb=.spef) \
+	  || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/stamps build/synth build/signoff build/signoff-bench build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)
+	rm -rf build/stamps build/synth build/signoff build/record $(BENCH_DIR) build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

@@ -14,9 +14,10 @@ Views
 
 ``make handoff`` writes every view to build/handoff/. Each OpenROAD session runs
 on one thread and logs to build/handoff-work/. ``make signoff`` builds the views
-once sign-off has passed. The text views and the manifest are committed in
-handoff/, and ``make handoff-update`` copies a new build there. Sign-off's rebuilt
-check compares the committed files with the built ones.
+before it runs sign-off, whose rebuilt check compares the committed files with
+the built ones. The text views and the manifest are committed in handoff/, and
+``make handoff-update`` copies a new build there. The bank note takes its latency
+from the bench's own run in build/signoff-bench (``make bench``).
 
 .. list-table::
    :header-rows: 1

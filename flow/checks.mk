@@ -9,7 +9,6 @@
 CHECKS_DIR := build/checks
 CHECK_ODB ?= $(or $(PLACED_ODB),build/pnr/3_place.odb)
 SCAN_CHAINS ?= $(dir $(CHECK_ODB))scan_chains.txt
-LATENCY_LOG ?= $(firstword $(shell ls -t build/signoff/*/bench/*test=latency*.log build/signoff-bench/bench/*test=latency*.log 2>/dev/null))
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
 checks: check-fourstate check-vt-mix check-scan check-latency check-gating
@@ -55,12 +54,11 @@ check-scan-fault: $(CHECK_ODB) $(SCAN_CHAINS)
 	@echo "scan: fault seen (chain 5 cut)"
 
 # Bank placement and latency note
-check-latency: $(CHECK_ODB)
+check-latency: $(CHECK_ODB) $(LATENCY_LOG)
 	ODB=$(CHECK_ODB) LATENCY_LOG=$(LATENCY_LOG) NOTE=$(CHECKS_DIR)/latency/bank_latency.rst $(OPENROAD_CHECK) scripts/latency_note.tcl
 
 # The first bank's latency is raised to 8 cycles in a copy of the log.
-check-latency-fault: $(CHECK_ODB)
-	@test -n "$(LATENCY_LOG)" || { echo "latency_note: no latency log of the bench; run make bench first"; exit 1; }
+check-latency-fault: $(CHECK_ODB) $(LATENCY_LOG)
 	mkdir -p $(CHECKS_DIR)/latency-fault
 	sed '0,/^FIGURE idle_latency_bank[0-9]*_cycles/s/^\(FIGURE idle_latency_bank[0-9]*_cycles\) [0-9]*/\1 8/' \
 	  "$(LATENCY_LOG)" > "$(CHECKS_DIR)/latency-fault/test=latency.log"

@@ -43,12 +43,9 @@ $(HANDOFF_DIR)/dir_slice_%.lib: $(ECO_ODB) $(HANDOFF_DIR)/dir_slice.spef $(HANDO
 	$(call handoff_session,liberty_$*,HANDOFF_CORNER=$*,scripts/handoff_liberty.tcl)
 
 # Bank placement and the bench's idle latency per bank
-# The latency comes from the newest latency run of the bench; without one, the bench runs first.
-$(HANDOFF_DIR)/dir_slice_banks.rst: $(ECO_ODB) scripts/latency_note.tcl
+$(HANDOFF_DIR)/dir_slice_banks.rst: $(ECO_ODB) $(LATENCY_LOG) scripts/latency_note.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@test -n "$(LATENCY_LOG)" || $(MAKE) bench
-	TIMEFORMAT="banks: %0R s"; time ODB=$(ECO_ODB) NOTE=$@ \
-	  LATENCY_LOG=$$(ls -t build/signoff/*/bench/*test=latency*.log build/signoff-bench/bench/*test=latency*.log 2>/dev/null | head -1) \
+	TIMEFORMAT="banks: %0R s"; time ODB=$(ECO_ODB) NOTE=$@ LATENCY_LOG=$(LATENCY_LOG) \
 	  openroad -exit -no_init -threads 1 scripts/latency_note.tcl > $(HANDOFF_WORK)/banks.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/banks.log; exit 1)
 

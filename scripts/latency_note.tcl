@@ -1,5 +1,5 @@
 # Bank placement and measured idle latency per bank, as a reStructuredText table
-# Usage: ODB=build/pnr/3_place.odb [LATENCY_LOG=...] NOTE=build/checks/latency/bank_latency.rst \
+# Usage: ODB=build/pnr/3_place.odb LATENCY_LOG=build/signoff-bench/bench/run.test=latency.log NOTE=build/checks/latency/bank_latency.rst \
 #          openroad -exit -no_init -threads 4 scripts/latency_note.tcl
 
 set latency_limit 7
@@ -32,16 +32,10 @@ if {[llength $banks] == 0} {
 }
 
 # Latency run of the bench
-# Without a path we take the newest latency log of a full signoff run or of make bench.
-if {[info exists ::env(LATENCY_LOG)] && $::env(LATENCY_LOG) ne ""} {
-  set log_path $::env(LATENCY_LOG)
-} else {
-  set candidates [glob -nocomplain build/signoff/*/bench/*test=latency*.log build/signoff-bench/bench/*test=latency*.log]
-  if {[llength $candidates] == 0} {
-    error "latency_note: no latency log of the bench in build/signoff/*/bench or build/signoff-bench/bench"
-  }
-  set log_path [lindex [lsort -command {apply {{a b} {expr {[file mtime $b] - [file mtime $a]}}}} $candidates] 0]
+if {![info exists ::env(LATENCY_LOG)] || ![file exists $::env(LATENCY_LOG)]} {
+  error "latency_note: no latency log of the bench (LATENCY_LOG)"
 }
+set log_path $::env(LATENCY_LOG)
 set log [open $log_path]
 set latency [dict create]
 set figures [dict create]

@@ -34,12 +34,14 @@ Debian's packages), outside CI.
 
     make signoff
 
-This builds the block from the committed files, runs the whole sign-off with `--record`, writes
-the hand-off views (`make handoff`), and runs our own checks and the reports of the signed-off
-block (`make checks report tree-reports`). Each stage is redone only when the content of one of
-its inputs changes. The Makefile fixes the threads, so that a stage run twice gives the same
-database (run repeat-01 showed this up to placement). The times are those of run full-04, at commit b1da13d, on this
-15-core machine with 47 GB of memory.
+This builds the block from the committed files, then the hand-off views (`make handoff`, whose
+bank note reads the latency run of `make bench` in build/signoff-bench), then runs the whole
+sign-off with `--record`, whose rebuilt check compares the committed views with the new ones, and
+last our own checks and the reports of the signed-off block (`make checks report tree-reports`).
+A sign-off that fails puts runs/signoff.csv back as it was, and `make signoff` then exits with an
+error after the checks and reports. Each stage is redone only when the content of one of its
+inputs changes. The Makefile fixes the threads. The times are those of run full-04, at commit
+b1da13d, on this 15-core machine with 47 GB of memory.
 
 | stage | threads | time in full-04 |
 |---|---|---|
