@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W15 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W18 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -348,3 +348,40 @@ The bench runs are named by their ``+test=`` argument.
      - ``make tree-reports`` on full-04, run twice (in ``make signoff`` and
        after the session script was shared)
 
+   * - W16
+     - ``make signoff`` on an empty build folder ran sign-off before the
+       hand-off views, so the rebuilt check found no build/handoff/ and failed
+       (clean-01). Make stopped there, no view, own check or report was made,
+       and ``--record`` had already rewritten runs/signoff.csv from the failed
+       run. The bank note read the newest latency log of any sign-off folder.
+     - serious
+     - The views come first, and the bank note and the latency check read the
+       latency run of ``make bench``, in a folder of its own. A sign-off that
+       fails puts runs/signoff.csv back as it was before the run, and the own
+       checks and reports run either way before ``make signoff`` exits with the
+       error.
+     - Runs rel-a and rel-b (``make signoff`` on an empty build folder)
+   * - W17
+     - The flow did not repeat from one machine to another. clean-01, a clean
+       build of release 1.0 on a second machine of the same kind, had 4,570
+       hold buffers after the tree against full-04's 4,571, 651 against 627
+       after the global-route repair, and one ECO round against three.
+     - serious
+     - On this machine every stage repeats byte for byte: two routing runs from
+       one tree database step by step (repeat-02), and two clean builds of one
+       commit, side by side in other folders, equal to each other and to full-04
+       (rel-a, rel-b). The threads are fixed and the flow reads no seed, clock
+       or folder listing, so what differs lies in the second machine, which we
+       cannot read. It stays open. The committed views always come from the
+       build that the release run judges.
+     - Runs repeat-02, rel-a, rel-b and clean-01
+   * - W18
+     - The SDC, Liberty and MANIFEST views depend on the build: the port
+       budgets' reference register, every Liberty arc and both digests changed
+       between full-04 and clean-01, so the release run on clean-01 failed
+       rebuilt.
+     - minor
+     - doc/handoff.rst lists the views that depend on the build and how far the
+       two builds differed, and states that the die takes every view from one
+       build.
+     - The rebuilt check of sign-off on every build; runs rel-a and rel-b

@@ -64,6 +64,54 @@ is streamed without timestamps (flow/gds.py), so its digest in the manifest
 repeats as well. The SPEF is not in the manifest, because its header carries the
 date of the extraction.
 
+Views that depend on the build
+==============================
+
+The LEF abstract, the pin order and the bank note follow from the floorplan
+script, the RTL's ports and the bench, so every build of a commit gives the same
+files. The other views follow from the placed, tree-built and routed database:
+
+* The SDC of each mode names one register as ``-reference_pin`` of the port
+  budgets, the one whose clock arrival lies nearest the mean. It moves with the
+  clock tree.
+* Every arc of the three Liberty views is timed on the routed block, so a change
+  of a few picoseconds anywhere in a port's path changes its entries.
+* The MANIFEST gives the digests of the GDS and the netlist, which change with
+  any cell or wire.
+
+On this machine the flow repeats exactly. Two routing runs from one clock-tree
+database were equal at every step (repeat-02), and the clean builds rel-a and
+rel-b of one commit gave byte-identical databases and views, equal to those of
+full-04. A clean build of release 1.0 on a second machine of the same kind
+(clean-01) did not repeat full-04. Its clock tree had 4,570 hold buffers where
+full-04 had 4,571, and from there on the two builds differed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - full-04
+     - clean-01
+   * - SDC ``-reference_pin``
+     - ``bank[3].directory.rd_op[38]_reg``
+     - ``bank[1].directory.rd_op[20]_reg``
+   * - Liberty, entries that differ
+     -
+     - 1,094 to 1,203 in each of the three files
+   * - Liberty, setup of ``ack0_valid`` at SS
+     - 195.4 ps
+     - 184.7 ps
+   * - GDS and netlist digests
+     - as committed
+     - both differ
+
+The fabric die must take the views together, from one build: the netlist,
+SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
+builds mixed together describe none. The committed views always come from the
+build that the release run judged, and sign-off's rebuilt check holds every new
+build to them.
+
 Clocks and modes
 ================
 

@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, electrical repair, detailed placement
+# Placement, first session: tie cells, global placement, scan stitching
 
 set_thread_count $::env(NUM_THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -25,33 +25,4 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 source flow/scan_stitch.tcl
 
-buffer_ports
-estimate_parasitics -placement
-repair_design
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-write_db $::env(PNR_DIR)/3_place.odb
-
-# First timing at SS, ideal clocks and placement parasitics
-estimate_parasitics -placement
-set report $::env(PNR_DIR)/3_place_timing.rpt
-tee -file $report {report_design_area}
-tee -append -file $report {report_worst_slack -max}
-tee -append -file $report {report_tns}
-tee -append -file $report {report_checks -path_delay max -group_path_count 20 -format summary}
-tee -append -file $report {report_checks -path_delay max -fields {slew cap input_pins fanout} -format full_clock_expanded}
-tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# Congestion estimate
-# A global route of the placed cells, for its overflow table in the log; the database above is
-# kept without it.
-global_route -allow_congestion -verbose
-
-# Picture of the placed block
-save_image -resolution 0.2 \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PNR_DIR)/3_place.png
+write_db $::env(PNR_DIR)/3_1_global.odb

@@ -9,9 +9,11 @@ export SDC_FILE := $(shell python3 -c 'import json; print(json.load(open("design
 FLOORPLAN_ODB := $(PNR_DIR)/2_1_floorplan.odb
 SCAN_ODB := $(PNR_DIR)/2_2_scan.odb
 PDN_ODB := $(PNR_DIR)/2_3_pdn.odb
+GLOBAL_ODB := $(PNR_DIR)/3_1_global.odb
+DETAIL_ODB := $(PNR_DIR)/3_2_detail.odb
 PLACED_ODB := $(PNR_DIR)/3_place.odb
 PNR_CLEAN := $(PNR_DIR) build/stamps/floorplan.sha build/stamps/scan.sha build/stamps/pdn.sha \
-  build/stamps/place.sha
+  build/stamps/place.sha build/stamps/place_repair.sha build/stamps/mirror.sha
 
 # Each stage runs in its own session, writes its log and prints its run time. The placement
 # picture is drawn without a display. A second argument gives the stage its own thread count.
@@ -48,8 +50,20 @@ $(PDN_ODB): build/stamps/pdn.sha
 build/stamps/place.sha: $(PDN_ODB) flow/place.tcl flow/scan_stitch.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(PLACED_ODB): build/stamps/place.sha
+$(GLOBAL_ODB): build/stamps/place.sha
 	$(call openroad_stage,place)
+
+build/stamps/place_repair.sha: $(GLOBAL_ODB) flow/place_repair.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(DETAIL_ODB): build/stamps/place_repair.sha
+	$(call openroad_stage,place_repair)
+
+build/stamps/mirror.sha: $(DETAIL_ODB) flow/mirror.tcl flow/liberty.tcl $(SDC)
+	$(content_stamp)
+
+$(PLACED_ODB): build/stamps/mirror.sha
+	$(call openroad_stage,mirror)
 
 # Floorplan and scan targets on the placed block
 check-floorplan: $(PLACED_ODB)
