@@ -81,6 +81,17 @@ proc write_logic_netlist {file} {
   write_verilog -remove_cells $physical_only $file
 }
 
+# Session of a placement stage: database, slow corner, constraints with ideal clocks
+proc open_placed_stage {odb} {
+  set_thread_count $::env(NUM_THREADS)
+  read_db $odb
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  read_libraries SS
+  read_sdc $::env(SDC_FILE)
+  set_flow_wire_rc
+  set_flow_dont_use
+}
+
 # Session of a stage after the clock tree: database, both corners, constraints with the tree built
 proc open_routed_stage {odb} {
   set_thread_count $::env(NUM_THREADS)

@@ -1,15 +1,7 @@
 # Placement, third session: cell mirroring, reports and picture
 
-set_thread_count $::env(NUM_THREADS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(PNR_DIR)/3_2_detail.odb
-
-source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-read_libraries SS
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_flow_dont_use
+open_placed_stage $::env(PNR_DIR)/3_2_detail.odb
 
 # Mirroring
 # optimize_mirroring also runs on a freshly read database, where it gave the same result in

@@ -1,15 +1,7 @@
 # Placement, first session: tie cells, global placement, scan stitching
 
-set_thread_count $::env(NUM_THREADS)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $::env(PNR_DIR)/2_3_pdn.odb
-
-source $platform/liberty_suppressions.tcl
 source flow/liberty.tcl
-read_libraries SS
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_flow_dont_use
+open_placed_stage $::env(PNR_DIR)/2_3_pdn.odb
 
 # Routing estimate for the placer
 set_routing_layers -signal M2-M7 -clock M4-M7
