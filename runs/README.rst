@@ -487,3 +487,45 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 17 min 3 s
+   * - clean-01
+     - ff17950
+     - ``make signoff`` in a clean clone on a second machine, as the README said then
+     - +13.9
+     - 
+     - +7.8
+     - 0
+     - 0
+     - 9,927.7
+     - clean-01.rst: sign-off before the views failed rebuilt, one ECO round, views other than full-04's
+   * - repeat-02
+     - 0d4663a
+     - routing of full-04's 4_cts.odb twice side by side, a database after each step
+     - +24.3 after repair
+     - 0
+     - +14.7 (SS), +13.1 (FF) on estimates
+     - 0
+     - 0
+     - 
+     - repeat-02.rst: every step equal in both runs and to full-04
+   * - rel-a, rel-b
+     - 0d4663a
+     - ``make signoff`` in two clean clones side by side; rel-b stopped in routing, rel-a stopped
+       in finishing once mirror-01 had found the cause
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repeat-02.rst: equal to full-04 up to the power grid, three other placements
+   * - mirror-01
+     - 0d4663a
+     - ``optimize_mirroring`` and ``buffer_ports`` alone on the placed databases of rel-a, rel-b
+       and full-04, and a listing of object order
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mirror-01.rst: free slots left by the placer's own repair number new buffers otherwise
