@@ -15,14 +15,6 @@ export NUM_THREADS
 SIGNOFF_JOBS := 12
 export TMPDIR := /tmp
 
-# Address randomization
-# Global placement's own repair frees objects in an order that follows their memory addresses, and
-# later objects take the freed numbers, so with randomized addresses two runs of the stage can
-# number the same new buffers otherwise (runs/repeat-03.rst). Every OpenROAD session that writes a
-# database or a hand-off view therefore runs with address randomization off. Where the kernel
-# refuses that, setarch fails and the stage stops.
-NORAND := setarch $(shell uname -m) -R
-
 CONFIG := signoff/dir_slice.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)

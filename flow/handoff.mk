@@ -17,11 +17,10 @@ PNR_CLEAN += $(HANDOFF_DIR) $(HANDOFF_WORK)
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT) dir_slice.gds dir_slice.v dir_slice.spef)
 
 # One OpenROAD session with its log and run time under the step's name
-# Each session runs on one thread, so make -j3 builds the three corners side by side on three,
-# with address randomization off as in the flow's stages.
+# Each session runs on one thread, so make -j3 builds the three corners side by side on three.
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	TIMEFORMAT="$(1): %0R s"; time $(HANDOFF_ENV) $(2) $(NORAND) openroad -exit -no_init -threads 1 $(3) \
+	TIMEFORMAT="$(1): %0R s"; time $(HANDOFF_ENV) $(2) openroad -exit -no_init -threads 1 $(3) \
 	  > $(HANDOFF_WORK)/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1).log; exit 1)
 endef
 
@@ -47,7 +46,7 @@ $(HANDOFF_DIR)/dir_slice_%.lib: $(ECO_ODB) $(HANDOFF_DIR)/dir_slice.spef $(HANDO
 $(HANDOFF_DIR)/dir_slice_banks.rst: $(ECO_ODB) $(LATENCY_LOG) scripts/latency_note.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	TIMEFORMAT="banks: %0R s"; time ODB=$(ECO_ODB) NOTE=$@ LATENCY_LOG=$(LATENCY_LOG) \
-	  $(NORAND) openroad -exit -no_init -threads 1 scripts/latency_note.tcl > $(HANDOFF_WORK)/banks.log 2>&1 \
+	  openroad -exit -no_init -threads 1 scripts/latency_note.tcl > $(HANDOFF_WORK)/banks.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/banks.log; exit 1)
 
 # Size and digest of the views that are built, not committed

@@ -16,12 +16,11 @@ PNR_CLEAN := $(PNR_DIR) build/stamps/floorplan.sha build/stamps/scan.sha build/s
   build/stamps/place.sha build/stamps/place_repair.sha build/stamps/mirror.sha
 
 # Each stage runs in its own session, writes its log and prints its run time. The placement
-# picture is drawn without a display, with address randomization off (NORAND in the Makefile).
-# A second argument gives the stage its own thread count.
+# picture is drawn without a display. A second argument gives the stage its own thread count.
 define openroad_stage
 	@mkdir -p $(PNR_DIR)
 	TIMEFORMAT="$(1): %0R s"; time QT_QPA_PLATFORM=offscreen NUM_THREADS=$(or $(2),$(NUM_THREADS)) \
-	  $(NORAND) openroad -exit -no_init -threads $(or $(2),$(NUM_THREADS)) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  openroad -exit -no_init -threads $(or $(2),$(NUM_THREADS)) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
 endef
 

@@ -93,7 +93,7 @@ $(ECO_ODB): build/stamps/eco.sha
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  stage=7_eco_$$round; \
 	  TIMEFORMAT="$$stage: %0R s"; time ECO_STAGE=$$stage ECO_FROM=$$from NUM_THREADS=$(ROUTE_THREADS) \
-	    QT_QPA_PLATFORM=offscreen $(NORAND) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl \
 	    > $(PNR_DIR)/$$stage.log 2>&1 || { tail -20 $(PNR_DIR)/$$stage.log; exit 1; }; \
 	  cat $(PNR_DIR)/$${stage}_left.txt; \
 	  from=$(PNR_DIR)/$$stage.odb; \
