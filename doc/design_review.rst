@@ -356,32 +356,45 @@ The bench runs are named by their ``+test=`` argument.
        run. The bank note read the newest latency log of any sign-off folder.
      - serious
      - The views come first, and the bank note and the latency check read the
-       latency run of ``make bench``, in a folder of its own. A sign-off that
-       fails puts runs/signoff.csv back as it was before the run, and the own
-       checks and reports run either way before ``make signoff`` exits with the
-       error.
-     - Runs rel-a and rel-b (``make signoff`` on an empty build folder)
+       latency run of ``make bench``, in a folder of its own (0d4663a). A
+       sign-off that fails puts runs/signoff.csv back as it was before the run,
+       and the own checks and reports run either way before ``make signoff``
+       exits with the error.
+     - The restore of runs/signoff.csv, run with a stand-in for sign-off that
+       fails, and ``make bench`` alone. No full build has reached the views and sign-off since: rel-f
+       (runs/rel-f.rst) failed in its ECO stage
    * - W17
-     - The flow did not repeat from one machine to another. clean-01, a clean
-       build of release 1.0 on a second machine of the same kind, had 4,570
-       hold buffers after the tree against full-04's 4,571, 651 against 627
-       after the global-route repair, and one ECO round against three.
+     - The flow did not repeat. clean-01, a clean build of release 1.0 on a
+       second machine of the same kind, had 4,570 hold buffers after the tree
+       against full-04's 4,571, 651 against 627 after the global-route repair,
+       and one ECO round against three. Two clean builds of one commit on one
+       machine (rel-a, rel-b) then placed every cell alike but mirrored five
+       cells otherwise.
      - serious
-     - On this machine every stage repeats byte for byte: two routing runs from
-       one tree database step by step (repeat-02), and two clean builds of one
-       commit, side by side in other folders, equal to each other and to full-04
-       (rel-a, rel-b). The threads are fixed and the flow reads no seed, clock
-       or folder listing, so what differs lies in the second machine, which we
-       cannot read. It stays open. The committed views always come from the
-       build that the release run judges.
-     - Runs repeat-02, rel-a, rel-b and clean-01
+     - Routing repeats from one tree database, step by step (repeat-02), so
+       the difference entered in placement. Global placement's own repair
+       leaves the instance and net slots it frees in an order that changed
+       with the session's environment (repeat-03), and the objects made later
+       take those slots, so the port buffers of ``ack0_flit`` got other
+       numbers and ``optimize_mirroring``, in the same session, broke ties
+       otherwise (mirror-01). Placement now runs in three sessions (4e1137b)
+       and puts the free slots in one order before scan stitching (01b9321).
+       clean-01's databases were not kept, so its cause is the likely one, not
+       a shown one. Open until two builds are compared through their views.
+     - Runs repeat-02, mirror-01, repeat-03, and rel-f and rel-g: two clean
+       builds of 01b9321 from two environments, equal byte for byte from
+       synthesis to the finished block and after the first ECO round
+       (7_eco_1.odb, its DEF and netlist). Not shown:
+       their views, a second machine
    * - W18
      - The SDC, Liberty and MANIFEST views depend on the build: the port
        budgets' reference register, every Liberty arc and both digests changed
        between full-04 and clean-01, so the release run on clean-01 failed
        rebuilt.
      - minor
-     - doc/handoff.rst lists the views that depend on the build and how far the
-       two builds differed, and states that the die takes every view from one
-       build.
-     - The rebuilt check of sign-off on every build; runs rel-a and rel-b
+     - doc/handoff.rst lists the views that depend on the build and how far
+       full-04 and clean-01 differed, and states that the die takes every view
+       from one build. The committed views come from the build that the
+       release run judges.
+     - The rebuilt check of sign-off on every build (release-01 on full-04's
+       views); no release run since

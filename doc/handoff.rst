@@ -79,12 +79,18 @@ files. The other views follow from the placed, tree-built and routed database:
 * The MANIFEST gives the digests of the GDS and the netlist, which change with
   any cell or wire.
 
-On this machine the flow repeats exactly. Two routing runs from one clock-tree
-database were equal at every step (repeat-02), and the clean builds rel-a and
-rel-b of one commit gave byte-identical databases and views, equal to those of
-full-04. A clean build of release 1.0 on a second machine of the same kind
-(clean-01) did not repeat full-04. Its clock tree had 4,570 hold buffers where
-full-04 had 4,571, and from there on the two builds differed:
+Two builds of one commit give the same views when the flow repeats. Routing
+repeats from one clock-tree database, step by step (repeat-02). Global
+placement's own repair does not repeat from its inputs alone: the order of the
+object slots that it frees changed with the session's environment, and later
+objects took those slots under other numbers (repeat-03). Since commit 01b9321
+the placement puts those slots in one order, and two clean builds from two
+environments, rel-f and rel-g, gave the same bytes in every database from
+synthesis through the first ECO round, and the same netlist; neither reached its
+views, so no view of two builds has been compared since. Release 1.0's views came from
+full-04, before that fix, and a clean build of release 1.0 on a second machine
+of the same kind (clean-01) did not repeat them. Its clock tree had 4,570 hold
+buffers where full-04 had 4,571, and from there on the two builds differed:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +116,10 @@ The fabric die must take the views together, from one build: the netlist,
 SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
 builds mixed together describe none. The committed views always come from the
 build that the release run judged, and sign-off's rebuilt check holds every new
-build to them.
+build to them. The views in handoff/ are release 1.0's (full-04, commit
+0439b22). The placement has changed since (01b9321), so a build of a later
+commit is another block, and its sign-off fails rebuilt until its own views are
+committed with a release.
 
 Clocks and modes
 ================

@@ -529,3 +529,38 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - mirror-01.rst: free slots left by the placer's own repair number new buffers otherwise
+   * - gp-1 to gp-6, rel-d, rel-e
+     - 424275c, 10e7cdd
+     - global placement from one power-grid database, in and out of make, with address
+       randomization on and off; rel-d and rel-e stopped in routing
+     - -70.74
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repeat-03.rst: the free slots' order follows the environment; filling and freeing them in
+       a fixed order gives every new object one number
+   * - rel-f, rel-g
+     - 01b9321
+     - ``make signoff`` in two clean clones from two environments side by side; rel-f failed in
+       its ECO stage, rel-g was stopped in its second ECO round
+     - +3.6 finished, -0.9 after ECO round 2 (flow extraction)
+     - 
+     - -3.1 (SS), -9.6 (FF) finished; -21.5 (SS) after ECO round 2
+     - 0
+     - 0 routing violations
+     - 
+     - rel-f.rst: equal through the first ECO round; rel-f's ECO rounds diverged (22, 114, 196
+       violations), and the third left 105, so the ECO stage failed
+   * - ci-09
+     - 01b9321
+     - ``.ci/run`` in a clean clone from ``env -i`` with an empty HOME, beside rel-f's and
+       rel-g's ECO rounds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 26 min 45 s; its placed database equals rel-f's (a91037917e078f3b)

@@ -106,5 +106,4 @@ rel-c2's another one.
 Both builds went on through the routing stage's global route and repair, where they gave the
 same figures: 651 hold buffers, setup +24.7 ps and hold +13.6 / +10.2 ps (SS / FF) on estimates,
 the figures of clean-01. Both ended in detailed routing when their machine was shut down, so
-no routed database of rel-b2 or rel-c2 exists. rel-d and rel-e (release-02.rst) are the two
-complete clean builds of 424275c that took their place.
+no routed database of rel-b2 or rel-c2 exists. repeat-03 took the question further.

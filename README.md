@@ -27,8 +27,8 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 20 minutes in runs ci-01 to ci-08). `make model` runs the Murphi models (rumur, from
-Debian's packages), outside CI.
+(15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09, beside two routing builds).
+`make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
 
@@ -39,24 +39,62 @@ bank note reads the latency run of `make bench` in build/signoff-bench), then ru
 sign-off with `--record`, whose rebuilt check compares the committed views with the new ones, and
 last our own checks and the reports of the signed-off block (`make checks report tree-reports`).
 A sign-off that fails puts runs/signoff.csv back as it was, and `make signoff` then exits with an
-error after the checks and reports. Each stage is redone only when the content of one of its
-inputs changes. The Makefile fixes the threads. The times are those of run full-04, at commit
-b1da13d, on this 15-core machine with 47 GB of memory.
+error after the checks and reports. Nothing copies new views into handoff/ but `make
+handoff-update`, run by hand. Each stage is redone only when the content of one of its inputs
+changes. The Makefile fixes the threads.
 
-| stage | threads | time in full-04 |
+At this commit `make signoff` cannot pass: the committed views are release 1.0's, and the
+placement has changed since (01b9321), so rebuilt fails until a build of the new flow is signed
+off and its views are committed with a release (Release 1.0.1 below). The one build of this
+flow that reached the ECO stage alone (rel-f) failed there.
+
+The times are those of run rel-f, at commit 01b9321, on this 15-core machine with 47 GB of
+memory, with a second build (rel-g) beside it; the last rows are full-04's (b1da13d), since
+rel-f did not reach them.
+
+| stage | threads | time |
 |---|---|---|
-| synthesis (Yosys) | 1 | 73 s |
-| floorplan, scan, power grid | 8 | 123 s |
-| placement | 8 | 872 s |
-| clock tree | 8 | 649 s |
-| global and detailed routing | 12 | 1,980 s |
-| finishing and extraction | 8 | 343 s |
-| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,570 s, 1,545 s and 2,201 s (three rounds; the third shared the machine with another router) |
-| sign-off (`signoff run`) | 12 jobs | about 18 min |
-| hand-off views, own checks, reports | 1 to 8 | about 12 min |
+| synthesis (Yosys) | 1 | 75 s |
+| floorplan, scan, power grid | 8 | 109 s |
+| placement: global placement and scan stitching; port buffers, repair and detailed placement; mirroring | 8 | 816 s, 42 s, 102 s |
+| clock tree | 8 | 1,008 s |
+| global and detailed routing | 12 | 5,451 s, beside rel-g's router (1,980 s alone in full-04) |
+| finishing and extraction | 8 | 417 s |
+| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 2,844 s, 2,758 s and 2,779 s; 105 hold violations left, so the stage failed (runs/rel-f.rst) |
+| sign-off (`signoff run`) | 12 jobs | about 18 min in full-04 |
+| hand-off views, own checks, reports | 1 to 8 | about 12 min in full-04 |
 
-The whole run took 3 h 11 min. Its largest process (the ECO router) held 17.6 GB, and the build
-folder reached 13 GB. `build/` should be a link to a folder outside the checkout.
+full-04's whole run took 3 h 11 min. The largest process, the router, held 17.6 GB in full-04
+and 17.0 GB in rel-f by its own count, and full-04's build folder reached 13 GB. `build/` should
+be a link to a folder outside the checkout.
+
+### What repeats
+
+What the runs have shown so far:
+
+- Synthesis, floorplan, scan and power grid gave the same bytes in every build since release 1.0
+  (full-04, rel-a, rel-b, gp-1, gp-2, rel-d, rel-e, rel-f, rel-g; runs/repeat-02.rst and
+  runs/repeat-03.rst).
+- Routing and the ECO round repeat from one database: two routing runs from full-04's tree
+  database were equal after every step (repeat-02), and an ECO round from full-04's finished
+  block gave full-04's own database (eco-05).
+- Global placement does not repeat from its inputs alone. Its own timing repair frees about
+  2,900 instance and net slots, in an order that changed with the session's environment, and
+  the port buffers and scan nets made later took those slots under other numbers, so that the
+  tools broke ties otherwise (runs/mirror-01.rst, runs/repeat-03.rst). This is the likely way
+  that release 1.0 and a clean build of it on a second machine (clean-01) came apart; clean-01's
+  databases were not kept to show it. Since commit 01b9321 the
+  placement stage puts the free slots in one order before anything else is made, in three
+  sessions of its own (4e1137b).
+- rel-f and rel-g are two clean builds of 01b9321, one from this shell's environment and one
+  from a reduced one (`env -i` with six variables and an empty home folder). They gave the same
+  bytes in every database from synthesis through the first ECO round, and the same netlist
+  there; their SPEFs differ only in the date of the header (runs/rel-f.rst). CI's run ci-09, a
+  third environment, placed the block into the same database.
+
+Not shown: two builds compared through their hand-off views and sign-off, since neither rel-f
+nor rel-g got there; a build on another machine since 01b9321 (clean-01 was one of release 1.0);
+a build whose environment differs in other ways than rel-g's.
 
 ## RTL freeze and outline
 
@@ -78,7 +116,9 @@ strip.
 
 ## Targets and results
 
-**The block is signed off.** `make signoff` in a clean clone of commit b1da13d, with an empty
+**Release 1.0 is signed off; the current flow is not.** The table is release 1.0's block. The
+placement stage changed after it (4e1137b, 01b9321), and no build of the changed flow has been
+signed off yet (Release 1.0.1). `make signoff` in a clean clone of commit b1da13d, with an empty
 build folder and no step by hand (run full-04), gave SIGNOFF PASS with 29 checks passed and
 signoff/pending empty (run signoff-06). Every figure below comes from signoff-06 unless the run
 column says otherwise; runs/full-04.rst has the details, and runs/signoff.csv the recorded
@@ -145,7 +185,8 @@ check compares them with a new build. doc/handoff.rst is the note for the die's 
 
 ## Release 1.0
 
-Release 1.0 is commit 0439b22, tagged `v1.0`. `signoff run signoff/dir_slice.toml --release`
+Release 1.0 is commit 0439b22. The repository holds no tags: a release is named by its commit,
+here and in runs/, and the `v1.0` tag that this section once named was never made. `signoff run signoff/dir_slice.toml --release`
 at that commit gave SIGNOFF PASS with nothing open: 31 checks passed, among them rebuilt (the
 nine committed hand-off views equal the ones built), record (37 figures within 2% of
 runs/signoff.csv) and faults (9 of 9), and frozen, antenna and levels did not apply (run
@@ -165,11 +206,32 @@ pinned threads, the cause of the estimate gap, the ECO rounds driven by the viol
 hold buffers on macro inputs, the clock latency, the epoch model of the bench, faults for the
 review findings, and the hand-off views with their checks. Open: the items below.
 
-To rebuild, check out the commit, make `build/` a link to an empty folder outside the checkout,
-and run `make signoff` (about 3 h 11 min, 17.6 GB in its largest process, 13 GB of disk; see
-Build and sign-off), then `signoff run signoff/dir_slice.toml --release` (about 25 minutes).
-`make handoff` is part of `make signoff`; `make handoff-update` copies the views into handoff/
-after a change.
+To rebuild release 1.0, check out 0439b22, make `build/` a link to an empty folder outside the
+checkout, and run `make signoff` (about 3 h 11 min in full-04, 17.6 GB in its largest process,
+13 GB of disk), then `make handoff` and `signoff run signoff/dir_slice.toml --release` (about 25
+minutes). At that commit `make signoff` runs sign-off before the hand-off views, so on an empty
+build folder it fails rebuilt (clean-01), and a rebuild there does not repeat full-04's views
+(What repeats). `make handoff-update` copies new views into handoff/.
+
+## Release 1.0.1
+
+Not made yet. Release 1.0.1 is to be release 1.0's block rebuilt by the changed flow and
+signed off from one `make signoff` on an empty build folder, with its hand-off views committed
+from that build and `signoff run signoff/dir_slice.toml --release` passing on it at the release
+commit. What is in place for it:
+
+- `make signoff` builds the views before sign-off and puts runs/signoff.csv back when sign-off
+  fails (0d4663a, doc/design_review.rst W16).
+- The placement puts the free object slots of global placement in one order (01b9321, W17).
+  Two clean builds from two environments were then equal through their first ECO round (rel-f,
+  rel-g), and CI's run ci-09 placed the block into the same database.
+- doc/handoff.rst says which views depend on the build and by how much two builds of release
+  1.0 differed (W18).
+
+What is not: rel-f, the build meant for the release, failed in its ECO stage. Its finished
+block had 22 violations, and its three rounds left 114, 196 and 105, the last all hold at SS
+(worst -17.8 ps), so `make signoff` stopped there (runs/rel-f.rst). No build of the changed flow
+has reached its views, sign-off or a release run.
 
 ## Open items
 
@@ -194,10 +256,18 @@ after a change.
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
-- repeat-01 built one commit twice to placement with identical databases. The stages after
-  placement were not built twice, and full-04's placed database (a later commit, whose
-  flow/liberty.tcl had changed) differs in its bytes from repeat-01's while giving the same
-  timing; the cause was not looked for.
+- Release 1.0.1 is not made: no build of the changed placement has been signed off
+  (Release 1.0.1). Its ECO rounds in rel-f went from 22 violations to 114 and 196 (mostly hold
+  at SS after clock-net splits, as W7 describes), and 105 after the third, so the ECO stage failed: the flow at this
+  commit does not close the block. Splitting clock nets in the first round only (W7) is the
+  first fix to try.
+- Repeatability is shown through the first ECO round only, on one machine (What repeats).
+  The placer's own repair still frees its slots in an order that changes with the environment;
+  the flow puts them in order afterwards. 94 bytes of the global-placement database still
+  differed after that in a scratch trial, without changing any object's number; what they hold
+  was not found.
+- The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
+  signoff/dir_slice8.limits.toml.
 - The tree stage's own list of trunk nets duplicates the trunk guard of the split in
   flow/liberty.tcl. It stays until the next flow run, since removing it changes a stage input
   of the signed-off block (doc/design_review.rst, W14).
