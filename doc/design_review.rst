@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W18 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W19 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -263,7 +263,8 @@ The bench runs are named by their ``+test=`` argument.
        repaired. A split net is timed without wires in its own round. Splitting
        in the first round only was written and reverted untried, so that the
        signed-off flow stays the final one.
-     - Runs eco-03 and eco-04 (runs/full-03.rst), full-04 (runs/full-04.rst)
+     - Runs eco-03 and eco-04 (runs/full-03.rst), full-04 (runs/full-04.rst),
+       rel-f (runs/rel-f.rst, W19)
    * - W8
      - The block that signoff-05 passed was made by scripts that were changed
        afterwards, and four of its split buffers were renamed by hand in the
@@ -361,8 +362,8 @@ The bench runs are named by their ``+test=`` argument.
        and the own checks and reports run either way before ``make signoff``
        exits with the error.
      - The restore of runs/signoff.csv, run with a stand-in for sign-off that
-       fails, and ``make bench`` alone. No full build has reached the views and sign-off since: rel-f
-       (runs/rel-f.rst) failed in its ECO stage
+       fails, and ``make bench`` alone. No full build has reached the views
+       and sign-off since: rel-f (runs/rel-f.rst) failed in its ECO stage
    * - W17
      - The flow did not repeat. clean-01, a clean build of release 1.0 on a
        second machine of the same kind, had 4,570 hold buffers after the tree
@@ -384,8 +385,11 @@ The bench runs are named by their ``+test=`` argument.
      - Runs repeat-02, mirror-01, repeat-03, and rel-f and rel-g: two clean
        builds of 01b9321 from two environments, equal byte for byte from
        synthesis to the finished block and after the first ECO round
-       (7_eco_1.odb, its DEF and netlist). Not shown:
-       their views, a second machine
+       (7_eco_1.odb, its DEF and netlist); CI's ci-09 placed the block into
+       the same database. Not shown: their views, a second machine. A scratch
+       trial left 94 bytes of the global-placement database unequal after the
+       slots were ordered, with every object's number equal; what they hold
+       was not found
    * - W18
      - The SDC, Liberty and MANIFEST views depend on the build: the port
        budgets' reference register, every Liberty arc and both digests changed
@@ -398,3 +402,18 @@ The bench runs are named by their ``+test=`` argument.
        release run judges.
      - The rebuilt check of sign-off on every build (release-01 on full-04's
        views); no release run since
+   * - W19
+     - The ECO stage does not close the block that the changed placement
+       gives. rel-f (01b9321) finished with 22 violations; its three rounds
+       split 18, 11 and 1 clock nets and added 479, 208 and 147 hold
+       buffers, and left 114, 196 and 105 violations, the last all hold (SS
+       -17.8 ps, TNS -697 ps; FF -7.1 ps). The stage failed and ``make
+       signoff`` stopped before the views and sign-off. full-04's block,
+       with 4,571 hold buffers after the tree against rel-f's 4,874, closed in
+       three rounds.
+     - serious
+     - Open. The splits of the later rounds cost hold once routed, as in
+       full-04's second round (W7), and every round routes the whole block
+       again (W10). Splitting in the first round only is the first fix to
+       try; it changes a stage of the block, so a new clean build follows.
+     - Run rel-f (runs/rel-f.rst)

@@ -104,7 +104,22 @@ Stages of rel-f
        -697 ps) and -7.1 ps at FF: 105 hold violations. The stage stopped with "violations left
        after 3 rounds", and ``make signoff`` with it
 
-The largest process so far was the router, at 17.0 GB by its own count.
+``make signoff`` exited with status 2 after 4 h 33 min 44 s of wall time; its largest process
+held 17,832,312 kB (``/usr/bin/time -v``).
+
+The last round's report (build/pnr/7_eco_3_timing.rpt), its first lines and its last::
+
+    Before ECO SS: setup WNS -0.9 ps TNS -0.9 ps, hold WNS -21.5 ps TNS -1257.5 ps
+    Before ECO FF: setup WNS 217.1 ps TNS 0.0 ps, hold WNS -5.9 ps TNS -40.2 ps
+    After ECO SS: setup WNS 4.9 ps TNS 0.0 ps, hold WNS -17.8 ps TNS -696.9 ps
+    After ECO FF: setup WNS 217.3 ps TNS 0.0 ps, hold WNS -7.1 ps TNS -33.7 ps
+    ...
+    Violations left: setup 0 hold 105 slew 0 capacitance 0 clock_slew 0 routing 0
+
+The finished block before the ECO stage (build/pnr/6_final.png, the flow's own picture):
+
+.. image:: rel-f-finished.png
+   :width: 60%
 
 What the rounds show
 --------------------

@@ -52,8 +52,8 @@ What the runs show:
 * The environment did. The sessions that make started hold ``MAKEFLAGS``, ``MAKELEVEL``,
   ``MFLAGS``, ``NETLIST``, ``TMPDIR`` and ``PNR_DIR=build/pnr``; the sessions started by hand held
   none of the first five and another ``PNR_DIR``. flow/place.tcl reads none of them but
-  ``PNR_DIR``, as a path. So the order follows the session's memory layout, which the
-  environment's size shifts, and not what the environment says.
+  ``PNR_DIR``, as a path. The likely reading is that the order follows the session's memory
+  layout, which the environment's size shifts; that was not traced inside the tool.
 * One environment is not enough either: rel-b2 and rel-c2 differed with the same environment,
   on the other machine.
 
@@ -68,7 +68,8 @@ The fix
 -------
 
 Put the free slots into one order before anything else is made. In a scratch session on the
-databases of gp-3 and rel-d, a dummy instance was made until one landed above the highest
+3_1_global.odb of gp-3 and of rel-d (written after scan stitching, where the flow now does it
+before), a dummy instance was made until one landed above the highest
 instance number (2,942 free slots), and a dummy net in the same way (2,942); then every dummy
 was destroyed, the highest number first, so that the lowest slot is reused first. The two
 databases then still differed in 94 bytes, but ``place_repair.tcl`` on each gave the same

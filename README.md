@@ -49,8 +49,9 @@ off and its views are committed with a release (Release 1.0.1 below). The one bu
 flow that reached the ECO stage alone (rel-f) failed there.
 
 The times are those of run rel-f, at commit 01b9321, on this 15-core machine with 47 GB of
-memory, with a second build (rel-g) beside it; the last rows are full-04's (b1da13d), since
-rel-f did not reach them.
+memory, with a second build (rel-g) beside it; the last two rows are full-04's (b1da13d), since
+rel-f did not reach them. rel-f's `make signoff` ended in its ECO stage after 4 h 34 min, with
+17,832,312 kB (17.0 GiB) resident in its largest process.
 
 | stage | threads | time |
 |---|---|---|
@@ -64,17 +65,18 @@ rel-f did not reach them.
 | sign-off (`signoff run`) | 12 jobs | about 18 min in full-04 |
 | hand-off views, own checks, reports | 1 to 8 | about 12 min in full-04 |
 
-full-04's whole run took 3 h 11 min. The largest process, the router, held 17.6 GB in full-04
-and 17.0 GB in rel-f by its own count, and full-04's build folder reached 13 GB. `build/` should
+full-04's whole run took 3 h 11 min, with 17.6 GB in its largest process (the router), and its
+build folder reached 13 GB. `build/` should
 be a link to a folder outside the checkout.
 
 ### What repeats
 
 What the runs have shown so far:
 
-- Synthesis, floorplan, scan and power grid gave the same bytes in every build since release 1.0
-  (full-04, rel-a, rel-b, gp-1, gp-2, rel-d, rel-e, rel-f, rel-g; runs/repeat-02.rst and
-  runs/repeat-03.rst).
+- The synthesized netlist and the power-grid database, which ends floorplan, scan and power
+  grid, gave the same bytes in every build compared since release 1.0 (full-04, rel-a, rel-b,
+  gp-1, gp-2, rel-d, rel-e, rel-f, rel-g; runs/repeat-02.rst, runs/repeat-03.rst,
+  runs/rel-f.rst).
 - Routing and the ECO round repeat from one database: two routing runs from full-04's tree
   database were equal after every step (repeat-02), and an ECO round from full-04's finished
   block gave full-04's own database (eco-05).
@@ -83,9 +85,9 @@ What the runs have shown so far:
   the port buffers and scan nets made later took those slots under other numbers, so that the
   tools broke ties otherwise (runs/mirror-01.rst, runs/repeat-03.rst). This is the likely way
   that release 1.0 and a clean build of it on a second machine (clean-01) came apart; clean-01's
-  databases were not kept to show it. Since commit 01b9321 the
-  placement stage puts the free slots in one order before anything else is made, in three
-  sessions of its own (4e1137b).
+  databases were not kept to show it. Since commit 01b9321 the placement stage puts the free
+  slots in one order before anything else is made, in the first of its three sessions
+  (4e1137b).
 - rel-f and rel-g are two clean builds of 01b9321, one from this shell's environment and one
   from a reduced one (`env -i` with six variables and an empty home folder). They gave the same
   bytes in every database from synthesis through the first ECO round, and the same netlist
@@ -113,6 +115,9 @@ The signed-off block of run full-04, with signal and supply wires hidden so that
 show: six banks in two rows of three, each bank's two macros facing across its 20 um channel, the
 two record macros in the middle strip, and the clock trunk entering from the west along that
 strip.
+
+That is release 1.0's block. runs/rel-f-finished.png is the finished block of rel-f (commit
+01b9321) before its ECO stage, which failed (runs/rel-f.rst).
 
 ## Targets and results
 
@@ -185,9 +190,9 @@ check compares them with a new build. doc/handoff.rst is the note for the die's 
 
 ## Release 1.0
 
-Release 1.0 is commit 0439b22. The repository holds no tags: a release is named by its commit,
-here and in runs/, and the `v1.0` tag that this section once named was never made. `signoff run signoff/dir_slice.toml --release`
-at that commit gave SIGNOFF PASS with nothing open: 31 checks passed, among them rebuilt (the
+Release 1.0 is commit 0439b22. The repository holds no tags, the `v1.0` that this section once
+named among them: a release is named by its commit, here and in runs/. `signoff run
+signoff/dir_slice.toml --release` at that commit gave SIGNOFF PASS with nothing open: 31 checks passed, among them rebuilt (the
 nine committed hand-off views equal the ones built), record (37 figures within 2% of
 runs/signoff.csv) and faults (9 of 9), and frozen, antenna and levels did not apply (run
 release-01). It judged the block that `make signoff` built in run full-04 at commit b1da13d.
@@ -258,14 +263,16 @@ has reached its views, sign-off or a release run.
   the slice has 12 directory macros instead of 16.
 - Release 1.0.1 is not made: no build of the changed placement has been signed off
   (Release 1.0.1). Its ECO rounds in rel-f went from 22 violations to 114 and 196 (mostly hold
-  at SS after clock-net splits, as W7 describes), and 105 after the third, so the ECO stage failed: the flow at this
-  commit does not close the block. Splitting clock nets in the first round only (W7) is the
-  first fix to try.
+  at SS after clock-net splits, as W7 describes) and 105 after the third, so the ECO stage
+  failed: the flow at this commit does not close the block (doc/design_review.rst, W19).
+  Splitting clock nets in the first round only (W7) is the first fix to try.
 - Repeatability is shown through the first ECO round only, on one machine (What repeats).
   The placer's own repair still frees its slots in an order that changes with the environment;
   the flow puts them in order afterwards. 94 bytes of the global-placement database still
   differed after that in a scratch trial, without changing any object's number; what they hold
   was not found.
+- signoff/pending is empty because no sign-off has run on the current flow: rel-f stopped in its
+  ECO stage, before sign-off. At this commit rebuilt would fail too (Build and sign-off).
 - The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
   signoff/dir_slice8.limits.toml.
 - The tree stage's own list of trunk nets duplicates the trunk guard of the split in
