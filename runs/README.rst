@@ -564,3 +564,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 26 min 45 s; its placed database equals rel-f's (a91037917e078f3b)
+   * - ci-10
+     - a3a05bd
+     - ``.ci/run`` in a clean clone from ``env -i`` with an empty HOME, on an idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 24 min 42 s; its placed database equals rel-f's (a91037917e078f3b)

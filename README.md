@@ -27,7 +27,8 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09, beside two routing builds).
+(15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09 beside two routing builds, and
+24 min 42 s in ci-10 at a3a05bd).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
