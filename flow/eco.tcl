@@ -43,22 +43,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock nets
-# Routed, a few leaf nets read over sign-off's 60 ps of clock slew at TT. Each buffered clock net
-# over 60 ps at SS on the extracted parasitics is split in two as in the tree stage. A split
-# after the first round can cost setup (15 ps in full-03's second round), which the next round
-# repairs.
-set slow [slow_clock_nets 60.0]
-set split 0
-foreach net $slow {
-  incr split [split_clock_net $net clock_split_${stage}]
+# Clock nets, or timing
+# A round either splits clock nets or repairs timing, never both. A split net has no wires, and
+# so no parasitics, until the round has routed it: in rel-f the same round's hold repair read
+# bank 1's lookup registers up to 25 ps earlier than routed and left them at -21.5 ps. The list
+# comes from the stage before (flow/clock_slew.tcl): clock nets with a register clock pin over the
+# limit at TT. Where a split can mend one of them, the round splits every such net as in the tree
+# stage and repairs only slew and capacitance; the next round repairs timing on the extracted
+# parasitics of every net. Otherwise the round repairs slew, setup and hold.
+set file [open [file rootname $::env(ECO_FROM)]_clock_slew.txt]
+set listed [split [string trim [read $file]] "\n"]
+close $file
+set split_nets {}
+foreach line $listed {
+  lassign $line name slew splittable
+  if {$splittable} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: listed clock net $name not found"
+    }
+    lappend split_nets $net
+  }
 }
-puts "ECO clock nets over 60 ps at SS: [llength $slow], split: $split"
-
-# Slew, setup and hold
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8
+if {[llength $split_nets] > 0} {
+  set split 0
+  foreach net $split_nets {
+    incr split [split_clock_net $net clock_split_${stage}]
+  }
+  puts "ECO round of clock splits: [llength $listed] clock nets over the limit at TT, $split split"
+  repair_design -slew_margin 15 -cap_margin 10
+} else {
+  puts "ECO round of timing repair: [llength $listed] clock nets over the limit at TT, none that a split can mend"
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+}
 
 # Legalization moves only the new, resized and moved cells: every other cell is locked around it.
 set locked {}
@@ -115,6 +134,7 @@ tee -append -file $report {report_checks -path_delay min -scenes FF -group_path_
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # Violations left
-# The Makefile runs another round while the count is above zero.
+# flow/clock_slew.tcl then adds the clock-pin slew at TT and the total, and the Makefile runs
+# another round while the total is above zero.
 set left [write_violations_left $drc_report $::env(PNR_DIR)/${stage}_left.txt]
 tee -append -file $report [list puts "Violations left: $left"]

@@ -257,18 +257,11 @@ proc mean_arrival {pin_names corner} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# Violations left on the extracted block, written to a file as one count a kind and a total
-# A clock net over 60 ps at SS counts only where a split can still help. The others, behind clock
-# gates with two registers and on the trunk, read up to 143 ps at SS after full-03's rounds, while
-# sign-off found no clock pin over 60 ps at TT there (signoff-05). Fanout is not counted, since
-# sta::max_fanout_violation_count crashes in this build. The reports list it.
+# Violations left on the extracted block, written to a file as one count a kind
+# Clock-pin slew is judged where sign-off judges it, at TT, in a session of its own
+# (flow/clock_slew.tcl), which adds its count and the total to this file. Fanout is not counted,
+# since sta::max_fanout_violation_count crashes in this build. The reports list it.
 proc write_violations_left {drc_report file_name} {
-  set clock_slew 0
-  foreach net [slow_clock_nets 60.0] {
-    if {[split_driver $net] ne ""} {
-      incr clock_slew
-    }
-  }
   set file [open $drc_report]
   set routing [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
@@ -277,13 +270,11 @@ proc write_violations_left {drc_report file_name} {
     hold [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    clock_slew $clock_slew \
     routing $routing]
   set file [open $file_name w]
   dict for {kind count} $left {
     puts $file "$kind $count"
   }
-  puts $file "violations [tcl::mathop::+ {*}[dict values $left]]"
   close $file
   return $left
 }

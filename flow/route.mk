@@ -34,11 +34,21 @@ $(ROUTED_ODB): build/stamps/route.sha
 
 $(GRT_ODB): $(ROUTED_ODB)
 
-build/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl
+# The clock-pin slew of an extracted stage at TT, in a session of its own that completes the
+# stage's count of violations left (flow/clock_slew.tcl)
+define clock_slew_count
+	TIMEFORMAT="clock slew $(1): %0R s"; time SLEW_ODB=$(PNR_DIR)/$(1).odb NUM_THREADS=$(NUM_THREADS) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/clock_slew.tcl \
+	  > $(PNR_DIR)/$(1)_clock_slew.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)_clock_slew.log; exit 1; }; \
+	grep -q '^violations [0-9]*$$' $(PNR_DIR)/$(1)_left.txt || { echo "$(1): no count of violations"; exit 1; }
+endef
+
+build/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 $(FINAL_ODB): build/stamps/finish.sha
 	$(call openroad_stage,finish)
+	$(call clock_slew_count,6_final)
 
 $(FINAL_DEF) $(FINAL_SPEF): $(FINAL_ODB)
 
@@ -57,10 +67,11 @@ $(FINAL_GDS): build/stamps/gds.sha
 
 # Timing ECO on the finished block
 # The finishing stage counts the violations on the flow's extraction (setup, hold, slew,
-# capacitance, clock slew that a split can mend, routing). With none, the finished block is the
-# one that sign-off reads. Otherwise rounds run while violations remain, up to ECO_ROUNDS. Round N
-# reads the database and SPEF of the one before and writes 7_eco_N. The stage fails if violations
-# remain after the last round, and only a clean block is copied to 9_eco, which sign-off reads.
+# capacitance, routing, and clock-pin slew at TT). With none, the finished block is the one that
+# sign-off reads. Otherwise rounds run while violations remain, up to ECO_ROUNDS. Round N reads
+# the database and SPEF of the one before and writes 7_eco_N; it either splits clock nets or
+# repairs timing (flow/eco.tcl). The stage fails if violations remain after the last round, and
+# only a clean block is copied to 9_eco, which sign-off reads.
 .PHONY: eco
 ECO_ROUNDS := 3
 ECO_ODB := $(PNR_DIR)/9_eco.odb
@@ -70,7 +81,7 @@ PNR_CLEAN += build/stamps/eco.sha build/stamps/eco_gds.sha
 
 eco: $(ECO_ODB) $(ECO_GDS)
 
-build/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/liberty.tcl $(SDC)
+build/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 # Views of a clean stage under the name that sign-off reads
@@ -95,6 +106,7 @@ $(ECO_ODB): build/stamps/eco.sha
 	  TIMEFORMAT="$$stage: %0R s"; time ECO_STAGE=$$stage ECO_FROM=$$from NUM_THREADS=$(ROUTE_THREADS) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl \
 	    > $(PNR_DIR)/$$stage.log 2>&1 || { tail -20 $(PNR_DIR)/$$stage.log; exit 1; }; \
+	  $(call clock_slew_count,$${stage}); \
 	  cat $(PNR_DIR)/$${stage}_left.txt; \
 	  from=$(PNR_DIR)/$$stage.odb; \
 	  if grep -qx "violations 0" $(PNR_DIR)/$${stage}_left.txt; then \
