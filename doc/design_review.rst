@@ -256,15 +256,17 @@ The bench runs are named by their ``+test=`` argument.
      - Clock nets split in a second ECO round moved an upper level of bank 5's
        lookup clock tree and cost 15.2 ps of setup and 2.5 ps of hold at SS.
      - serious
-     - Open. Every ECO round may split a leaf clock net over 60 ps at SS, but
-       never the trunk or a buffer fed from the port, and rounds run while
-       violations remain. In full-04 the three splits of the second round cost
-       22.8 ps of hold at SS in bank 5 (113 endpoints), which the third round
-       repaired. A split net is timed without wires in its own round. Splitting
-       in the first round only was written and reverted untried, so that the
-       signed-off flow stays the final one.
+     - A split net has no wires until its round has routed it, and the same
+       round's hold repair timed it without them (eco-06). The ECO stage now
+       reads clock-pin slew where sign-off does, on register clock pins at TT
+       with 3 ps of margin, in a session of its own (flow/clock_slew.tcl), and
+       a round either splits the listed nets or repairs timing, never both, so
+       that timing is repaired only on the extracted parasitics of every net
+       (906d77f). The split itself is unchanged, and no build has needed one
+       since.
      - Runs eco-03 and eco-04 (runs/full-03.rst), full-04 (runs/full-04.rst),
-       rel-f (runs/rel-f.rst, W19)
+       rel-f (runs/rel-f.rst, W19), eco-06 (runs/eco-06.rst): no net over the
+       limit at TT on rel-f's finished block, one timing round, clean
    * - W8
      - The block that signoff-05 passed was made by scripts that were changed
        afterwards, and four of its split buffers were renamed by hand in the
@@ -412,8 +414,15 @@ The bench runs are named by their ``+test=`` argument.
        with 4,571 hold buffers after the tree against rel-f's 4,874, closed in
        three rounds.
      - serious
-     - Open. The splits of the later rounds cost hold once routed, as in
-       full-04's second round (W7), and every round routes the whole block
-       again (W10). Splitting in the first round only is the first fix to
-       try; it changes a stage of the block, so a new clean build follows.
-     - Run rel-f (runs/rel-f.rst)
+     - Cause (eco-06): the ECO counted a clock net as slow when any sink,
+       clock-buffer inputs among them, read over 60 ps at SS, while sign-off
+       holds register clock pins to 60 ps at TT. rel-f's finished block had no
+       register clock pin over 56.2 ps at TT, so its 30 splits were needless,
+       and each round's hold repair timed that round's splits without wires:
+       in the third round it read bank 1's lookup registers at -9.5 ps where
+       the extracted block had -21.5 ps, and left them. Fixed as in W7
+       (906d77f).
+     - Runs rel-f (runs/rel-f.rst) and eco-06 (runs/eco-06.rst): the stage of
+       906d77f on rel-f's finished block ran one timing round (14 hold
+       buffers) and left no violation: setup +20.3 ps, hold +15.9 ps at SS
+       and +8.2 ps at FF

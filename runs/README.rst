@@ -574,3 +574,15 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 24 min 42 s; its placed database equals rel-f's (a91037917e078f3b)
+   * - eco-06
+     - 906d77f
+     - probes of rel-f's extracted databases at SS and TT; the ECO stage of 906d77f on a copy of
+       rel-f's finished block, outside make
+     - +20.3 after the round (flow extraction)
+     - 0
+     - +15.9 (SS), +8.2 (FF) after the round
+     - 
+     - 0 routing violations
+     - 
+     - eco-06.rst: rel-f's 30 splits were needless (no register clock pin over 56.2 ps at TT)
+       and were timed without wires; one timing round of the changed stage left no violation
