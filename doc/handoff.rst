@@ -7,7 +7,8 @@ north edge towards a mesh stop and its south edge towards the multicast engine.
 The views below are written from the database that sign-off passed (the last ECO
 round, ``ECO_ODB`` in flow/route.mk) and from the GDS that sign-off read, so the
 die sees exactly the block that was signed off. The committed views come from run
-full-04, which signoff-06 passed.
+rel-h, a clean ``make signoff`` of commit 906d77f, which signoff-07 passed
+(runs/rel-h.rst).
 
 Views
 =====
@@ -84,42 +85,50 @@ repeats from one clock-tree database, step by step (repeat-02). Global
 placement's own repair does not repeat from its inputs alone: the order of the
 object slots that it frees changed with the session's environment, and later
 objects took those slots under other numbers (repeat-03). Since commit 01b9321
-the placement puts those slots in one order, and two clean builds from two
-environments, rel-f and rel-g, gave the same bytes in every database from
-synthesis through the first ECO round, and the same netlist; neither reached its
-views, so no view of two builds has been compared since. Release 1.0's views came from
-full-04, before that fix, and a clean build of release 1.0 on a second machine
-of the same kind (clean-01) did not repeat them. Its clock tree had 4,570 hold
-buffers where full-04 had 4,571, and from there on the two builds differed:
+the placement puts those slots in one order. Two clean builds of 906d77f from
+two environments, rel-h and rel-i, then gave the same bytes in every database
+compared, in the GDS and netlist, and in every hand-off view but the SPEF, whose
+header carries its date (runs/rel-h.rst).
+
+Views of two builds that did not repeat differ as follows. Release 1.0's views
+came from full-04, before the placement's fix; clean-01 was a clean build of
+release 1.0 on a second machine of the same kind, and rel-h is the build of the
+changed flow:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - View
      - full-04
      - clean-01
-   * - SDC ``-reference_pin``
+     - rel-h
+   * - functional SDC, ``-reference_pin`` of the core clock's port budgets
      - ``bank[3].directory.rd_op[38]_reg``
      - ``bank[1].directory.rd_op[20]_reg``
-   * - Liberty, entries that differ
+     - ``bank[4].directory.invalidation_queue.g_entry[0].stored[14]_reg``
+   * - Liberty, entries that differ from full-04's
      -
      - 1,094 to 1,203 in each of the three files
+     - 1,202 at SS, 958 at TT, 981 at FF
    * - Liberty, setup of ``ack0_valid`` at SS
      - 195.4 ps
      - 184.7 ps
+     - 191.0 ps
    * - GDS and netlist digests
-     - as committed
+     - release 1.0's
      - both differ
+     - both differ
+
+The LEF abstract, the pin order and the bank note were equal in all three.
 
 The fabric die must take the views together, from one build: the netlist,
 SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
 builds mixed together describe none. The committed views always come from the
 build that the release run judged, and sign-off's rebuilt check holds every new
-build to them. The views in handoff/ are release 1.0's (full-04, commit
-0439b22). The placement has changed since (01b9321), so a build of a later
-commit is another block, and its sign-off fails rebuilt until its own views are
-committed with a release.
+build to them. The views in handoff/ are release 1.0.1's, from rel-h (committed
+at cd1d94e); release 1.0's came from full-04 (0439b22) and describe another
+block, since the placement changed between the two.
 
 Clocks and modes
 ================
@@ -327,8 +336,8 @@ The macros of bank N are ``bank[N].directory.sram_west.macro`` and
 transaction table sit in the middle strip. The latency is the bench's
 measurement of a request to an idle, non-busy line, from its input flop to the
 output flop of its response or invalidation header, in its latency run
-(signoff-06). handoff/dir_slice_banks.rst records the same table as built from the
-signed-off database of run full-04 and the bench's log of signoff-06.
+(``make bench`` in run rel-h). handoff/dir_slice_banks.rst records the same table as built
+from the signed-off database of run rel-h and that latency run.
 
 Bring-up
 ========

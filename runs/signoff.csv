@@ -20,17 +20,17 @@ dir_slice,bench_workload_invalidating_share,0.1148
 dir_slice,bench_workload_retry_share,0.0021
 dir_slice,bench_workload_window_end_ns,21799.5
 dir_slice,bench_workload_window_start_ns,12391.5
-dir_slice,cell_area_um2,9947.12
+dir_slice,cell_area_um2,9988.83
 dir_slice,core_area_um2,50568.3
 dir_slice,die_area_um2,50679.2
 dir_slice,excepted_endpoints,1510
 dir_slice,exceptions,13
-dir_slice,hold_slack_ns,0.007422
+dir_slice,hold_slack_ns,0.008517
 dir_slice,idle_latency_spread_cycles,0
 dir_slice,max_delays_ns,1.176
 dir_slice,period_ns,1.176
-dir_slice,power_mw,94.7883
-dir_slice,setup_slack_ns,0.009873
+dir_slice,power_mw,94.9361
+dir_slice,setup_slack_ns,0.020329
 dir_slice,synth_cells,55732
 dir_slice,timed_endpoints,58232
-dir_slice,wire_length_um,578857
+dir_slice,wire_length_um,577947

@@ -44,31 +44,35 @@ error after the checks and reports. Nothing copies new views into handoff/ but `
 handoff-update`, run by hand. Each stage is redone only when the content of one of its inputs
 changes. The Makefile fixes the threads.
 
-At this commit `make signoff` cannot pass: the committed views are release 1.0's, and the
-placement has changed since (01b9321), so rebuilt fails until a build of the new flow is signed
-off and its views are committed with a release (Release 1.0.1 below). The one build of this
-flow that reached the ECO stage alone (rel-f) failed there.
+The ECO stage reads clock-pin slew where sign-off reads it, on register clock pins at TT, in a
+session of its own (flow/clock_slew.tcl), and each round either splits clock nets or repairs
+timing, never both (906d77f, runs/eco-06.rst).
 
-The times are those of run rel-f, at commit 01b9321, on this 15-core machine with 47 GB of
-memory, with a second build (rel-g) beside it; the last two rows are full-04's (b1da13d), since
-rel-f did not reach them. rel-f's `make signoff` ended in its ECO stage after 4 h 34 min, with
-17,832,312 kB (17.0 GiB) resident in its largest process.
+The times are those of run rel-h, `make signoff` in a clean clone of commit 906d77f with an
+empty build folder, on this 15-core machine with 47 GB of memory, with a second build (rel-i)
+started 45 minutes later beside it, so that from placement on the two shared the machine.
+rel-h's first `make signoff` ran at 906d77f against release 1.0's committed views, so its
+rebuilt check failed as it should (Release 1.0.1); its views were then committed, and a second
+`make signoff` at that commit found every stage done and passed (signoff-07).
 
 | stage | threads | time |
 |---|---|---|
-| synthesis (Yosys) | 1 | 75 s |
-| floorplan, scan, power grid | 8 | 109 s |
-| placement: global placement and scan stitching; port buffers, repair and detailed placement; mirroring | 8 | 816 s, 42 s, 102 s |
-| clock tree | 8 | 1,008 s |
-| global and detailed routing | 12 | 5,451 s, beside rel-g's router (1,980 s alone in full-04) |
-| finishing and extraction | 8 | 417 s |
-| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 2,844 s, 2,758 s and 2,779 s; 105 hold violations left, so the stage failed (runs/rel-f.rst) |
-| sign-off (`signoff run`) | 12 jobs | about 18 min in full-04 |
-| hand-off views, own checks, reports | 1 to 8 | about 12 min in full-04 |
+| synthesis (Yosys) | 1 | 73 s |
+| floorplan, scan, power grid | 8 | 121 s |
+| placement: global placement and scan stitching; port buffers, repair and detailed placement; mirroring | 8 | 923 s, 48 s, 107 s |
+| clock tree | 8 | 1,137 s |
+| global and detailed routing | 12 | 3,862 s, beside rel-i's placement, tree and routing (1,980 s alone in full-04) |
+| finishing and extraction, clock-pin slew at TT | 8 | 367 s, 67 s |
+| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 3,384 s, one round, beside rel-i's round; 56 s for the clock-pin slew |
+| GDS, hand-off views | 1 to 3 | 23 s; about 8 minutes for the views, three at a time |
+| sign-off (`signoff run`) | 12 jobs | about 43 minutes in the first run, beside rel-i's ECO round; about 35 minutes in signoff-07 |
+| own checks, reports | 1 to 8 | about 12 minutes |
 
-full-04's whole run took 3 h 11 min, with 17.6 GB in its largest process (the router), and its
-build folder reached 13 GB. `build/` should
-be a link to a folder outside the checkout.
+rel-h's first `make signoff` took 3 h 37 min to the end of its sign-off, with 17,447,848 kB
+(16.6 GiB) resident in its largest process (the ECO router); it was then stopped by hand in its
+own checks, which the second run made in full. The second, at cd1d94e, took 47 min 1 s and
+exited 0. The build folder holds 2.9 GB. `build/` should be a link to a folder outside the
+checkout.
 
 ### What repeats
 
@@ -92,12 +96,16 @@ What the runs have shown so far:
 - rel-f and rel-g are two clean builds of 01b9321, one from this shell's environment and one
   from a reduced one (`env -i` with six variables and an empty home folder). They gave the same
   bytes in every database from synthesis through the first ECO round, and the same netlist
-  there; their SPEFs differ only in the date of the header (runs/rel-f.rst). CI's run ci-09, a
-  third environment, placed the block into the same database.
+  there; their SPEFs differ only in the date of the header (runs/rel-f.rst). CI's runs ci-09
+  and ci-10 placed the block into the same database.
+- rel-h and rel-i are two clean builds of 906d77f from the same two kinds of environment. They
+  gave the same bytes in every database compared, from synthesis to the ECO round, in the GDS
+  and the netlist, and in every hand-off view but the SPEF, whose header carries its date; rel-i's
+  sign-off passed rebuilt against rel-h's committed views (runs/rel-h.rst). Their databases up
+  to the finished block also equal rel-f's.
 
-Not shown: two builds compared through their hand-off views and sign-off, since neither rel-f
-nor rel-g got there; a build on another machine since 01b9321 (clean-01 was one of release 1.0);
-a build whose environment differs in other ways than rel-g's.
+Not shown: a build on another machine since 01b9321 (clean-01 was one of release 1.0); a build
+whose environment differs in other ways than rel-g's and rel-i's.
 
 ## RTL freeze and outline
 
@@ -110,75 +118,72 @@ bench was fixed and the RTL left as frozen (doc/design_review.rst, row W13).
 
 ## Layout
 
-![routed block, run full-04](runs/full-04-routed.png)
+![routed block, run rel-h](runs/rel-h-routed.png)
 
-The signed-off block of run full-04, with signal and supply wires hidden so that the clock nets
-show: six banks in two rows of three, each bank's two macros facing across its 20 um channel, the
-two record macros in the middle strip, and the clock trunk entering from the west along that
-strip.
-
-That is release 1.0's block. runs/rel-f-finished.png is the finished block of rel-f (commit
-01b9321) before its ECO stage, which failed (runs/rel-f.rst).
+Release 1.0.1's signed-off block (run rel-h), with signal and supply wires hidden so that the
+clock nets show: six banks in two rows of three, each bank's two macros facing across its 20 um
+channel, the two record macros in the middle strip, and the clock trunk entering from the west
+along that strip. Release 1.0's block is runs/full-04-routed.png.
 
 ## Targets and results
 
-**Release 1.0 is signed off; the current flow is not.** The table is release 1.0's block. The
-placement stage changed after it (4e1137b, 01b9321), and no build of the changed flow has been
-signed off yet (Release 1.0.1). `make signoff` in a clean clone of commit b1da13d, with an empty
-build folder and no step by hand (run full-04), gave SIGNOFF PASS with 29 checks passed and
-signoff/pending empty (run signoff-06). Every figure below comes from signoff-06 unless the run
-column says otherwise; runs/full-04.rst has the details, and runs/signoff.csv the recorded
-figures.
+The table is release 1.0.1's block: run rel-h, `make signoff` in a clean clone of commit
+906d77f with an empty build folder, signed off by signoff-07 (`make signoff` in that clone at
+cd1d94e, which adds rel-h's views): SIGNOFF PASS with 30 checks passed and signoff/pending
+empty. Every figure below comes from signoff-07 unless the run column says otherwise;
+runs/rel-h.rst has the details, and runs/signoff.csv the recorded figures. Release 1.0's figures
+(signoff-06, full-04, b1da13d) are in runs/full-04.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +9.9 ps at SS, +174.7 ps at TT, +210.5 ps at FF; shift: +486.9 ps at SS | signoff-06, b1da13d |
-| hold | 0 ps | +13.7 ps at SS, +15.6 ps at TT, +7.4 ps at FF (both modes) | signoff-06, b1da13d |
-| register clock and scan shift | 10 ns | met in both modes | signoff-06, b1da13d |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-06, b1da13d |
-| port register skew | 5% of the period (58.8 ps) | 27.6 ps at SS, 18.9 ps at TT, 16.9 ps at FF (323 port registers) | signoff-06, b1da13d |
-| clock-pin slew at TT | 60 ps | 54.6 ps, no pin over | signoff-06, b1da13d |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 271.2 ps and 15.5 fF, no pin over either limit | signoff-06, b1da13d |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-06, b1da13d |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 53% placed, 54.4% final | full-04, signoff-06, b1da13d |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-06, b1da13d |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-06, b1da13d |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-06, b1da13d |
-| SLVT share | at most 35% | 0.5% | full-04, b1da13d, `make check-vt-mix` |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-06 (bench), b1da13d |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-06 (bench), b1da13d |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-06, b1da13d |
-| design review faults | each fails the bench | 9 of 9 | signoff-06, b1da13d |
-| power on the workload window | none | 94.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-06, b1da13d |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +20.3 ps at SS, +183.4 ps at TT, +219.1 ps at FF; shift: +489.1 ps at SS | signoff-07, rel-h |
+| hold | 0 ps | +15.9 ps at SS, +15.3 ps at TT, +8.5 ps at FF (both modes) | signoff-07, rel-h |
+| register clock and scan shift | 10 ns | met in both modes | signoff-07, rel-h |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-07, rel-h |
+| port register skew | 5% of the period (58.8 ps) | 32.0 ps at SS, 22.6 ps at TT, 17.3 ps at FF (323 port registers) | signoff-07, rel-h |
+| clock-pin slew at TT | 60 ps | 56.3 ps, no pin over | signoff-07, rel-h |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273.7 ps and 15.3 fF, no pin over either limit | signoff-07, rel-h |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-07, rel-h |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.5% final | signoff-07, rel-h |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-07, rel-h |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-07, rel-h |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-07, rel-h |
+| SLVT share | at most 35% | 0.5% | rel-h, `make check-vt-mix` |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-07 (bench), rel-h |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-07 (bench), rel-h |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-07, rel-h |
+| design review faults | each fails the bench | 9 of 9 | signoff-07, rel-h |
+| power on the workload window | none | 94.9 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-07, rel-h |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
-estimates. The flow's own figures for the same block (``make report``, runs/full-04.rst) agree:
-setup +9.9 ps at SS, hold +13.7 ps at SS and +7.4 ps at FF.
+estimates. The flow's own figures for the same block (`make report` in rel-h, runs/rel-h.rst)
+agree: setup +20.3 ps at SS, hold +15.9 ps at SS and +8.2 ps at FF (sign-off: +8.5 ps at FF).
 
-| clock tree (own scripts, `make tree-reports`) | full-03, cb044c2 | full-04, b1da13d |
-|---|---|---|
-| hold buffers after the tree stage | 7,152 | 4,571 |
-| hold buffers in the signed-off block | not counted | 5,525 |
-| register clock latency at SS after the tree stage, mean (min to max) | 421.0 ps (280.6 to 523.2) | 354.8 ps (241.8 to 464.2) |
-| register clock latency at SS in the signed-off block, mean (min to max) | not measured | 355.8 ps (235.8 to 448.1) |
-| ECO rounds | 3, fixed | 3, while violations remained |
+| clock tree (own scripts, `make tree-reports`) | full-03, cb044c2 | full-04, b1da13d | rel-h, 906d77f |
+|---|---|---|---|
+| hold buffers after the tree stage | 7,152 | 4,571 | 4,874 (tree stage's log) |
+| hold buffers in the signed-off block | not counted | 5,525 | 5,863 |
+| register clock latency at SS after the tree stage, mean (min to max) | 421.0 ps (280.6 to 523.2) | 354.8 ps (241.8 to 464.2) | 357.9 ps (234.0 to 464.5), tree stage's log |
+| register clock latency at SS in the signed-off block, mean (min to max) | not measured | 355.8 ps (235.8 to 448.1) | 359.3 ps (234.7 to 467.9) |
+| ECO rounds | 3, fixed | 3, while violations remained | 1, a timing round |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has a fault target that passes only when the
 check fails on a bad input. `make check-faults tree-reports-fault` on full-04's signed-off block
-saw every one of them fail as it should.
+saw every one of them fail as it should; on rel-h's block they have not been run. The results below are those of `make signoff`
+at cd1d94e on rel-h's build, which runs them after sign-off.
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, in full-04) |
-| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, in full-04) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the signed-off netlist of full-04 |
-| SLVT share | `make check-vt-mix` | 0.5% on full-04 |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block (ci-06, b1da13d) |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on full-04 with the bench log of signoff-06 |
-| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on full-04's abstract (474 pins) |
-| hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (runs/full-04.rst) |
+| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, in rel-h) |
+| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, in rel-h) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the signed-off netlist of rel-h |
+| SLVT share | `make check-vt-mix` | 0.5% on rel-h |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block in CI (ci-10, a3a05bd), whose placed database equals rel-h's |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on rel-h with the latency run of its `make bench` |
+| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on rel-h's abstract (474 pins) |
+| hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (runs/rel-h.rst) |
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
@@ -200,17 +205,17 @@ release-01). It judged the block that `make signoff` built in run full-04 at com
 0439b22 differs from b1da13d only in the committed hand-off views, their rebuilt entries, the
 recorded figures, one fault patch's header and the documents, none of them an input of a flow
 stage, and `make -q` on the signed-off database and GDS at 0439b22 found nothing to rebuild. A
-clean build at 0439b22 itself was not run. The figures of each target are those in Targets and
-results (signoff-06 and full-04); the release run measured the same figures, the bench's
-simulation time aside. After release-01, the two tree-report scripts were made to share one
+clean build at 0439b22 itself was not run. The figures of each target are those of
+runs/full-04.rst (signoff-06 and full-04); the release run measured the same figures, the
+bench's simulation time aside. After release-01, the two tree-report scripts were made to share one
 session script (scripts/tree_session.tcl). They belong to no flow stage and to no sign-off check,
-and on full-04 they give the same tables as before. No other design, flow or check file changed
-after release-01.
+and on full-04 they give the same tables as before. The flow changed after that for release
+1.0.1 (placement, `make signoff`, ECO stage); the RTL did not.
 
 Closed with this release: the closure of the block from one commit with nothing done by hand,
 pinned threads, the cause of the estimate gap, the ECO rounds driven by the violations left, the
 hold buffers on macro inputs, the clock latency, the epoch model of the bench, faults for the
-review findings, and the hand-off views with their checks. Open: the items below.
+review findings, and the hand-off views with their checks.
 
 To rebuild release 1.0, check out 0439b22, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff` (about 3 h 11 min in full-04, 17.6 GB in its largest process,
@@ -221,38 +226,47 @@ build folder it fails rebuilt (clean-01), and a rebuild there does not repeat fu
 
 ## Release 1.0.1
 
-Not made yet. Release 1.0.1 is to be release 1.0's block rebuilt by the changed flow and
-signed off from one `make signoff` on an empty build folder, with its hand-off views committed
-from that build and `signoff run signoff/dir_slice.toml --release` passing on it at the release
-commit. What is in place for it:
+Release 1.0.1 is the commit that records signoff-07's figures in runs/signoff.csv, the one after
+cd1d94e: release 1.0's frozen RTL and outline, built by the changed flow (placement in three
+sessions with the free object slots in one order, 4e1137b and 01b9321; `make signoff` with the
+views first, 0d4663a; the ECO stage's clock-pin slew at TT and rounds that split or repair,
+906d77f) and signed off from one clean build, rel-h (runs/rel-h.rst):
 
-- `make signoff` builds the views before sign-off and puts runs/signoff.csv back when sign-off
-  fails (0d4663a, doc/design_review.rst W16).
-- The placement puts the free object slots of global placement in one order (01b9321, W17).
-  Two clean builds from two environments were then equal through their first ECO round (rel-f,
-  rel-g), and CI's run ci-09 placed the block into the same database.
-- doc/handoff.rst says which views depend on the build and by how much two builds of release
-  1.0 differed (W18).
+1. `make signoff` in a clean clone of 906d77f with an empty build folder built the block in
+   one ECO round and its views; its sign-off then failed rebuilt against release 1.0's views, as
+   it should, and put runs/signoff.csv back.
+2. `make handoff-update` copied rel-h's views into handoff/ (cd1d94e).
+3. `make signoff` in rel-h's clone at cd1d94e found every stage up to date and gave SIGNOFF
+   PASS with `--record` (signoff-07), whose figures the release commit records.
+4. `signoff run signoff/dir_slice.toml --release` at the release commit, on rel-h's build
+   folder and on rel-i's, a second clean build: runs/rel-h.rst records their results.
 
-What is not: rel-f, the build meant for the release, failed in its ECO stage. Its finished
-block had 22 violations, and its three rounds left 114, 196 and 105, the last all hold at SS
-(worst -17.8 ps), so `make signoff` stopped there (runs/rel-f.rst). No build of the changed flow
-has reached its views, sign-off or a release run.
+rel-i, the second clean build from a reduced environment, gave the same bytes as rel-h in every
+database compared and in every hand-off view, its SPEF aside, which differs only in its date;
+its own `make signoff` at cd1d94e passed rebuilt against rel-h's committed views.
+
+The repository holds no tags: a release is named by its commit, here and in runs/.
+
+To rebuild release 1.0.1, check out its commit, make `build/` a link to an empty folder outside
+the checkout, and run `make signoff`: with the flow repeating, its rebuilt check compares the
+new views with the committed ones of rel-h.
 
 ## Open items
 
-- The ECO stage routes the whole block again in every round, about 26 minutes a round, so each
-  round moves every net's parasitics and can meet new misses. full-04 needed three rounds.
-  Routing only the touched nets was tried on full-03 and left 23 M2 shorts after two passes
-  (runs/eco-trials.rst).
-- Every ECO round may still split a leaf clock net. In full-04 the second round's three splits
-  cost 22.8 ps of hold at SS in bank 5, which the third round repaired. Splitting in the first
-  round only was written (e67f7b6) and reverted (7dac4ad) without a completed run, so that the
-  signed-off flow stays the final one.
+- The ECO stage routes the whole block again in every round (56 minutes beside a second build
+  in rel-h, about 26 alone in full-04), so each round moves every net's parasitics. rel-h needed
+  one round. Routing only the touched nets was tried on full-03 and left 23 M2 shorts after two
+  passes (runs/eco-trials.rst).
+- A clock net that the ECO stage splits still has no parasitics until its round has routed it;
+  since 906d77f such a round repairs no timing, and the next round does (W7). No build has
+  needed a split since: rel-h's finished block had no register clock pin over 56.2 ps at TT. The
+  flow's limit of 57 ps allows 3 ps for a difference between its extraction and sign-off's that
+  has not been measured.
 - The worst FF hold endpoint still moves 16.5 ps from global route to extraction in full-04
-  (23.9 ps in full-03), against an aim of about 5 ps.
-- The largest class of hold buffers is now scan hops under one clock gate (2,053 in the
-  signed-off block, at 0.7 ps of mean skew). They pad to the 15 ps hold margin, which is kept.
+  (23.9 ps in full-03), against an aim of about 5 ps; not measured on rel-h.
+- The largest classes of hold buffers are flop-to-flop paths (2,580 in rel-h's signed-off block)
+  and scan hops under one clock gate (2,169, at 0.7 ps of mean skew). The latter pad to the 15 ps
+  hold margin, which is kept.
 - Two mutants survive in the draw of 30: two clock-gate enables stuck open. No test at the ports
   can catch them, the bench may not reach inside the block, and the mutants are simulated
   without the RTL's assertions; `make check-gating` catches both by watching the gates.
@@ -262,24 +276,19 @@ has reached its views, sign-off or a release run.
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
-- Release 1.0.1 is not made: no build of the changed placement has been signed off
-  (Release 1.0.1). Its ECO rounds in rel-f went from 22 violations to 114 and 196 (mostly hold
-  at SS after clock-net splits, as W7 describes) and 105 after the third, so the ECO stage
-  failed: the flow at this commit does not close the block (doc/design_review.rst, W19).
-  Splitting clock nets in the first round only (W7) is the first fix to try.
-- Repeatability is shown through the first ECO round only, on one machine (What repeats).
-  The placer's own repair still frees its slots in an order that changes with the environment;
-  the flow puts them in order afterwards. 94 bytes of the global-placement database still
-  differed after that in a scratch trial, without changing any object's number; what they hold
-  was not found.
-- signoff/pending is empty because no sign-off has run on the current flow: rel-f stopped in its
-  ECO stage, before sign-off. At this commit rebuilt would fail too (Build and sign-off).
+- Repeatability is shown on one machine only (What repeats). The placer's own repair still frees
+  its slots in an order that changes with the environment; the flow puts them in order
+  afterwards. 94 bytes of the global-placement database still differed after that in a scratch
+  trial, without changing any object's number; what they hold was not found.
+- signoff/pending is empty: signoff-07 passed every check that applies, with no pending row.
 - The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
   signoff/dir_slice8.limits.toml.
 - The tree stage's own list of trunk nets duplicates the trunk guard of the split in
-  flow/liberty.tcl. It stays until the next flow run, since removing it changes a stage input
-  of the signed-off block (doc/design_review.rst, W14).
+  flow/liberty.tcl. It stays, since removing it changes a stage input of the signed-off block
+  (doc/design_review.rst, W14).
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
+- The own checks' fault targets (`make check-faults tree-reports-fault`) last ran on full-04's
+  block, not on rel-h's.
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
-  (`make signoff`, about three hours).
+  (`make signoff`, about three to four hours).
