@@ -363,9 +363,13 @@ The bench runs are named by their ``+test=`` argument.
        sign-off that fails puts runs/signoff.csv back as it was before the run,
        and the own checks and reports run either way before ``make signoff``
        exits with the error.
-     - The restore of runs/signoff.csv, run with a stand-in for sign-off that
-       fails, and ``make bench`` alone. No full build has reached the views
-       and sign-off since: rel-f (runs/rel-f.rst) failed in its ECO stage
+     - Run rel-h (runs/rel-h.rst): ``make signoff`` on an empty build folder
+       at 906d77f built the views, ran sign-off, which failed rebuilt against
+       release 1.0's views (6 of 9 views differed), and put runs/signoff.csv
+       back; its own checks had begun when it was stopped by hand. After
+       ``make handoff-update`` (cd1d94e), ``make signoff`` there passed
+       (signoff-07) and ran every own check and report. rel-i, a second clean
+       build, passed rebuilt against rel-h's committed views
    * - W17
      - The flow did not repeat. clean-01, a clean build of release 1.0 on a
        second machine of the same kind, had 4,570 hold buffers after the tree
@@ -383,15 +387,17 @@ The bench runs are named by their ``+test=`` argument.
        otherwise (mirror-01). Placement now runs in three sessions (4e1137b)
        and puts the free slots in one order before scan stitching (01b9321).
        clean-01's databases were not kept, so its cause is the likely one, not
-       a shown one. Open until two builds are compared through their views.
+       a shown one.
      - Runs repeat-02, mirror-01, repeat-03, and rel-f and rel-g: two clean
        builds of 01b9321 from two environments, equal byte for byte from
        synthesis to the finished block and after the first ECO round
        (7_eco_1.odb, its DEF and netlist); CI's ci-09 placed the block into
-       the same database. Not shown: their views, a second machine. A scratch
-       trial left 94 bytes of the global-placement database unequal after the
-       slots were ordered, with every object's number equal; what they hold
-       was not found
+       the same database. rel-h and rel-i, two clean builds of 906d77f from
+       two environments, were equal in every database compared, the GDS, the
+       netlist and every hand-off view but the SPEF's date line (runs/rel-h.rst).
+       Not shown: a second machine. A scratch trial left 94 bytes of the
+       global-placement database unequal after the slots were ordered, with
+       every object's number equal; what they hold was not found
    * - W18
      - The SDC, Liberty and MANIFEST views depend on the build: the port
        budgets' reference register, every Liberty arc and both digests changed
@@ -402,8 +408,10 @@ The bench runs are named by their ``+test=`` argument.
        full-04 and clean-01 differed, and states that the die takes every view
        from one build. The committed views come from the build that the
        release run judges.
-     - The rebuilt check of sign-off on every build (release-01 on full-04's
-       views); no release run since
+     - The rebuilt check of sign-off on every build: release-01 on full-04's
+       views; rel-h's first sign-off against release 1.0's views failed it
+       (981 to 1,202 Liberty entries, both SDC files, the MANIFEST); rel-i's
+       passed it against rel-h's committed views (runs/rel-h.rst)
    * - W19
      - The ECO stage does not close the block that the changed placement
        gives. rel-f (01b9321) finished with 22 violations; its three rounds
@@ -419,10 +427,12 @@ The bench runs are named by their ``+test=`` argument.
        holds register clock pins to 60 ps at TT. rel-f's finished block had no
        register clock pin over 56.2 ps at TT, so its 30 splits were needless,
        and each round's hold repair timed that round's splits without wires:
-       in the third round it read bank 1's lookup registers at -9.5 ps where
-       the extracted block had -21.5 ps, and left them. Fixed as in W7
+       in the third round it started from a worst of -9.5 ps and named none
+       of bank 1's lookup registers, which the extracted block had at up to
+       -21.5 ps, and left them. Fixed as in W7
        (906d77f).
      - Runs rel-f (runs/rel-f.rst) and eco-06 (runs/eco-06.rst): the stage of
        906d77f on rel-f's finished block ran one timing round (14 hold
        buffers) and left no violation: setup +20.3 ps, hold +15.9 ps at SS
-       and +8.2 ps at FF
+       and +8.2 ps at FF, as it did through make in rel-h and rel-i
+       (runs/rel-h.rst), whose sign-off then passed (signoff-07)

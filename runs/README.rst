@@ -586,3 +586,15 @@ DRC are given only where the run reached that stage.
      - 
      - eco-06.rst: rel-f's 30 splits were needless (no register clock pin over 56.2 ps at TT)
        and were timed without wires; one timing round of the changed stage left no violation
+   * - rel-h, rel-i
+     - 906d77f, then cd1d94e
+     - ``make signoff`` in two clean clones from two environments; rel-h's first sign-off failed
+       rebuilt against release 1.0's views, and its second, at cd1d94e, passed (signoff-07)
+     - +20.3 (flow extraction); +20.3 at SS in signoff-07
+     - 0
+     - +15.9 (SS), +8.5 (FF) in signoff-07
+     - 0
+     - 0
+     - 9,988.8
+     - rel-h.rst: one timing ECO round; equal databases, GDS, netlist and views; release 1.0.1's
+       views and figures
