@@ -15,6 +15,15 @@ export NUM_THREADS
 SIGNOFF_JOBS := 12
 export TMPDIR := /tmp
 
+# Floating point
+# glibc picks its libm routines (exp, log, pow and others) by the CPU at run time. Where FMA and
+# AVX2 are usable it takes variants whose results differ in the last bits, and global placement
+# then gives another database. Every tool that make starts takes the baseline routines, so that
+# a stage gives the same database on machines whose CPUs differ there. signoff runs as it would
+# from the shell.
+export GLIBC_TUNABLES := glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4
+SIGNOFF := env -u GLIBC_TUNABLES signoff
+
 CONFIG := signoff/dir_slice.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -57,7 +66,7 @@ build/stamps/bench.sha: design.json $(CONFIG) signoff/dir_slice.limits.toml $(RT
 bench: $(LATENCY_LOG)
 
 $(LATENCY_LOG): build/stamps/bench.sha
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BENCH_DIR)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BENCH_DIR)
 	@test -f $@ || { echo "bench: no latency log in $(BENCH_DIR)"; exit 1; }
 
 # Floorplan, scan, power grid, placement, clock tree and routing
@@ -79,10 +88,10 @@ bumps: $(PDN_ODB)
 
 # Checks
 mutants:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 early: $(PLACED_ODB)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
 
 ci: mutants early check-floorplan
 
@@ -95,7 +104,7 @@ signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
 	@mkdir -p build/record
 	cp runs/signoff.csv build/record/signoff.csv
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	if [ $$status -ne 0 ]; then cp build/record/signoff.csv runs/signoff.csv; \
 	  echo "signoff: failed, runs/signoff.csv put back as it was before the run"; fi; \
 	$(MAKE) checks report tree-reports CHECK_ODB=$(ECO_ODB) TREE_ODB=$(ECO_ODB) TREE_SPEF=$(ECO_ODB:.odb=.spef) \
