@@ -27,9 +27,31 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 write_sdc -no_timestamp $work/dir_slice_${mode}_raw.sdc
 
+# Derates of library cells in one order
+# write_sdc gives the macros' set_timing_derate lines in an order that changed from one machine
+# to the next, with equal values (runs/rel-j.rst). Each run of such lines is put in the order of
+# the cell's name. The sort is stable, so the lines of one cell keep their order and the last of
+# them still wins.
+proc order_cell_derates {body} {
+  set lines {}
+  set run {}
+  foreach line [concat [split $body \n] [list "end of body"]] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells \{(\S+)\}\]$} $line -> cell]} {
+      lappend run [list $cell $line]
+      continue
+    }
+    foreach pair [lsort -index 0 $run] {
+      lappend lines [lindex $pair 1]
+    }
+    set run {}
+    lappend lines $line
+  }
+  return [join [lrange $lines 0 end-1] \n]
+}
+
 # Clocks, case analysis and port budgets, read back from the written constraints
 set raw [open $work/dir_slice_${mode}_raw.sdc]
-set body [read $raw]
+set body [order_cell_derates [read $raw]]
 close $raw
 set clocks {}
 set cases {}
