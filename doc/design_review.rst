@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W19 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W21 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -395,7 +395,7 @@ The bench runs are named by their ``+test=`` argument.
        the same database. rel-h and rel-i, two clean builds of 906d77f from
        two environments, were equal in every database compared, the GDS, the
        netlist and every hand-off view but the SPEF's date line (runs/rel-h.rst).
-       Not shown: a second machine. A scratch trial left 94 bytes of the
+       A second machine parted from them in global placement (W20). A scratch trial left 94 bytes of the
        global-placement database unequal after the slots were ordered, with
        every object's number equal; what they hold was not found
    * - W18
@@ -436,3 +436,39 @@ The bench runs are named by their ``+test=`` argument.
        buffers) and left no violation: setup +20.3 ps, hold +15.9 ps at SS
        and +8.2 ps at FF, as it did through make in rel-h and rel-i
        (runs/rel-h.rst), whose sign-off then passed (signoff-07)
+   * - W20
+     - The flow did not repeat on a second machine. rel-j, a clean build of
+       1656efd on a machine whose CPU has FMA, gave rel-h's netlist and
+       power-grid database but another global-placement database
+       (e044d0ace5c3faa3 against 1b0cfaa3a085702a), with the same placement
+       and other stored numbers; from detailed routing on, 19,462 of 64,153
+       nets were wired otherwise. Its sign-off failed rebuilt against rel-h's
+       views (both SDC files, 96 to 134 entries of each Liberty view, the
+       MANIFEST), with setup +10.8 ps against +20.3.
+     - serious
+     - Cause: glibc picks its libm routines by the CPU at run time and takes
+       variants built for FMA where FMA is usable; their results differ in the
+       last bits (a hash of one million exp, log and pow results changed with
+       the setting below). The Makefile exports
+       ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4`` to every tool that
+       make starts (763e5e9); signoff runs without it. The content stamps do
+       not hold the environment, so a build folder made before 763e5e9 is to
+       be emptied.
+     - Runs rel-j and rel-k (runs/rel-j.rst): the placement stage of 1656efd
+       on the second machine gave e044d0ace5c3faa3 twice, and with the
+       setting 1b0cfaa3a085702a and rel-h's 3_place.odb; rel-k, a clean build
+       of 763e5e9 there, gave rel-h's bytes in every database compared, the
+       GDS and the netlist; release-04 at fe27f90 on its build: SIGNOFF PASS, 31 checks,
+       rebuilt 9 of 9 and record 37 of 37
+   * - W21
+     - write_sdc wrote the macros' twelve ``set_timing_derate`` lines in
+       another order on the second machine than on the first, with equal
+       values, so the hand-off SDC files of two equal blocks differed and
+       rebuilt would fail on them.
+     - minor
+     - scripts/handoff_sdc.tcl puts each run of such lines in the order of the
+       cell's name, a stable sort that keeps the last line of a cell last
+       (613985a); the views were committed from rel-k at fe27f90.
+     - rel-k's views before 613985a against rel-h's: only the two SDC files
+       differed, in those lines; ordered, rel-j's and rel-k's written shift
+       constraints are equal (runs/rel-j.rst)

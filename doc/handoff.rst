@@ -7,8 +7,10 @@ north edge towards a mesh stop and its south edge towards the multicast engine.
 The views below are written from the database that sign-off passed (the last ECO
 round, ``ECO_ODB`` in flow/route.mk) and from the GDS that sign-off read, so the
 die sees exactly the block that was signed off. The committed views come from run
-rel-h, a clean ``make signoff`` of commit 906d77f, which signoff-07 passed
-(runs/rel-h.rst).
+rel-k, a clean build of commit 763e5e9 on a second machine, whose views release-04
+judged at fe27f90 (runs/rel-j.rst). Its block equals that of rel-h, a clean ``make
+signoff`` of commit 906d77f on the first machine, which signoff-07 passed
+(runs/rel-h.rst), byte for byte in every database, the GDS and the netlist.
 
 Views
 =====
@@ -90,45 +92,64 @@ two environments, rel-h and rel-i, then gave the same bytes in every database
 compared, in the GDS and netlist, and in every hand-off view but the SPEF, whose
 header carries its date (runs/rel-h.rst).
 
+On a second machine, whose CPU has FMA, a clean build of 1656efd (rel-j) gave
+the same placement with other stored numbers, and from detailed routing on
+another layout: glibc picks its libm routines by the CPU at run time, and its
+routines for FMA differ from the others in the last bits. Since 763e5e9 every
+tool that make starts leaves them out, and rel-k, a clean build of 763e5e9 on
+that machine, gave rel-h's bytes in every database, the GDS and the netlist.
+write_sdc gave the macros' ``set_timing_derate`` lines in another order there,
+with equal values; scripts/handoff_sdc.tcl puts them in the order of the cell's
+name since 613985a (runs/rel-j.rst).
+
 Views of two builds that did not repeat differ as follows. Release 1.0's views
 came from full-04, before the placement's fix; clean-01 was a clean build of
 release 1.0 on a second machine of the same kind, and rel-h is the build of the
-changed flow:
+changed flow; rel-j is the build of 1656efd on the second machine, without
+763e5e9, compared with rel-h:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - View
      - full-04
      - clean-01
      - rel-h
+     - rel-j
    * - functional SDC, ``-reference_pin`` of the core clock's port budgets
      - ``bank[3].directory.rd_op[38]_reg``
      - ``bank[1].directory.rd_op[20]_reg``
      - ``bank[4].directory.invalidation_queue.g_entry[0].stored[14]_reg``
-   * - Liberty, entries that differ from full-04's
-     -
-     - 1,094 to 1,203 in each of the three files
-     - 1,202 at SS, 958 at TT, 981 at FF
-   * - Liberty, setup of ``ack0_valid`` at SS
-     - 195.4 ps
-     - 184.7 ps
-     - 191.0 ps
+     - ``bank[3].directory.invalidation_queue.g_entry[1].stored[19]_reg``
+   * - Liberty, entries that differ
+     - 
+     - 1,094 to 1,203 in each of the three files, from full-04's
+     - 1,202 at SS, 958 at TT, 981 at FF, from full-04's
+     - 134 at SS, 115 at TT, 96 at FF, from rel-h's
+   * - Liberty, ``ack0_valid``
+     - setup at SS 195.4 ps
+     - setup at SS 184.7 ps
+     - setup at SS 191.0 ps; capacitance 0.5979 at SS
+     - capacitance 0.6211 at SS
    * - GDS and netlist digests
      - release 1.0's
      - both differ
      - both differ
+     - both differ from rel-h's
 
-The LEF abstract, the pin order and the bank note were equal in all three.
+The LEF abstract, the pin order and the bank note were equal in all four. The
+port budgets' values were equal in rel-h and rel-j; only their reference
+register moved.
 
 The fabric die must take the views together, from one build: the netlist,
 SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
 builds mixed together describe none. The committed views always come from the
 build that the release run judged, and sign-off's rebuilt check holds every new
-build to them. The views in handoff/ are release 1.0.1's, from rel-h (committed
-at cd1d94e); release 1.0's came from full-04 (0439b22) and describe another
-block, since the placement changed between the two.
+build to them. The views in handoff/ are release 1.0.1's, from rel-k (committed
+at fe27f90; rel-h's, committed at cd1d94e, differed only in the order of the
+SDC derate lines); release 1.0's came from full-04 (0439b22) and describe
+another block, since the placement changed between the two.
 
 Clocks and modes
 ================

@@ -598,3 +598,59 @@ DRC are given only where the run reached that stage.
      - 9,988.8
      - rel-h.rst: one timing ECO round; equal databases, GDS, netlist and views; release 1.0.1's
        views and figures
+   * - release-02
+     - 1656efd
+     - ``signoff run --release`` on rel-h's build folder: SIGNOFF PASS, 31 checks (rebuilt 9
+       of 9, record 37 of 37, faults 9 of 9)
+     - +20.3 (func SS)
+     - 0
+     - +15.9 (SS), +8.5 (FF)
+     - 0
+     - 0
+     - 9,988.8
+     - rel-h.rst
+   * - release-03
+     - 1656efd
+     - ``signoff run --release`` on rel-i's build folder; cut off when the machine was shut
+       down, no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rel-h.rst
+   * - rel-j
+     - 1656efd
+     - ``make signoff`` in a clean clone on the second machine (CPU with FMA); sign-off failed
+       rebuilt against rel-h's views, every other check passed
+     - +10.8 at SS
+     - 0
+     - +15.2 (SS), +7.7 (FF)
+     - 0
+     - 0
+     - 9,988.7
+     - rel-j.rst: same placement as rel-h with other stored numbers (glibc's libm routines for
+       FMA), 19,462 nets wired otherwise
+   * - rel-k
+     - 763e5e9, views at 613985a
+     - flow and hand-off views in a clean clone on the second machine
+     - +20.3 (flow extraction)
+     - 0
+     - +15.9 (SS), +8.2 (FF) (flow extraction)
+     - 0
+     - 0
+     - 
+     - rel-j.rst: every database, the GDS and the netlist equal to rel-h's; views committed at
+       fe27f90
+   * - release-04
+     - fe27f90
+     - ``signoff run --release`` on rel-k's build folder: SIGNOFF PASS, 31 checks (rebuilt 9
+       of 9, record 37 of 37, faults 9 of 9)
+     - +20.3 (func SS)
+     - 0
+     - +15.9 (SS), +8.5 (FF)
+     - 0
+     - 0
+     - 9,988.8
+     - rel-j.rst

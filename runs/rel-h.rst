@@ -176,5 +176,20 @@ The layout picture of the signed-off block is runs/rel-h-routed.png (``make repo
 Release runs
 ------------
 
-To be run at the release commit, on rel-h's build folder and on rel-i's.
+release-02: ``signoff run signoff/dir_slice.toml -j 12 --release --out build/release`` at
+1656efd on rel-h's build folder, after ``make -q build/pnr/9_eco.odb build/pnr/9_eco.gds
+build/pnr/9_eco.def handoff build/synth/dir_slice.v`` had found nothing to rebuild (exit 0, and
+again after the run)::
+
+  SIGNOFF PASS dir_slice: 31 passed; not applicable: frozen, antenna, levels
+
+rebuilt 9 of 9 views equal, record 37 of 37 figures within 2% of runs/signoff.csv, faults 9 of
+9; 30 min 22 s, 13,022,944 kB in the largest process. After it, ``make check-faults
+tree-reports-fault`` on rel-h's block saw every own check fail on its bad input, as it should
+(11 min 43 s, exit 0).
+
+release-03, the same command at 1656efd on rel-i's build folder, was running when the machine
+was shut down. It left no result, and the build folders of rel-h and rel-i went with the
+machine. The builds on the next machine, rel-j and rel-k, and the release run there
+(release-04) are in runs/rel-j.rst.
 

@@ -48,8 +48,16 @@ The ECO stage reads clock-pin slew where sign-off reads it, on register clock pi
 session of its own (flow/clock_slew.tcl), and each round either splits clock nets or repairs
 timing, never both (906d77f, runs/eco-06.rst).
 
+Every tool that make starts runs with `GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4`, set in
+the Makefile (763e5e9). glibc picks its libm routines (exp, log, pow and others) by the CPU at
+run time, and where FMA is usable it takes variants built for FMA, whose results differ in the
+last bits; global placement then gave another database on such a CPU (runs/rel-j.rst). With
+the setting, no variant for AVX2, FMA or FMA4 is taken on any CPU. `signoff` runs without
+the setting, as from the shell. The content stamps hold the inputs' files, not the tools'
+versions nor this setting: a build folder made before 763e5e9 is to be emptied.
+
 The times are those of run rel-h, `make signoff` in a clean clone of commit 906d77f with an
-empty build folder, on this 15-core machine with 47 GB of memory, with a second build (rel-i)
+empty build folder, on the first 15-core machine with 47 GB of memory, with a second build (rel-i)
 started 45 minutes later beside it, so that from placement on the two shared the machine.
 rel-h's first `make signoff` ran at 906d77f against release 1.0's committed views, so its
 rebuilt check failed as it should (Release 1.0.1); its views were then committed, and a second
@@ -68,6 +76,9 @@ rebuilt check failed as it should (Release 1.0.1); its views were then committed
 | sign-off (`signoff run`) | 12 jobs | about 43 minutes in the first run, beside rel-i's ECO round; about 35 minutes in signoff-07 |
 | own checks, reports | 1 to 8 | about 12 minutes |
 
+On the second machine rel-k took 2 h 38 min 6 s from an empty folder to the views
+(runs/rel-j.rst), beside rel-j at the lowest priority, with 17,810,132 kB in its largest process.
+
 rel-h's first `make signoff` took 3 h 37 min to the end of its sign-off, with 17,447,848 kB
 (16.6 GiB) resident in its largest process (the ECO router); it was then stopped by hand in its
 own checks, which the second run made in full. The second, at cd1d94e, took 47 min 1 s and
@@ -80,8 +91,8 @@ What the runs have shown so far:
 
 - The synthesized netlist and the power-grid database, which ends floorplan, scan and power
   grid, gave the same bytes in every build compared since release 1.0 (full-04, rel-a, rel-b,
-  gp-1, gp-2, rel-d, rel-e, rel-f, rel-g; runs/repeat-02.rst, runs/repeat-03.rst,
-  runs/rel-f.rst).
+  gp-1, gp-2, rel-d, rel-e, rel-f, rel-g, rel-h, rel-i, and rel-j and rel-k on the second
+  machine; runs/repeat-02.rst, runs/repeat-03.rst, runs/rel-f.rst, runs/rel-j.rst).
 - Routing and the ECO round repeat from one database: two routing runs from full-04's tree
   database were equal after every step (repeat-02), and an ECO round from full-04's finished
   block gave full-04's own database (eco-05).
@@ -104,8 +115,19 @@ What the runs have shown so far:
   sign-off passed rebuilt against rel-h's committed views (runs/rel-h.rst). Their databases up
   to the finished block also equal rel-f's.
 
-Not shown: a build on another machine since 01b9321 (clean-01 was one of release 1.0); a build
-whose environment differs in other ways than rel-g's and rel-i's.
+- On a second machine, whose CPU has FMA, a clean build of 1656efd (rel-j) did not repeat:
+  global placement gave the same placement with other stored numbers, and detailed routing then
+  wired 19,462 of 64,153 nets otherwise. glibc picks its libm routines by the CPU at run time,
+  and with the routines for FMA left out (`GLIBC_TUNABLES`, 763e5e9) that machine's placement
+  stage gave the first machine's database. rel-k, a clean build of 763e5e9 there, gave rel-h's
+  bytes in every database compared from synthesis to the ECO round, and in the GDS and the
+  netlist (runs/rel-j.rst).
+- write_sdc gave the macros' derate lines in another order on the second machine; the hand-off
+  script orders them since 613985a. The SPEF's header carries its date.
+
+Not shown: a build on a third machine, or on a CPU whose other features (AVX-512, say) glibc
+might use in routines that the setting does not name; a build whose environment differs in
+other ways than rel-g's, rel-i's and rel-k's; tools of other versions.
 
 ## RTL freeze and outline
 
@@ -130,7 +152,10 @@ along that strip. Release 1.0's block is runs/full-04-routed.png.
 The table is release 1.0.1's block: run rel-h, `make signoff` in a clean clone of commit
 906d77f with an empty build folder, signed off by signoff-07 (`make signoff` in that clone at
 cd1d94e, which adds rel-h's views): SIGNOFF PASS with 30 checks passed and signoff/pending
-empty. Every figure below comes from signoff-07 unless the run column says otherwise;
+empty. rel-k rebuilt the same block byte for byte on a second machine at 763e5e9, and
+release-04 (fe27f90) measured sign-off's figures again there: each of the 35 that
+runs/signoff.csv records came out within 0.01% of signoff-07's (runs/rel-j.rst).
+Every figure below comes from signoff-07 unless the run column says otherwise;
 runs/rel-h.rst has the details, and runs/signoff.csv the recorded figures. Release 1.0's figures
 (signoff-06, full-04, b1da13d) are in runs/full-04.rst.
 
@@ -171,8 +196,11 @@ agree: setup +20.3 ps at SS, hold +15.9 ps at SS and +8.2 ps at FF (sign-off: +8
 
 These cover what `signoff` does not measure. Each has a fault target that passes only when the
 check fails on a bad input. `make check-faults tree-reports-fault` on full-04's signed-off block
-saw every one of them fail as it should; on rel-h's block they have not been run. The results below are those of `make signoff`
-at cd1d94e on rel-h's build, which runs them after sign-off.
+saw every one of them fail as it should, and so did they on rel-h's block after release-02
+(11 min 43 s, exit 0). The results below are those of `make signoff`
+at cd1d94e on rel-h's build, which runs them after sign-off. `make checks tree-reports` on
+rel-k's equal block at fe27f90, on the second machine, passed every check and gave the same
+tree reports (exit 0).
 
 | check | command | result |
 |---|---|---|
@@ -192,7 +220,9 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
 `make handoff` writes the views that the fabric die takes (GDS, netlist, LEF abstract, pin order,
 SDC of each mode, Liberty at SS, TT and FF, and the bank note) to build/handoff/. The text views
 and a manifest of the GDS and netlist digests are committed in handoff/, and sign-off's rebuilt
-check compares them with a new build. doc/handoff.rst is the note for the die's integrator.
+check compares them with a new build. The committed views are rel-k's (fe27f90), equal to rel-h's
+but for the order of the SDC files' macro derate lines. doc/handoff.rst is the note for the die's
+integrator.
 
 ## Release 1.0
 
@@ -226,30 +256,62 @@ build folder it fails rebuilt (clean-01), and a rebuild there does not repeat fu
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that records signoff-07's figures in runs/signoff.csv, the one after
-cd1d94e: release 1.0's frozen RTL and outline, built by the changed flow (placement in three
-sessions with the free object slots in one order, 4e1137b and 01b9321; `make signoff` with the
-views first, 0d4663a; the ECO stage's clock-pin slew at TT and rounds that split or repair,
-906d77f) and signed off from one clean build, rel-h (runs/rel-h.rst):
+Release 1.0.1 is commit fe27f90: release 1.0's frozen RTL and outline, built by the changed flow
+(placement in three sessions with the free object slots in one order, 4e1137b and 01b9321;
+`make signoff` with the views first, 0d4663a; the ECO stage's clock-pin slew at TT and rounds
+that split or repair, 906d77f; glibc's libm routines for FMA left out, 763e5e9; the hand-off
+SDC's macro derates in one order, 613985a). Its block was signed off from one clean build on
+the first machine, rel-h (runs/rel-h.rst), and built again byte for byte from an empty folder
+on a second machine, rel-k, whose build the release run judged (runs/rel-j.rst):
 
 1. `make signoff` in a clean clone of 906d77f with an empty build folder built the block in
    one ECO round and its views; its sign-off then failed rebuilt against release 1.0's views, as
-   it should, and put runs/signoff.csv back.
+   it must on a build whose views are not yet committed, and put runs/signoff.csv back.
 2. `make handoff-update` copied rel-h's views into handoff/ (cd1d94e).
 3. `make signoff` in rel-h's clone at cd1d94e found every stage up to date and gave SIGNOFF
-   PASS with `--record` (signoff-07), whose figures the release commit records.
-4. `signoff run signoff/dir_slice.toml --release` at the release commit, on rel-h's build
-   folder and on rel-i's, a second clean build: runs/rel-h.rst records their results.
+   PASS with `--record` (signoff-07), whose figures runs/signoff.csv holds (1656efd).
+4. `signoff run signoff/dir_slice.toml --release` at 1656efd on rel-h's build folder (run
+   release-02): `SIGNOFF PASS dir_slice: 31 passed; not applicable: frozen, antenna, levels`,
+   rebuilt 9 of 9 views equal, record 37 of 37 figures within 2% of runs/signoff.csv, faults 9 of
+   9; 30 min 22 s. `make -q` on the signed-off database, GDS, views and netlist found nothing to
+   rebuild there, before and after.
+5. rel-i, a second clean build from a reduced environment, begun at 906d77f, its clone moved to
+   cd1d94e while it was routing (that commit adds only views and records, no stage input): its
+   `make signoff` from the empty folder ended in SIGNOFF PASS with rebuilt 9 of 9 against rel-h's
+   committed views (3 h 59 min 55 s, exit 0). rel-h and rel-i gave the same bytes in every
+   database compared, in the GDS and the netlist, and in every hand-off view but the SPEF, which
+   differs only in its date.
+6. `signoff run --release` at 1656efd on rel-i's build folder (release-03) was running when the
+   first machine was shut down; it left no result, and both build folders went with the machine.
+7. rel-j, `make signoff` in a clean clone of 1656efd on the second machine, whose CPU has FMA,
+   gave rel-h's placement with other stored numbers, and from detailed routing on another
+   layout (19,462 of 64,153 nets wired otherwise): setup +10.8 ps against +20.3, hold +7.7 ps
+   at FF against +8.5. Its sign-off failed only rebuilt (both SDC files, the three Liberty
+   views in 96 to 134 entries each, the MANIFEST). The cause was glibc's libm routines for FMA,
+   which 763e5e9 leaves out.
+8. rel-k, the flow and views of 763e5e9 in a clean clone on the second machine, gave rel-h's
+   bytes in every database compared, the GDS and the netlist, and every view but the two SDC
+   files, whose macro derate lines write_sdc gave in another order; 613985a orders them, and
+   rel-k's views were committed at fe27f90 (only the two SDC files changed).
+9. `signoff run signoff/dir_slice.toml --release` at fe27f90 on rel-k's build folder (run
+   release-04): `SIGNOFF PASS dir_slice: 31 passed; not applicable: frozen, antenna, levels`,
+   rebuilt 9 of 9 views equal, record 37 of 37 figures within 2% of runs/signoff.csv, faults 9 of
+   9; 33 min 44 s, 11,533,872 kB in the largest process. `make -q` on the signed-off database,
+   GDS, views and netlist found nothing to rebuild there, before and after.
 
-rel-i, the second clean build from a reduced environment, gave the same bytes as rel-h in every
-database compared and in every hand-off view, its SPEF aside, which differs only in its date;
-its own `make signoff` at cd1d94e passed rebuilt against rel-h's committed views.
+The figures of the targets table, runs/signoff.csv and the layout picture are rel-h's
+(signoff-07), whose block rel-k repeats byte for byte; release-04 measured them again on the
+second machine: each of the 35 figures that runs/signoff.csv records came out within 0.01% of
+signoff-07's. The committed views are rel-k's, equal to rel-h's but for the order of the SDC
+derate lines.
 
 The repository holds no tags: a release is named by its commit, here and in runs/.
 
-To rebuild release 1.0.1, check out its commit, make `build/` a link to an empty folder outside
-the checkout, and run `make signoff`: with the flow repeating, its rebuilt check compares the
-new views with the committed ones of rel-h.
+To rebuild release 1.0.1, check out fe27f90, make `build/` a link to an empty folder outside
+the checkout, and run `make signoff` (its rebuilt check compares the new views with the
+committed ones), then `signoff run signoff/dir_slice.toml --release`. rel-k took 2 h 38 min to
+the views and release-04 34 minutes on the second machine. A whole `make signoff` at fe27f90
+from an empty folder was not run: rel-k ran its flow and views, release-04 its sign-off.
 
 ## Open items
 
@@ -276,11 +338,19 @@ new views with the committed ones of rel-h.
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
-- Repeatability is shown on one machine only (What repeats). The placer's own repair still frees
-  its slots in an order that changes with the environment; the flow puts them in order
-  afterwards. 94 bytes of the global-placement database still differed after that in a scratch
-  trial, without changing any object's number; what they hold was not found.
-- signoff/pending is empty: signoff-07 passed every check that applies, with no pending row.
+- Repeatability is shown on two machines of one kind, and with the routines for FMA left out
+  (What repeats); a CPU with features that the setting does not name was not tried. The
+  placer's own repair still frees its slots in an order that changes with the environment; the
+  flow puts them in order afterwards. 94 bytes of the global-placement database still differed
+  after that in a scratch trial, without changing any object's number; what they hold was not
+  found.
+- The content stamps hold the stage inputs' files, not the environment nor the tools'
+  versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
+- The recorded figures and the own checks' results in the tables were measured on rel-h, on
+  the first machine; release-04 and `make checks tree-reports` measured them again on rel-k's
+  equal block. The fault targets of the own checks were not run on rel-k's build.
+- signoff/pending is empty: signoff-07 and release-04 passed every check that applies, with no
+  pending row.
 - The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
   signoff/dir_slice8.limits.toml.
 - The tree stage's own list of trunk nets duplicates the trunk guard of the split in
@@ -288,7 +358,5 @@ new views with the committed ones of rel-h.
   (doc/design_review.rst, W14).
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
-- The own checks' fault targets (`make check-faults tree-reports-fault`) last ran on full-04's
-  block, not on rel-h's.
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
   (`make signoff`, about three to four hours).
