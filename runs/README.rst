@@ -654,3 +654,14 @@ DRC are given only where the run reached that stage.
      - 0
      - 9,988.8
      - rel-j.rst
+   * - ci-11
+     - fe27f90
+     - ``.ci/run`` in a clean clone from ``env -i`` with an empty HOME, on the second machine, at
+       nice 10 beside rel-k's own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 24 min 37 s; its placed database equals rel-h's (a91037917e078f3b)

@@ -227,3 +227,5 @@ After it, ``make checks tree-reports`` on rel-k's build (9_eco.odb) passed every
 (four-state, Vt mix with SLVT 0.5%, scan, latency 7 cycles in every bank, clock gating with 0 of
 151 gates toggled idle, abstract with 474 pins) and reported 5,863 hold buffers in 4,835 trees
 and a mean register clock arrival of 359.3 ps at SS and 219.6 ps at FF, as rel-h (exit 0).
+``make check-faults tree-reports-fault`` there then saw each check fail on its bad input
+(four-state, Vt mix, scan, latency, clock gating, abstract, tree reports; 5 min 14 s, exit 0).

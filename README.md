@@ -28,7 +28,8 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
 (15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09 beside two routing builds, and
-24 min 42 s in ci-10 at a3a05bd).
+24 min 42 s in ci-10 at a3a05bd; 24 min 37 s in ci-11 at fe27f90 on the second machine, whose
+placed database equals rel-h's).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -200,7 +201,8 @@ saw every one of them fail as it should, and so did they on rel-h's block after 
 (11 min 43 s, exit 0). The results below are those of `make signoff`
 at cd1d94e on rel-h's build, which runs them after sign-off. `make checks tree-reports` on
 rel-k's equal block at fe27f90, on the second machine, passed every check and gave the same
-tree reports (exit 0).
+tree reports (exit 0), and `make check-faults tree-reports-fault` there saw every fault (5 min
+14 s, exit 0).
 
 | check | command | result |
 |---|---|---|
@@ -348,7 +350,7 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
 - The recorded figures and the own checks' results in the tables were measured on rel-h, on
   the first machine; release-04 and `make checks tree-reports` measured them again on rel-k's
-  equal block. The fault targets of the own checks were not run on rel-k's build.
+  equal block, where the own checks' fault targets also ran.
 - signoff/pending is empty: signoff-07 and release-04 passed every check that applies, with no
   pending row.
 - The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
