@@ -395,8 +395,9 @@ The bench runs are named by their ``+test=`` argument.
        the same database. rel-h and rel-i, two clean builds of 906d77f from
        two environments, were equal in every database compared, the GDS, the
        netlist and every hand-off view but the SPEF's date line (runs/rel-h.rst).
-       A second machine parted from them in global placement (W20). A scratch trial left 94 bytes of the
-       global-placement database unequal after the slots were ordered, with
+       A second machine parted from them in global placement (W20). A scratch
+       trial left 94 bytes of the global-placement database unequal after the
+       slots were ordered, with
        every object's number equal; what they hold was not found
    * - W18
      - The SDC, Liberty and MANIFEST views depend on the build: the port

@@ -620,6 +620,19 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - rel-h.rst
+   * - libm-01
+     - 1656efd
+     - the placement stage twice more on a scratch clone from rel-j's power-grid database, the
+       second time with glibc's routines for AVX2 and FMA switched off; a C program hashing
+       exp, log and pow with and without the setting
+     - -70.74 (ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rel-j.rst: e044d0ace5c3faa3 again without the setting; with it 1b0cfaa3a085702a and
+       rel-h's 3_place.odb; the hash changed with the setting
    * - rel-j
      - 1656efd
      - ``make signoff`` in a clean clone on the second machine (CPU with FMA); sign-off failed

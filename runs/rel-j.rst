@@ -22,7 +22,7 @@ rel-j: the databases left rel-h's in global placement
 rel-j's synthesized netlist (ff5188ed8eec631d) and power-grid database (3c1cf91cb2c7b2f9)
 equalled rel-h's. Its 3_1_global.odb did not: e044d0ace5c3faa3, against 1b0cfaa3a085702a in
 rel-f, rel-g, rel-h and rel-i. Runs on a scratch clone of 1656efd that took rel-j's power-grid
-database:
+database (libm-01):
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,8 @@ ps at SS and -9.6 ps at FF, worst register clock pin 56.2 ps at TT, 4 violations
 round, a timing round, 2,550 s and 68 s (11 slew buffers in 7 nets, 14 hold buffers; setup
 +20.3 ps, hold +15.9 ps at SS and +8.2 ps at FF, clock-pin slew 56.3 ps, 0 violations); GDS 29
 s; views 65 s, 13 s, 197 s and 231 s (SDC), 79 to 81 s a Liberty corner. 2 h 38 min 6 s to the
-views, 17,810,132 kB in the largest process, 3.1 GB of build folder. These figures are rel-h's.
+views, 17,810,132 kB in the largest process, 3.1 GB of build folder. Every result in this
+paragraph equals rel-h's; the times are rel-k's own.
 
 rel-k's views equalled the committed ones of rel-h but for the two SDC files, where the twelve
 ``set_timing_derate`` lines of the two macros stood in another order, with equal values, as in

@@ -162,24 +162,24 @@ runs/rel-h.rst has the details, and runs/signoff.csv the recorded figures. Relea
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +20.3 ps at SS, +183.4 ps at TT, +219.1 ps at FF; shift: +489.1 ps at SS | signoff-07, rel-h |
-| hold | 0 ps | +15.9 ps at SS, +15.3 ps at TT, +8.5 ps at FF (both modes) | signoff-07, rel-h |
-| register clock and scan shift | 10 ns | met in both modes | signoff-07, rel-h |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-07, rel-h |
-| port register skew | 5% of the period (58.8 ps) | 32.0 ps at SS, 22.6 ps at TT, 17.3 ps at FF (323 port registers) | signoff-07, rel-h |
-| clock-pin slew at TT | 60 ps | 56.3 ps, no pin over | signoff-07, rel-h |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273.7 ps and 15.3 fF, no pin over either limit | signoff-07, rel-h |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-07, rel-h |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.5% final | signoff-07, rel-h |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-07, rel-h |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-07, rel-h |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-07, rel-h |
-| SLVT share | at most 35% | 0.5% | rel-h, `make check-vt-mix` |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-07 (bench), rel-h |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-07 (bench), rel-h |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-07, rel-h |
-| design review faults | each fails the bench | 9 of 9 | signoff-07, rel-h |
-| power on the workload window | none | 94.9 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-07, rel-h |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +20.3 ps at SS, +183.4 ps at TT, +219.1 ps at FF; shift: +489.1 ps at SS | signoff-07 at cd1d94e on rel-h (906d77f) |
+| hold | 0 ps | +15.9 ps at SS, +15.3 ps at TT, +8.5 ps at FF (both modes) | signoff-07 at cd1d94e on rel-h (906d77f) |
+| register clock and scan shift | 10 ns | met in both modes | signoff-07 at cd1d94e on rel-h (906d77f) |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-07 at cd1d94e on rel-h (906d77f) |
+| port register skew | 5% of the period (58.8 ps) | 32.0 ps at SS, 22.6 ps at TT, 17.3 ps at FF (323 port registers) | signoff-07 at cd1d94e on rel-h (906d77f) |
+| clock-pin slew at TT | 60 ps | 56.3 ps, no pin over | signoff-07 at cd1d94e on rel-h (906d77f) |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273.7 ps and 15.3 fF, no pin over either limit | signoff-07 at cd1d94e on rel-h (906d77f) |
+| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-07 at cd1d94e on rel-h (906d77f) |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.5% final | signoff-07 at cd1d94e on rel-h (906d77f) |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-07 at cd1d94e on rel-h (906d77f) |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-07 at cd1d94e on rel-h (906d77f) |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-07 at cd1d94e on rel-h (906d77f) |
+| SLVT share | at most 35% | 0.5% | rel-h (906d77f), `make check-vt-mix` at cd1d94e |
+| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-07 (bench) at cd1d94e on rel-h (906d77f) |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-07 (bench) at cd1d94e on rel-h (906d77f) |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-07 at cd1d94e on rel-h (906d77f) |
+| design review faults | each fails the bench | 9 of 9 | signoff-07 at cd1d94e on rel-h (906d77f) |
+| power on the workload window | none | 94.9 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-07 at cd1d94e on rel-h (906d77f) |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
 estimates. The flow's own figures for the same block (`make report` in rel-h, runs/rel-h.rst)
@@ -351,6 +351,12 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
 - The recorded figures and the own checks' results in the tables were measured on rel-h, on
   the first machine; release-04 and `make checks tree-reports` measured them again on rel-k's
   equal block, where the own checks' fault targets also ran.
+- No `make signoff` has run from an empty folder at the release commit fe27f90 itself: the
+  targets' figures come from signoff-07 at cd1d94e (rel-h's views copied in by `make
+  handoff-update` first), and rel-k's views were remade after its clone moved to 613985a and
+  copied in the same way; release-04 then judged fe27f90 on rel-k's build.
+- On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
+  numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
 - signoff/pending is empty: signoff-07 and release-04 passed every check that applies, with no
   pending row.
 - The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
