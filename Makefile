@@ -1,4 +1,4 @@
-# dir_slice build, checks and hand-off
+# dir_slice and dir_slice8 build, checks and hand-off
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -24,13 +24,35 @@ export TMPDIR := /tmp
 export GLIBC_TUNABLES := glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4
 SIGNOFF := env -u GLIBC_TUNABLES signoff
 
-CONFIG := signoff/dir_slice.toml
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Blocks
+# make builds dir_slice (six banks) in build/, and make BLOCK=dir_slice8 the eight-bank derivative
+# in build/dir_slice8/. The two share every script and constraint.
+BLOCK ?= dir_slice
+ifeq ($(BLOCK),dir_slice)
+  DESIGN_JSON := design.json
+  BUILD := build
+  BUMPS := signoff/bumps.toml
+  HANDOFF := handoff
+else ifeq ($(BLOCK),dir_slice8)
+  DESIGN_JSON := design_dir_slice8.json
+  BUILD := build/dir_slice8
+  BUMPS := signoff/bumps_dir_slice8.toml
+  HANDOFF := handoff/dir_slice8
+else
+  $(error BLOCK is dir_slice or dir_slice8, not $(BLOCK))
+endif
+export DESIGN_JSON
+export DESIGN_TOP := $(BLOCK)
+
+CONFIG := signoff/$(BLOCK).toml
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+RTL := $(call design_list,["files"])
 SDC := $(wildcard constraints/*.sdc)
-BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SYNTH_NETLIST := build/synth/dir_slice.v
-FINAL_ODB := build/pnr/6_final.odb
-FINAL_GDS := build/pnr/6_final.gds
+BENCH := $(call design_list,["bench"]["files"])
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
+FINAL_ODB := $(BUILD)/pnr/6_final.odb
+FINAL_GDS := $(BUILD)/pnr/6_final.gds
 
 all: synth
 
@@ -43,29 +65,29 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-build/stamps/synth.sha: design.json flow/synth.tcl $(RTL)
+$(BUILD)/stamps/synth.sha: $(DESIGN_JSON) flow/synth.tcl $(RTL)
 	$(content_stamp)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): build/stamps/synth.sha
-	@mkdir -p build/synth
-	TIMEFORMAT="synthesis: %0R s"; time yosys -q -c flow/synth.tcl -l build/synth/synth.log
-	@cat build/synth/cells.txt
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	TIMEFORMAT="synthesis: %0R s"; time SYNTH_DIR=$(SYNTH_DIR) yosys -q -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells.txt
 
 # Bench on the RTL
 # The bank note of the hand-off and the latency check read this run's latency log, so neither
 # waits for a sign-off folder.
-BENCH_DIR := build/signoff-bench
+BENCH_DIR := $(BUILD)/signoff-bench
 LATENCY_LOG := $(BENCH_DIR)/bench/run.test=latency.log
 
-build/stamps/bench.sha: design.json $(CONFIG) signoff/dir_slice.limits.toml $(RTL) $(BENCH)
+$(BUILD)/stamps/bench.sha: $(DESIGN_JSON) $(CONFIG) signoff/$(BLOCK).limits.toml $(RTL) $(BENCH)
 	$(content_stamp)
 
 bench: $(LATENCY_LOG)
 
-$(LATENCY_LOG): build/stamps/bench.sha
+$(LATENCY_LOG): $(BUILD)/stamps/bench.sha
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BENCH_DIR)
 	@test -f $@ || { echo "bench: no latency log in $(BENCH_DIR)"; exit 1; }
 
@@ -82,18 +104,19 @@ include flow/handoff.mk
 # Model checking, outside CI
 include model/murphi/model.mk
 
-# Bump feed points for the IR check, written into signoff/bumps.toml (committed)
+# Bump feed points for the IR check, written into the block's bumps file under signoff/ (committed)
 bumps: $(PDN_ODB)
-	PDN_ODB=$(PDN_ODB) openroad -exit -no_init scripts/bumps.tcl
+	PDN_ODB=$(PDN_ODB) BUMPS=$(BUMPS) openroad -exit -no_init scripts/bumps.tcl
 
 # Checks
 mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-mutants
 
 early: $(PLACED_ODB)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out $(BUILD)/signoff-early
 
-ci: mutants early check-floorplan
+# CI runs the mutants on dir_slice and the bench alone on dir_slice8, whose RTL is the same.
+ci: $(if $(filter dir_slice,$(BLOCK)),mutants,bench) early check-floorplan
 
 # Sign-off of the finished block
 # The hand-off views are built first, because the rebuilt check compares them with the committed
@@ -101,15 +124,16 @@ ci: mutants early check-floorplan
 # so that only a passing run records its figures. The own checks and reports run either way.
 signoff: $(ECO_ODB) $(ECO_GDS) $(SYNTH_NETLIST)
 	$(MAKE) -j3 handoff
-	@mkdir -p build/record
-	cp runs/signoff.csv build/record/signoff.csv
+	@mkdir -p $(BUILD)/record
+	cp runs/signoff.csv $(BUILD)/record/signoff.csv
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=$$?; \
-	if [ $$status -ne 0 ]; then cp build/record/signoff.csv runs/signoff.csv; \
+	if [ $$status -ne 0 ]; then cp $(BUILD)/record/signoff.csv runs/signoff.csv; \
 	  echo "signoff: failed, runs/signoff.csv put back as it was before the run"; fi; \
 	$(MAKE) checks report tree-reports CHECK_ODB=$(ECO_ODB) TREE_ODB=$(ECO_ODB) TREE_SPEF=$(ECO_ODB:.odb=.spef) \
 	  || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/stamps build/synth build/signoff build/record $(BENCH_DIR) build/signoff-mutants build/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)
+	rm -rf $(BUILD)/stamps $(SYNTH_DIR) build/signoff/$(BLOCK) $(BUILD)/record $(BENCH_DIR) $(BUILD)/signoff-mutants \
+	  $(BUILD)/signoff-early $(CHECKS_DIR) $(MODEL_OUT) $(PNR_CLEAN)

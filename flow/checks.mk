@@ -6,14 +6,18 @@
 .PHONY: check-scan check-scan-fault check-latency check-latency-fault
 .PHONY: check-gating check-gating-fault
 
-CHECKS_DIR := build/checks
-CHECK_ODB ?= $(or $(PLACED_ODB),build/pnr/3_place.odb)
+CHECKS_DIR := $(BUILD)/checks
+CHECK_ODB ?= $(PLACED_ODB)
 SCAN_CHAINS ?= $(dir $(CHECK_ODB))scan_chains.txt
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-checks: check-fourstate check-vt-mix check-scan check-latency check-gating
+# The four-state and clock-gating runs simulate the shared RTL at six banks, so they belong to
+# dir_slice alone.
+RTL_CHECKS := $(if $(filter dir_slice,$(BLOCK)),check-fourstate check-gating)
 
-check-faults: check-fourstate-fault check-vt-mix-fault check-scan-fault check-latency-fault check-gating-fault
+checks: $(RTL_CHECKS) check-vt-mix check-scan check-latency
+
+check-faults: $(RTL_CHECKS:%=%-fault) check-vt-mix-fault check-scan-fault check-latency-fault
 
 # Four-state reset run on the RTL
 check-fourstate:

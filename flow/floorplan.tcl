@@ -15,7 +15,7 @@ suppress_message PPL 70
 source flow/liberty.tcl
 read_libraries SS
 read_verilog $::env(NETLIST)
-link_design dir_slice
+link_design $::env(DESIGN_TOP)
 
 # Lengths below are in database units, which are nanometres in this technology
 set db [ord::get_db]
@@ -72,13 +72,10 @@ set north_banks [expr {($bank_count + 1) / 2}]
 
 # Outline, fixed at RTL freeze
 # The core takes the whole width and stops one row short of the north and south edges, so the
-# outer supply rails stay inside the die. The outline was sized from the frozen RTL's synthesized
-# area at 52% utilization, height over width near 1.2 (allowed 1 to 1.25), rounded to the site
-# and row grid: 205.362 x 246.78 um, 50,679 um2. It is fixed from here on. The utilization that
-# a netlist gives in it is printed, and a bank row must still hold its banks with channels of at
-# least 18 um.
-set width 205362
-set height 246780
+# outer supply rails stay inside the die. The utilization that a netlist gives in it is printed,
+# and a bank row must still hold its banks with channels of at least 18 um.
+source flow/outlines.tcl
+lassign [dict get $outlines $::env(DESIGN_TOP)] width height
 set ram_master [$db findMaster fakeram_256x128]
 set ram_width [$ram_master getWidth]
 set ram_height [$ram_master getHeight]

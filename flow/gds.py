@@ -17,7 +17,13 @@ def fail(message):
 
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-design = "dir_slice"
+
+# Design name from the DEF header
+with open(def_file) as handle:
+    match = re.search(r"^DESIGN\s+(\S+)\s*;", handle.read(100000), re.MULTILINE)
+if match is None:
+    fail(f"no DESIGN line in the header of {def_file}")
+design = match.group(1)
 
 # Technology and LEFs
 # KLayout resolves a relative LEF path from the DEF's folder, and a DEF read from elsewhere then

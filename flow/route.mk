@@ -7,17 +7,17 @@ GRT_ODB := $(PNR_DIR)/5_1_grt.odb
 ROUTED_ODB := $(PNR_DIR)/5_2_route.odb
 FINAL_DEF := $(PNR_DIR)/6_final.def
 FINAL_SPEF := $(PNR_DIR)/6_final.spef
-PNR_CLEAN += build/stamps/cts.sha build/stamps/route.sha build/stamps/finish.sha build/stamps/gds.sha
+PNR_CLEAN += $(BUILD)/stamps/cts.sha $(BUILD)/stamps/route.sha $(BUILD)/stamps/finish.sha $(BUILD)/stamps/gds.sha
 
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 finish: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
-build/stamps/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(CTS_ODB): build/stamps/cts.sha
+$(CTS_ODB): $(BUILD)/stamps/cts.sha
 	$(call openroad_stage,cts)
 
 # Detailed routing takes most of the flow's time, so routing and the ECO rounds run on more threads
@@ -26,10 +26,10 @@ ROUTE_THREADS := 12
 
 # Global and detailed routing run in one session, which writes 5_1_grt.odb on the way and stops
 # there if global routing leaves overflow.
-build/stamps/route.sha: $(CTS_ODB) flow/route.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/route.sha: $(CTS_ODB) flow/route.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(ROUTED_ODB): build/stamps/route.sha
+$(ROUTED_ODB): $(BUILD)/stamps/route.sha
 	$(call openroad_stage,route,$(ROUTE_THREADS))
 
 $(GRT_ODB): $(ROUTED_ODB)
@@ -43,16 +43,16 @@ define clock_slew_count
 	grep -q '^violations [0-9]*$$' $(PNR_DIR)/$(1)_left.txt || { echo "$(1): no count of violations"; exit 1; }
 endef
 
-build/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
-$(FINAL_ODB): build/stamps/finish.sha
+$(FINAL_ODB): $(BUILD)/stamps/finish.sha
 	$(call openroad_stage,finish)
 	$(call clock_slew_count,6_final)
 
 $(FINAL_DEF) $(FINAL_SPEF): $(FINAL_ODB)
 
-build/stamps/gds.sha: $(FINAL_DEF) flow/gds.py
+$(BUILD)/stamps/gds.sha: $(FINAL_DEF) flow/gds.py
 	$(content_stamp)
 
 # GDS from a DEF, with its log and run time under the step's name
@@ -62,7 +62,7 @@ define stream_gds
 	  || (tail -20 $(PNR_DIR)/$(1).log; exit 1)
 endef
 
-$(FINAL_GDS): build/stamps/gds.sha
+$(FINAL_GDS): $(BUILD)/stamps/gds.sha
 	$(call stream_gds,gds,$(FINAL_DEF))
 
 # Timing ECO on the finished block
@@ -77,11 +77,11 @@ ECO_ROUNDS := 3
 ECO_ODB := $(PNR_DIR)/9_eco.odb
 ECO_DEF := $(PNR_DIR)/9_eco.def
 ECO_GDS := $(PNR_DIR)/9_eco.gds
-PNR_CLEAN += build/stamps/eco.sha build/stamps/eco_gds.sha
+PNR_CLEAN += $(BUILD)/stamps/eco.sha $(BUILD)/stamps/eco_gds.sha
 
 eco: $(ECO_ODB) $(ECO_GDS)
 
-build/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 # Views of a clean stage under the name that sign-off reads
@@ -92,7 +92,7 @@ define take_eco_views
 	cp $(PNR_DIR)/$(1).odb $(ECO_ODB)
 endef
 
-$(ECO_ODB): build/stamps/eco.sha
+$(ECO_ODB): $(BUILD)/stamps/eco.sha
 	rm -f $(PNR_DIR)/7_eco_* $(PNR_DIR)/9_eco.*
 	cat $(PNR_DIR)/6_final_left.txt
 	if grep -qx "violations 0" $(PNR_DIR)/6_final_left.txt; then \
@@ -118,15 +118,15 @@ $(ECO_ODB): build/stamps/eco.sha
 
 $(ECO_DEF): $(ECO_ODB)
 
-build/stamps/eco_gds.sha: $(ECO_DEF) flow/gds.py
+$(BUILD)/stamps/eco_gds.sha: $(ECO_DEF) flow/gds.py
 	$(content_stamp)
 
-$(ECO_GDS): build/stamps/eco_gds.sha
+$(ECO_GDS): $(BUILD)/stamps/eco_gds.sha
 	$(call stream_gds,eco_gds,$(ECO_DEF))
 
 # Report of the signed-off block
 .PHONY: report
-REPORT_DIR := build/report
+REPORT_DIR := $(BUILD)/report
 
 report: $(ECO_ODB)
 	@mkdir -p $(REPORT_DIR)

@@ -1,12 +1,13 @@
-# Synthesis of dir_slice to the ASAP7 slow corner, run from the project root as yosys -c
+# Synthesis to the ASAP7 slow corner, run from the project root as yosys -c
+# DESIGN_JSON names the block's design file and SYNTH_DIR its output folder.
 yosys -import
 package require json
 
-set out build/synth
+set out $::env(SYNTH_DIR)
 file mkdir $out
 set ::env(TMPDIR) /tmp
 
-set handle [open design.json]
+set handle [open $::env(DESIGN_JSON)]
 set design [json::json2dict [read $handle]]
 close $handle
 set top [dict get $design top]

@@ -1,4 +1,4 @@
-# Writes signoff/bumps.toml: the die's bumps as IR-drop feed points on the M9 straps
+# Writes the block's bumps file (BUMPS, under signoff/): the die's bumps as IR-drop feed points on the M9 straps
 
 read_db $::env(PDN_ODB)
 set block [ord::get_db_block]
@@ -50,6 +50,6 @@ foreach net_name {VDD VSS} {
   lappend lines "$net_name = \[" "  [join $points ",\n  "]," "\]"
   puts "$net_name: [llength $points] feed points"
 }
-set handle [open signoff/bumps.toml w]
+set handle [open $::env(BUMPS) w]
 puts $handle [join $lines \n]
 close $handle

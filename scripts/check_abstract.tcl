@@ -3,10 +3,13 @@
 
 set lef_path $::env(LEF)
 set rtl_path $::env(RTL_TOP)
+set top [file rootname [file tail $rtl_path]]
 
 # Outline fixed at RTL freeze
-set width 205.362
-set height 246.780
+source flow/outlines.tcl
+lassign [dict get $outlines $top] width height
+set width [expr {$width / 1000.0}]
+set height [expr {$height / 1000.0}]
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layers {M8 M9}
 
@@ -22,7 +25,7 @@ set rtl [open $rtl_path]
 set in_header 0
 set ports [dict create]
 while {[gets $rtl line] >= 0} {
-  if {[regexp {^\s*module\s+dir_slice\M} $line]} {
+  if {[regexp "^\\s*module\\s+$top\\M" $line]} {
     set in_header 1
     continue
   }
@@ -48,7 +51,7 @@ while {[gets $rtl line] >= 0} {
 }
 close $rtl
 if {[dict size $ports] == 0} {
-  error "check_abstract: no ports of dir_slice in $rtl_path"
+  error "check_abstract: no ports of $top in $rtl_path"
 }
 
 # LEF: outline, pins with their shapes, obstruction layers
@@ -104,8 +107,8 @@ if {$macro eq ""} {
 }
 
 # Outline
-if {$macro ne "dir_slice"} {
-  miss "the macro is $macro, expected dir_slice"
+if {$macro ne $top} {
+  miss "the macro is $macro, expected $top"
 }
 if {[llength $size] != 2 || abs([lindex $size 0] - $width) > 0.0005 || abs([lindex $size 1] - $height) > 0.0005} {
   miss "outline is [join $size { x }] um, expected $width x $height"

@@ -1,6 +1,6 @@
 # Floorplan and scan targets on the placed block (fails on a copy with one macro rotated: make check-floorplan-fault)
 
-set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/pnr/3_place.odb"}]
+set odb $::env(CHECK_ODB)
 read_db $odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -31,6 +31,20 @@ set utilization [expr {100.0 * $used / [box_area $core]}]
 puts [format "utilization %.1f%%" $utilization]
 if {abs($utilization - 52.0) > 3.0} {
   miss [format "utilization %.1f%% is not within 3 points of 52%%" $utilization]
+}
+
+# Outline fixed at RTL freeze
+source flow/outlines.tcl
+set top [$block getName]
+if {![dict exists $outlines $top]} {
+  miss "no fixed outline for $top"
+} else {
+  lassign [dict get $outlines $top] width height
+  if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != $width || [$die dy] != $height} {
+    miss [format "die %.3f x %.3f um at %.3f %.3f, fixed outline %.3f x %.3f um at the origin" \
+      [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}] [expr {[$die xMin] / 1000.0}] \
+      [expr {[$die yMin] / 1000.0}] [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+  }
 }
 
 # Outline, taller north-south than wide, 1:1 to 1.25:1

@@ -17,9 +17,15 @@ stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 python3 tests/scan/prepare.py --chains "$chain_file" --netlist "$out_dir/written.v" \
   --cells "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" --out "$out_dir" ${cut:+--cut "$cut"}
 
+top=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$out_dir/written.v" | head -n 1)
+if [[ -z "$top" ]]; then
+  echo "scan: no module in $out_dir/written.v"
+  exit 1
+fi
+
 # The kit's flop models use edge-sensitive paths and timing checks that Icarus skips with a
 # "sorry" line each; the functions are unaffected.
-if ! iverilog -g2012 -o "$out_dir/scan.vvp" -s scan_tb \
+if ! iverilog -g2012 -DSCAN_TOP="$top" -o "$out_dir/scan.vvp" -s scan_tb \
   "$out_dir/netlist.v" "$out_dir/sequential_cells.v" \
   "$stdcell"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_RVT_TT_201020.v "$stdcell/empty.v" \
   tests/fourstate/fakeram_256x128.v models/fakeregfile_64x64.v \

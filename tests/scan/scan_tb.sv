@@ -19,7 +19,7 @@ module scan_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  dir_slice dut (
+  `SCAN_TOP dut (
     .core_clk(clk),
     .core_rst_n(1'b1),
     .reg_clk(clk),
