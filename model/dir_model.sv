@@ -1,9 +1,15 @@
 // Reference model of the directory slice, as seen at its ports and registers
+`ifndef DIR_BANKS
+`define DIR_BANKS 6
+`endif
+
 package dir_model;
   import dir_pkg::*;
 
-  // banks of the built slice (NUM_BANKS); bank fields 6 and 7 are never sent
-  localparam int BANKS = 6;
+  // banks of the slice under test (NUM_BANKS)
+  // The model does not fold bank fields of BANKS and above onto lower banks as the ingress does
+  // below eight banks, so the bench never sends them.
+  localparam int BANKS = `DIR_BANKS;
 
   // register map
   localparam int REG_CONTROL = 0;

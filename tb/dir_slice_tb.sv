@@ -1,6 +1,10 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of the directory slice
+`ifndef DIR_TOP
+`define DIR_TOP dir_slice
+`endif
+
 module dir_slice_tb;
   import dir_pkg::*;
   import dir_model::*;
@@ -65,7 +69,7 @@ module dir_slice_tb;
   logic [31:0] reg_rdata;
   logic [15:0] scan_out;
 
-  dir_slice dut (
+  `DIR_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .reg_clk(reg_clk),
@@ -1595,10 +1599,12 @@ module dir_slice_tb;
   // A multicast round waits behind a steady stream of unicast rounds from the other banks while
   // the invalidation partner returns one credit every third cycle. The round robin gives each
   // winner the link until its credits are in hand, so the multicast header leaves after at most
-  // the other five banks' messages and its own two credits, (5 + 2) x 3 cycles after it reaches
-  // its queue head. With the 7 cycles of latency and the credit loop we bound it by 40.
+  // one message from each other bank and its own two credits, (BANKS - 1 + 2) x 3 cycles after it
+  // reaches its queue head. The 7 cycles of latency and 12 for the credit loop make the bound, 40
+  // at six banks.
+  localparam int INV_CREDIT_GAP = 3;
   localparam int STREAM_LINES = 20;
-  localparam int MULTICAST_BOUND = 40;
+  localparam int MULTICAST_BOUND = (BANKS + 1) * INV_CREDIT_GAP + 7 + 12;
 
   task automatic arbitration_invalidations();
     logic [ADDR_W-1:0] lines [STREAM_LINES];
@@ -1625,7 +1631,7 @@ module dir_slice_tb;
 
     sb.strict = 1'b0;
     sb.ack_delay = 4;
-    inv_credit_gap = 3;
+    inv_credit_gap = INV_CREDIT_GAP;
     trial = 0;
     waiting = -1;
     worst = 0;
@@ -1724,7 +1730,7 @@ module dir_slice_tb;
   // select takes the lowest and the highest pending record in one cycle, so both grants leave at
   // one edge.
   task automatic arbitration_completions();
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < BANKS; trial++) begin
       logic [ADDR_W-1:0] lines [2];
       int keys [2];
       int key;
@@ -2158,7 +2164,7 @@ module dir_slice_tb;
     reg_check(REG_CONTROL, "control when accepting");
 
     // counters count and clear on write
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < BANKS; i++) begin
       line = fresh_line(i);
       request(OP_RDS, 1, line, key);
       request(OP_RDS, 2, line, key);
