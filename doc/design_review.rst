@@ -338,10 +338,12 @@ The bench runs are named by their ``+test=`` argument.
        nets in the tree stage and by the trunk buffer names in the split itself
        (flow/liberty.tcl). The first is now redundant.
      - minor
-     - Open. Removing the list from flow/cts.tcl would change a stage input of
-       the signed-off block, so it waits for the next flow run.
+     - The list is removed from flow/cts.tcl; the split's own guard keeps the
+       trunk. dir_slice's next release build must be made again from an
+       empty folder, as for any change to a stage input.
      - Reading of flow/cts.tcl and flow/liberty.tcl; full-04 logs every trunk
-       net that the list skips
+       net that the list skips; cts-02 (runs/place-d8-01.rst): with and
+       without the list the slew rounds split the same 25, 46 and 65 nets
    * - W15
      - The hold-buffer report names one example path for each class, and two
        runs on the same database named different capture pins of the same tree
@@ -473,3 +475,33 @@ The bench runs are named by their ``+test=`` argument.
      - rel-k's views before 613985a against rel-h's: only the two SDC files
        differed, in those lines; ordered, rel-j's and rel-k's written shift
        constraints are equal (runs/rel-j.rst)
+   * - W22
+     - In dir_slice8's first placement (place-d8-01) an east bank's lookup
+       target reached the register file's write word through an OR5 placed by
+       the register file: ABC had folded the decode of the parity-injection
+       bank field into each bank's parity logic, and the path crossed the die
+       twice in one cycle (-122.0 ps at placement).
+     - serious
+     - Open. Keeping the ``inject_arm`` nets in synthesis was tried with
+       change W23 in place-d8-02, whose global placement did not end; not
+       committed.
+     - Run place-d8-01 (runs/place-d8-01.rst)
+   * - W23
+     - With four banks a row the record macros took the bank boundary at the
+       die's centre line; the eight-bank result crossbar settled 18 um west of
+       the centre and the east banks' invalidation queues missed it by up to
+       90.5 ps at placement (197 endpoints).
+     - serious
+     - Open. Record macros on the nearest inner boundary off the centre line
+       were tried in place-d8-02, not finished; not committed.
+     - Runs place-d8-01 and place-d8-02 (runs/place-d8-01.rst)
+   * - W24
+     - The tree stage fed a macro's clock buffer from its own output net, which
+       hangs on the same branch, when that net's arrival came nearest to the
+       target: a loop that left bank 1's east macro unclocked, and the stage
+       stopped with STA-2200 (dir_slice on the netlist of W22's trial).
+     - serious
+     - The macro buffers' own nets are no candidates (flow/cts.tcl). No earlier
+       result changes, since a run that picked such a net failed. A complete
+       tree stage with the fix has not yet run.
+     - Run cts-02 (runs/place-d8-01.rst)

@@ -788,6 +788,27 @@ grid, the die is fixed at **205.362 um wide and 246.780 um tall (50,679 um2,
 1.20:1, taller north-south)**. flow/floorplan.tcl now uses this outline as given
 and prints the utilization that a netlist reaches in it.
 
+Eight-bank derivative
+---------------------
+
+``dir_slice8`` is the frozen RTL with ``NUM_BANKS`` at 8 (``rtl/dir_slice8.sv``
+sets the parameter and adds nothing else), the plan of record for bank count. It
+has the same ports, clocks, modes and port budgets as ``dir_slice``, 16
+``fakeram_256x128`` and 2 ``fakeregfile_64x64``, and every bank field value lies
+in its line range. It must sustain 0.225 lookups per bank and cycle, 1.8 a cycle.
+
+Its synthesis (run synth-02) gives 10,069 um2 of standard cells and 22,474 um2 of
+macros by their Liberty areas. The floorplan counts what placement will hold, the
+scan flops and the macros' LEF outlines: 11,301 um2 of cells and 22,940 um2 of
+macros. At 52% utilization the core needs (11,301 + 22,940) / 0.52 = 65,847 um2.
+At a height over width near 1.2, rounded to the site and row grid, the die is
+fixed at **234.468 um wide and 281.340 um tall (65,965 um2, 1.20:1, taller
+north-south)**, and the netlist fills 52.0% of its core. A bank row is four banks
+of two 16.72 um macros. At the narrowest channel of 18 um it needs 205.8 um, so
+the width leaves channels of 25.2 um with the outer macros flush with the die's
+edges. The two bank rows take 168 um of the height and the three strips share
+113 um.
+
 Power and IR drop
 -----------------
 

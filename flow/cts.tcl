@@ -134,13 +134,11 @@ set root_net [add_clock_buffer clock_root BUFx16f_ASAP7_75t_L 3000 $port_y $core
 set center_net [add_clock_buffer clock_center BUFx16f_ASAP7_75t_L $center_x $trunk_y $root_net]
 
 # Column taps and their branches
-set trunk_nets [list $root_net $center_net]
 set tap_nets [dict create]
 set index 0
 foreach column $columns {
   lassign $column channel_x west_x east_x north_bank south_bank
   set column_net [add_clock_buffer clock_tap_$index BUFx12f_ASAP7_75t_L $channel_x $trunk_y $center_net]
-  lappend trunk_nets $column_net
   dict set tap_nets $index north [add_clock_buffer clock_bank_$north_bank BUFx12f_ASAP7_75t_L \
     $channel_x [expr {$middle_high - 1500}] $column_net]
   dict set tap_nets $index south [add_clock_buffer clock_bank_$south_bank BUFx12f_ASAP7_75t_L \
@@ -217,22 +215,12 @@ estimate_parasitics -placement
 # The builder's clusters reach 25 um with 19 registers, or 97 um with 6, and in run signoff-01
 # 84 clock pins on such nets read up to 79 ps of slew at TT against sign-off's 60. A buffered
 # clock net whose worst sink slew at SS, on these estimates, exceeds clock_slew_limit is split in
-# two, up to three rounds. The trunk is left as placed. In run full-03 the splits reached it,
-# moved the centre and tap buffers into the south bank row and the root buffer 57 um away from
-# the port, and put 37 fF on the port's net.
+# two, up to three rounds. The trunk is left as placed (split_driver in flow/liberty.tcl refuses
+# its buffers). In run full-03 the splits reached it, moved the centre and tap buffers into the
+# south bank row and the root buffer 57 um away from the port, and put 37 fF on the port's net.
 set clock_slew_limit 55.0
-dict for {column branches} $tap_nets {
-  lappend trunk_nets {*}[dict values $branches]
-}
 for {set round 1} {$round <= 3} {incr round} {
-  set slow {}
-  foreach net [slow_clock_nets $clock_slew_limit] {
-    if {[lsearch -exact $trunk_nets $net] >= 0} {
-      puts "Clock slew round $round: trunk net [$net getName] over $clock_slew_limit ps at SS, left as placed"
-    } else {
-      lappend slow $net
-    }
-  }
+  set slow [slow_clock_nets $clock_slew_limit]
   set split 0
   foreach net $slow {
     incr split [split_clock_net $net clock_split]
@@ -374,10 +362,17 @@ proc hang_macros {label macros branch_net} {
   estimate_parasitics -placement
   set macro_pins [lmap buffer $buffers {string cat [plain_name [$buffer getName]]/Y}]
 
-  # The buffer's own delay, measured once, then the net of the branch nearest to a target
+  # The buffer's own delay, measured once, then the net of the branch nearest to a target. The
+  # macro buffers' own nets hang on the branch too and are no candidates: fed from its own output,
+  # bank 1's east buffer closed a loop and left its macro unclocked in a build of dir_slice whose
+  # netlist kept the parity-injection arms.
   set buffer_delay [expr {[clock_arrival [lindex $macro_pins 0] FF] - [clock_arrival [driver_pin $branch_net] FF]}]
+  set own_nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
   set candidates {}
   foreach net [branch_nets $branch_net] {
+    if {[lsearch -exact $own_nets $net] >= 0} {
+      continue
+    }
     set arrival [clock_arrival [driver_pin $net] FF]
     if {$arrival ne ""} {
       lappend candidates [list $net [expr {$arrival + $buffer_delay}]]

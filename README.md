@@ -359,11 +359,17 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
 - signoff/pending is empty: signoff-07 and release-04 passed every check that applies, with no
   pending row.
-- The eight-bank derivative `dir_slice8` is not started. Its locked limits are in
-  signoff/dir_slice8.limits.toml.
-- The tree stage's own list of trunk nets duplicates the trunk guard of the split in
-  flow/liberty.tcl. It stays, since removing it changes a stage input of the signed-off block
-  (doc/design_review.rst, W14).
+- The eight-bank derivative `dir_slice8` (`make BLOCK=dir_slice8`) is synthesized and has its
+  fixed outline (runs/synth-02-dir_slice8.rst), but is not signed off. Its first placement
+  (place-d8-01 at 4b1bd8d) missed setup by 122.0 ps at SS before the clock tree, against an aim
+  of about 5% of the period; the causes and the fixes tried, whose placement did not end, are in
+  runs/place-d8-01.rst (doc/design_review.rst, W22 and W23). No clock tree, routing, sign-off or
+  hand-off of dir_slice8 has run.
+- Since fe27f90 the tree stage's script has changed (W14, W24; runs/place-d8-01.rst), a stage
+  input of dir_slice. Release 1.0.1 stays at fe27f90; a later release of dir_slice needs a
+  build from an empty folder and a sign-off at its own commit. repeat-04 placed dir_slice at
+  979f744 on a third machine into rel-h's placed database; no tree stage of the current script
+  has yet completed on dir_slice.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
