@@ -502,6 +502,7 @@ The bench runs are named by their ``+test=`` argument.
        stopped with STA-2200 (dir_slice on the netlist of W22's trial).
      - serious
      - The macro buffers' own nets are no candidates (flow/cts.tcl). No earlier
-       result changes, since a run that picked such a net failed. A complete
-       tree stage with the fix has not yet run.
+       result changes, since a run that picked such a net failed. With the fix
+       the stage completed on that netlist (417 s); bank 4's read data hold at
+       SS then read -9.7 ps at the tree stage (open, with W22).
      - Run cts-02 (runs/place-d8-01.rst)

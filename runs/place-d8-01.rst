@@ -93,8 +93,11 @@ Bank 1's east buffer was fed from its own output (the candidates' list printed 1
 that net against a target of 172.74), which closed a loop and left the macro unclocked. rel-h's
 build never picked such a net, so it was not seen before. Fix (flow/cts.tcl): the macro
 buffers' own nets are no candidates. The fix leaves every earlier result as it was, since a
-run that picked such a net failed. The stage with the fix was started on the changed
-netlist and did not finish before the session ended.
+run that picked such a net failed. The stage with the fix then completed on the changed
+netlist (417 s, 8 threads): every macro was hung on its branch, but the macro bounds of banks
+3, 4 and 5 were empty (earliest above latest), and bank 4's read data hold at SS read -9.7 ps
+at the tree stage, so that netlist would need hold repair on a macro's read data. No routing
+followed.
 
 The same runs showed the tree stage's list of trunk nets to be redundant (doc/design_review.rst,
 W14): with the list, the slew rounds split 25, 46 and 65 nets, and with the list removed, the

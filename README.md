@@ -368,8 +368,8 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
 - Since fe27f90 the tree stage's script has changed (W14, W24; runs/place-d8-01.rst), a stage
   input of dir_slice. Release 1.0.1 stays at fe27f90; a later release of dir_slice needs a
   build from an empty folder and a sign-off at its own commit. repeat-04 placed dir_slice at
-  979f744 on a third machine into rel-h's placed database; no tree stage of the current script
-  has yet completed on dir_slice.
+  979f744 on a third machine into rel-h's placed database; the current tree script has completed
+  on dir_slice only with W22's trial netlist (cts-02), not on the release netlist.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
