@@ -342,7 +342,7 @@ The bench runs are named by their ``+test=`` argument.
        trunk. dir_slice's next release build must be made again from an
        empty folder, as for any change to a stage input.
      - Reading of flow/cts.tcl and flow/liberty.tcl; full-04 logs every trunk
-       net that the list skips; cts-02 (runs/place-d8-01.rst): with and
+       net that the list skips; cts-03 (runs/place-d8-01.rst): with and
        without the list the slew rounds split the same 25, 46 and 65 nets
    * - W15
      - The hold-buffer report names one example path for each class, and two
@@ -505,4 +505,4 @@ The bench runs are named by their ``+test=`` argument.
        result changes, since a run that picked such a net failed. With the fix
        the stage completed on that netlist (417 s); bank 4's read data hold at
        SS then read -9.7 ps at the tree stage (open, with W22).
-     - Run cts-02 (runs/place-d8-01.rst)
+     - Run cts-03 (runs/place-d8-01.rst)

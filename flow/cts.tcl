@@ -364,8 +364,7 @@ proc hang_macros {label macros branch_net} {
 
   # The buffer's own delay, measured once, then the net of the branch nearest to a target. The
   # macro buffers' own nets hang on the branch too and are no candidates: fed from its own output,
-  # bank 1's east buffer closed a loop and left its macro unclocked in a build of dir_slice whose
-  # netlist kept the parity-injection arms.
+  # bank 1's east buffer closed a loop and left its macro unclocked in run cts-03.
   set buffer_delay [expr {[clock_arrival [lindex $macro_pins 0] FF] - [clock_arrival [driver_pin $branch_net] FF]}]
   set own_nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
   set candidates {}

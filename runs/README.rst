@@ -678,3 +678,66 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - exit 0 in 24 min 37 s; its placed database equals rel-h's (a91037917e078f3b)
+   * - rel-l
+     - 4b1bd8d
+     - ``make build/pnr/9_eco.odb build/pnr/9_eco.gds`` and ``make -j3 handoff`` on a copy of
+       rel-k's build folder: synthesis, floorplan and GDS redone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-d8-01.rst: netlist, floorplan database, GDS and every hand-off view equal to rel-k's
+   * - synth-02
+     - 4b1bd8d
+     - synthesis of dir_slice8 (``make BLOCK=dir_slice8``), outline fixed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,069.0
+     - synth-02-dir_slice8.rst
+   * - place-d8-01
+     - 4b1bd8d
+     - dir_slice8 placed, global route
+     - -122.0
+     - -11,824
+     - 
+     - 0
+     - 
+     - 
+     - place-d8-01.rst
+   * - place-d8-02
+     - uncommitted, on 979f744
+     - dir_slice8 with the record macros off the centre line and the ``inject_arm`` nets kept:
+       global placement did not end in over eight hours and was stopped; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-d8-01.rst
+   * - repeat-04
+     - 979f744
+     - dir_slice placed in a clean clone on a third machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-d8-01.rst: 3_place.odb equal to rel-h's (a91037917e078f3b)
+   * - cts-03
+     - uncommitted, on 979f744
+     - dir_slice's tree stage on the netlist with the ``inject_arm`` nets kept: stopped with
+       STA-2200 (a macro buffer fed from its own net); with the fix of 5fa7efe completed in 417 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,022.6 (synthesis)
+     - place-d8-01.rst

@@ -1,5 +1,5 @@
-place-d8-01, place-d8-02, repeat-04 and cts-02: first placements of dir_slice8
-============================================================================
+place-d8-01, place-d8-02, rel-l, repeat-04 and cts-03: first placements of dir_slice8
+=====================================================================================
 
 What was run, what it gave, and what was not finished. The build folders of these runs
 were lost when their machine was replaced; the figures below were read from their reports
@@ -82,8 +82,8 @@ signed off. rel-l, ``make build/pnr/9_eco.odb build/pnr/9_eco.gds`` and ``make -
 at 4b1bd8d on a copy of rel-k's build folder, redid synthesis, floorplan and GDS and gave
 rel-k's netlist, floorplan database and GDS and every committed hand-off view again.
 
-cts-02: a clock-tree fault found on the changed netlist
-------------------------------------------------------
+cts-03: a clock-tree fault found on the changed netlist
+-------------------------------------------------------
 
 dir_slice's clock-tree stage on the placement of change 1 above stopped with STA-2200 in the
 macro-clock step: no hold path started at bank 1's east directory macro. The stage feeds each
@@ -105,3 +105,4 @@ same 25, 46 and 65, since the split itself refuses the trunk's buffers. The list
 
 runs/dir_slice8-floorplan.png is place-d8-01's floorplan (scripts/picture.tcl on its 2_1_floorplan.odb):
 the record macros on the boundary at the centre line, as 4b1bd8d places them.
+

@@ -23,13 +23,17 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 ## Test
 
-    make ci
+    .ci/run
 
-This runs the testbench, its coverage and its mutants under `signoff`, the flow through global
+This runs `make -j2 ci` (dir_slice) and `make -j2 BLOCK=dir_slice8 ci` side by side and fails
+naming the block that failed. For dir_slice, `make ci` runs the testbench, its coverage and its mutants under `signoff`, the flow through global
 placement, the early sign-off of the constraints on the placed database, and the floorplan check
 (15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09 beside two routing builds, and
 24 min 42 s in ci-10 at a3a05bd; 24 min 37 s in ci-11 at fe27f90 on the second machine, whose
-placed database equals rel-h's).
+placed database equals rel-h's). For dir_slice8, `make BLOCK=dir_slice8 ci` runs its bench
+(not its mutants: its RTL is dir_slice's), the flow through placement, its early sign-off and
+the floorplan check. The CI times above are of dir_slice alone, before 4b1bd8d; no CI run of
+both blocks is recorded yet.
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -369,7 +373,7 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   input of dir_slice. Release 1.0.1 stays at fe27f90; a later release of dir_slice needs a
   build from an empty folder and a sign-off at its own commit. repeat-04 placed dir_slice at
   979f744 on a third machine into rel-h's placed database; the current tree script has completed
-  on dir_slice only with W22's trial netlist (cts-02), not on the release netlist.
+  on dir_slice only with W22's trial netlist (cts-03), not on the release netlist.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
