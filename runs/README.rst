@@ -741,3 +741,15 @@ DRC are given only where the run reached that stage.
      - 
      - 8,022.6 (synthesis)
      - place-d8-01.rst
+   * - ci-12
+     - 33f876a
+     - ``.ci/run`` in a clean clone from ``env -i`` with an empty HOME: both blocks side by side
+       through placement, early sign-off and floorplan check
+     - -122.0 (dir_slice8)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - exit 0 in 17 min 7 s; dir_slice's placed database equals rel-h's (a91037917e078f3b);
+       dir_slice8 placed in 709 s (place-d8-01.rst)

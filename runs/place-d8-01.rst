@@ -72,6 +72,10 @@ further output, and it was stopped. Whether the placer hung or looped on this fl
 was not found, and neither change is committed. The next run should repeat the placement
 alone, on an idle machine, and watch its log from the start.
 
+ci-12, on the same machine afterwards at 33f876a (whose floorplan and synthesis are those of
+4b1bd8d), placed dir_slice8 in 709 s and read the same worst slack as place-d8-01 (-122.00
+ps), so the stall belongs to place-d8-02's changes or its run, not to the committed flow.
+
 repeat-04
 ---------
 

@@ -32,8 +32,9 @@ placement, the early sign-off of the constraints on the placed database, and the
 24 min 42 s in ci-10 at a3a05bd; 24 min 37 s in ci-11 at fe27f90 on the second machine, whose
 placed database equals rel-h's). For dir_slice8, `make BLOCK=dir_slice8 ci` runs its bench
 (not its mutants: its RTL is dir_slice's), the flow through placement, its early sign-off and
-the floorplan check. The CI times above are of dir_slice alone, before 4b1bd8d; no CI run of
-both blocks is recorded yet.
+the floorplan check. The times above are of dir_slice alone, before 4b1bd8d. ci-12, `.ci/run` in a clean
+clone of 33f876a from an empty environment and HOME on a third machine, passed both blocks in
+17 min 7 s; dir_slice's placed database again equals rel-h's.
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
