@@ -753,3 +753,15 @@ DRC are given only where the run reached that stage.
      - 
      - exit 0 in 17 min 7 s; dir_slice's placed database equals rel-h's (a91037917e078f3b);
        dir_slice8 placed in 709 s (place-d8-01.rst)
+   * - size-01
+     - this commit's limits on f1aabf8's RTL and flow
+     - ``signoff run --only lock,size`` for both blocks, after the limits of both were set to
+       50,000 planned cells and dir_slice8's outline goal moved into its limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dir_slice 8,006.0, dir_slice8 10,069.0 (synthesis)
+     - lock passes (2 of 2 files); size passes for both: 55,732 and 70,163 synthesized cells
+       against at most 75,000 (Yosys counts 70,181 for dir_slice8 with its 18 tie cells)

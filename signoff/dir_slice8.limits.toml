@@ -1,10 +1,10 @@
 # dir_slice8 limits, from the specification: the eight-bank slice (16 directory macros, 2 record
 # macros), the plan of record for bank count. Same clocks, modes, ports and goals as dir_slice;
-# its outline is fixed from its own synthesis at 52% utilization and added here as a goal.
+# its outline is fixed from its own synthesis at 52% utilization and held here as a goal.
 
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +93,10 @@ max = 7
 figure = "idle_latency_spread_cycles"
 value = "bench_idle_latency_max_cycles - bench_idle_latency_min_cycles"
 max = 0
+
+# Outline fixed from the eight-bank synthesis: 234.468 um wide, 281.340 um tall (65,965.2 um2).
+# Sign-off passes with the outline unchanged.
+[[goal]]
+figure = "die_area_um2"
+min = 65965.0
+max = 65965.5

@@ -143,10 +143,3 @@ built = "build/dir_slice8/handoff/*.lib"
 [[rebuilt]]
 committed = "handoff/dir_slice8/MANIFEST"
 built = "build/dir_slice8/handoff/MANIFEST"
-
-# Outline fixed at RTL freeze (flow/outlines.tcl): 234.468 um wide, 281.340 um tall (65,965.2 um2).
-# Sign-off passes with the outline unchanged.
-[[goal]]
-figure = "die_area_um2"
-min = 65965.0
-max = 65965.5

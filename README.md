@@ -174,7 +174,7 @@ runs/rel-h.rst has the details, and runs/signoff.csv the recorded figures. Relea
 | port register skew | 5% of the period (58.8 ps) | 32.0 ps at SS, 22.6 ps at TT, 17.3 ps at FF (323 port registers) | signoff-07 at cd1d94e on rel-h (906d77f) |
 | clock-pin slew at TT | 60 ps | 56.3 ps, no pin over | signoff-07 at cd1d94e on rel-h (906d77f) |
 | cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273.7 ps and 15.3 fF, no pin over either limit | signoff-07 at cd1d94e on rel-h (906d77f) |
-| planned size (synthesis may hold 1.5 times) | 100,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers | signoff-07 at cd1d94e on rel-h (906d77f) |
+| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers; size check passes against 50,000 (size-01) | signoff-07 at cd1d94e on rel-h (906d77f); size-01 |
 | outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.5% final | signoff-07 at cd1d94e on rel-h (906d77f) |
 | static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-07 at cd1d94e on rel-h (906d77f) |
 | top signal layer | M7 | M2 to M7 used, nothing above | signoff-07 at cd1d94e on rel-h (906d77f) |
