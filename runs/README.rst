@@ -764,4 +764,4 @@ DRC are given only where the run reached that stage.
      - 
      - dir_slice 8,006.0, dir_slice8 10,069.0 (synthesis)
      - lock passes (2 of 2 files); size passes for both: 55,732 and 70,163 synthesized cells
-       against at most 75,000 (Yosys counts 70,181 for dir_slice8 with its 18 tie cells)
+       against at most 75,000 (the size check counts no macros; Yosys counts 70,181 and 55,746 with the 18 and 14 macros)
