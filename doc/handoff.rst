@@ -388,8 +388,8 @@ interface.rst states the rules that the block's correctness rests on. In short:
 
 * Link partners send only with a credit, keep reserved bits at 0, put the
   requester's own number in the agent field and reset their credit counters with
-  the block's core reset. The partners of the response and invalidation links
-  have at most 15 buffer entries.
+  the block's core reset. The partners of the response links have 1 to 15
+  buffer entries, and the partner of the invalidation link 2 to 15.
 * The fabric never sends a bank field of 6 or 7, and its choice of slice does not
   use the low three bits of the line address that this slice sees.
 * An agent has at most one request open per line, drops a line only by an

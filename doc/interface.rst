@@ -304,10 +304,10 @@ only with a credit in hand.
        for each flit that leaves its buffer. While it is not accepting, credits of
        flits that leave are held back and returned once it accepts again.
    * - ``rsp0_``, ``rsp1_``
-     - partner, at most 15
+     - partner, 1 to 15
      - The block's counter is 4 bits and zero after the core reset.
    * - ``inv_``
-     - partner, at most 15
+     - partner, 2 to 15
      - The block's counter is 4 bits and zero after the core reset. A multicast
        pair needs two credits before its header is sent.
    * - ``ack0_``, ``ack1_``
@@ -318,6 +318,9 @@ The block is accepting when its sweep is done, both AGENT_MASK words have been
 written since the last core reset, and CONTROL.ENABLE is 1 (STATUS[1]). A flit
 that the partner sends with a credit it holds is taken even while the block is
 not accepting.
+
+A credit that is high at rising edge t can carry a flit that the output flop
+loads at edge t + 3 or later.
 
 Latency
 =======
@@ -331,6 +334,11 @@ block, the output link has a credit, and the bank holds its spare record. The
 latency is the same for every bank. A miss that takes a victim sends its RTY and
 the back-invalidation header at the same edge. Under load, completions, the order
 at the result crossbar and the macro write slots add cycles.
+
+On an otherwise idle block, a round's grant is loaded into its output flop 11
+edges after the edge that captures the round's last ack in its input flop. Under
+load this delay is free, also for completions that send nothing
+(back-invalidations, and rounds whose grant left at XR).
 
 Register port
 =============
@@ -483,9 +491,10 @@ No port takes a transfer while the logic behind it is in reset.
        accepting. The partners reset their credit counters with this reset.
      - not affected
    * - response and invalidation links
-     - Queued results are dropped and the counters are zero. Credits returned
-       from the sixth ``core_clk`` edge after the release are counted, so a
-       partner returns them from the eighth cycle on.
+     - Queued results are dropped and the counters are zero. The first rising
+       edge of ``core_clk`` after ``core_rst_n`` rises is edge 1. A credit that
+       is high at edge 6 or later is counted, and one returned earlier may be
+       lost.
      - not affected
    * - ack links
      - ignored, and not counted, until the sweep is done
@@ -557,8 +566,10 @@ them, and the protocol model assumes them.
 1. A link partner sends a request only with a credit, keeps the reserved bits 0,
    puts the requester's own number in the agent field, and resets its credit
    counters with the block's core reset.
-2. The partners of the response and invalidation links have at most 15 buffer
-   entries and return their credits after the block's reset as stated in Resets.
+2. The partners of the response links have 1 to 15 buffer entries, and the
+   partner of the invalidation link 2 to 15, because a multicast pair needs two
+   credits before its header. They return their credits after the block's reset
+   as stated in Resets.
 3. The fabric never sends a bank field of 6 or 7, which lies outside the slice's
    line range. The block routes such a request to bank (field & 3) so that
    nothing hangs, but its outcome is not specified.

@@ -419,7 +419,7 @@ ahead of requests.
    :widths: 22 30 18 30
 
    * - Record
-     - Way still holds the busy line
+     - Way still holds the busy line (valid, busy and holding the record's tag)
      - Otherwise
      - Response
    * - request round, GS
@@ -518,7 +518,9 @@ record read and the pending bits, and it makes a completion one cycle later than
 a select done in a single cycle would.
 
 The free list is a 64-bit bitmap. It hands one spare record number a cycle, round
-robin, to a bank that has none, and a bank holds at most one spare. A bank can
+robin, to a bank that has none, and a bank holds at most one spare. A bank whose
+DC takes its spare at edge t holds the next one for a DC at edge t + 3, when a
+record is free and no other bank is waiting for one. A bank can
 therefore start a round without waiting at XR, and a full table costs retries but
 never a busy line that waits for a record.
 
