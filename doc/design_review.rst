@@ -482,9 +482,9 @@ The bench runs are named by their ``+test=`` argument.
        bank field into each bank's parity logic, and the path crossed the die
        twice in one cycle (-122.0 ps at placement).
      - serious
-     - Open. Keeping the ``inject_arm`` nets in synthesis was tried with
-       change W23 in place-d8-02, whose global placement did not end; not
-       committed.
+     - Open. Keeping the ``inject_arm`` nets in synthesis was tried in
+       place-d8-02 and place-d8-04, whose placement stage did not end (W25);
+       not committed.
      - Run place-d8-01 (runs/place-d8-01.rst)
    * - W23
      - With four banks a row the record macros took the bank boundary at the
@@ -492,9 +492,11 @@ The bench runs are named by their ``+test=`` argument.
        the centre and the east banks' invalidation queues missed it by up to
        90.5 ps at placement (197 endpoints).
      - serious
-     - Open. Record macros on the nearest inner boundary off the centre line
-       were tried in place-d8-02, not finished; not committed.
-     - Runs place-d8-01 and place-d8-02 (runs/place-d8-01.rst)
+     - Fixed. The record macros take the inner boundary nearest the centre but
+       off the centre line, which is left to the result crossbar
+       (flow/floorplan.tcl); dir_slice's boundaries are unchanged.
+     - Run place-d8-03: -74.1 ps and TNS -4,193 ps at placement, against
+       -122.0 and -11,824 (runs/place-d8-01.rst)
    * - W24
      - The tree stage fed a macro's clock buffer from its own output net, which
        hangs on the same branch, when that net's arrival came nearest to the
@@ -506,3 +508,15 @@ The bench runs are named by their ``+test=`` argument.
        the stage completed on that netlist (417 s); bank 4's read data hold at
        SS then read -9.7 ps at the tree stage (open, with W22).
      - Run cts-03 (runs/place-d8-01.rst)
+   * - W25
+     - Scan stitching moved a chain's last flop back one place while it was a
+       synchronizer's first stage. A chain that ended on two first stages then
+       swapped them for ever, and the placement stage never ended (dir_slice8's
+       register-clock chain, with the ``inject_arm`` nets kept in synthesis).
+     - serious
+     - Fixed. The last flop that is no first stage is moved to the chain's end
+       (flow/scan_stitch.tcl). A chain that ended on one first stage is
+       stitched as before.
+     - Run place-d8-04: its log stopped after chain 14 of 16, with one thread
+       busy; place-d8-02, with the same synthesis change, had stopped in the
+       same stage (runs/place-d8-01.rst)

@@ -178,13 +178,16 @@ foreach {row first count y west_orient east_orient} [list \
 # Record macros
 # Back to back in the middle strip, where the transaction table sits. They stand on the inner
 # bank boundary nearest the centre, under the backs of two macros, so no channel mouth is
-# covered. Their pins face west and east.
+# covered. Their pins face west and east. A boundary on the centre line (four banks a row) is
+# left to the result crossbar, whose paths from every bank bind there; the western of the two
+# boundaries beside it is taken.
 set record_rams [lsort -command sram_order $record_rams]
 set record_master [[lindex $record_rams 0] getMaster]
 set record_width [$record_master getWidth]
 set record_x [dict get $boundaries north 1]
 dict for {column x} [dict get $boundaries north] {
-  if {$column > 0 && $column < $north_banks && abs($x - $width / 2) < abs($record_x - $width / 2)} {
+  set off_centre [expr {abs($x - $width / 2) >= $record_width}]
+  if {$column > 0 && $column < $north_banks && $off_centre && abs($x - $width / 2) < abs($record_x - $width / 2)} {
     set record_x $x
   }
 }

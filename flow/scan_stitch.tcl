@@ -186,8 +186,15 @@ proc keep_stages_together {chain} {
     set chain [lreplace $chain $second_at $second_at]
     set chain [linsert $chain [expr {[lsearch -exact $chain $first] + 1}] $second]
   }
-  while {[dict exists $second_stage [lindex $chain end]]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  # The last flop that is no first stage goes to the end. Swapping only the last two looped for
+  # ever where a chain ended on two first stages.
+  set last [llength $chain]
+  while {$last > 0 && [dict exists $second_stage [lindex $chain [expr {$last - 1}]]]} {
+    incr last -1
+  }
+  if {$last > 0 && $last < [llength $chain]} {
+    set flop [lindex $chain [expr {$last - 1}]]
+    set chain [concat [lreplace $chain [expr {$last - 1}] [expr {$last - 1}]] [list $flop]]
   }
   return $chain
 }

@@ -765,3 +765,23 @@ DRC are given only where the run reached that stage.
      - dir_slice 8,006.0, dir_slice8 10,069.0 (synthesis)
      - lock passes (2 of 2 files); size passes for both: 55,732 and 70,163 synthesized cells
        against at most 75,000 (the size check counts no macros; Yosys counts 70,181 and 55,746 with the 18 and 14 macros)
+   * - place-d8-03
+     - f1aabf8 with W23's floorplan, 4 threads (trial)
+     - dir_slice8 placement
+     - -74.1
+     - -4,193
+     - 
+     - 
+     - 
+     - 
+     - place-d8-01.rst
+   * - place-d8-04
+     - f1aabf8 with ``inject_arm`` kept in synthesis, 4 threads (trial)
+     - stalled in scan stitching (W25), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place-d8-01.rst

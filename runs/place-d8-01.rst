@@ -76,6 +76,43 @@ ci-12, on the same machine afterwards at 33f876a (whose floorplan and synthesis 
 4b1bd8d), placed dir_slice8 in 709 s and read the same worst slack as place-d8-01 (-122.00
 ps), so the stall belongs to place-d8-02's changes or its run, not to the committed flow.
 
+place-d8-03 and place-d8-04
+---------------------------
+
+Two trials of ``make BLOCK=dir_slice8 place`` side by side on f1aabf8's RTL and flow, each
+with one change, on 4 threads each (the Makefile's thread count changed for the trial only, so
+their databases are not the committed flow's).
+
+place-d8-03 moved the record macros off the centre line (W23, now in flow/floorplan.tcl). Its
+placement stages took 16 min 8 s from synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS
+     - TNS
+     - worst family
+   * - place-d8-01 (records at the centre line)
+     - -122.0 ps
+     - -11,824 ps
+     - bank 3 and 4 lookup target to the write word, -122.0 ps
+   * - place-d8-03 (records one boundary west)
+     - -74.1 ps
+     - -4,193 ps
+     - bank 5's invalidation queue to the result crossbar, -74.1 ps; bank 3's lookup target
+       to its write word, -70.1 ps
+
+The lookup-target path of bank 3 still runs through the merged OR5 of the parity-injection
+decode (W22): ``place4467`` (BUFx6f) drives 16.5 fF into ``_093224_`` (OR5x1) and the parity
+XNORs follow, 1,187.8 ps of arrival against 1,117.7 ps required.
+
+place-d8-04 kept the ``inject_arm`` nets in synthesis (70,286 cells) on the old floorplan. Its
+placement log stopped after scan chain 14 of 16 with one thread busy, the stall that
+place-d8-02 met. The cause was the scan stitch's loop for a chain ending on a synchronizer's
+first stage: the register-clock chain ended on two of them, which it swapped for ever (W25,
+fixed in flow/scan_stitch.tcl). The run was stopped after 19 minutes.
+
 repeat-04
 ---------
 
