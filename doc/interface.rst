@@ -415,7 +415,8 @@ Register map
      - CNT_BROADCASTS
      - ro, write clears
      - 0
-     - broadcast rounds started
+     - broadcast rounds started, including rounds on an exclusive line whose
+       owner a parity repair has lost
    * - 10
      - CNT_STALE_ACKS
      - ro, write clears

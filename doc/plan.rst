@@ -112,7 +112,7 @@ Entry format
 ============
 
 An entry is 64 bits. Pointers beyond the count are zero, and in state E the owner
-is ``ptr0``. The sweep value (all zero) is an invalid entry with correct parity.
+is ``ptr0`` when the count is 1. The sweep value (all zero) is an invalid entry with correct parity.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,8 @@ is ``ptr0``. The sweep value (all zero) is an invalid entry with correct parity.
      - a round is open on the line
    * - [31:29]
      - count
-     - sharers in S (1 to 5), 1 in E, 0 in I and B
+     - sharers in S (1 to 5), 1 in E, 0 in I and B, and 0 in E whose owner
+       was lost by a parity repair
    * - [37:32]
      - ptr0
      - first sharer, or the owner in E
@@ -168,7 +169,9 @@ A bank decides each request against the set it has just read. A hit is a way
 whose state is not I and whose tag matches. At most one way hits. The targets of
 a round never include the requester, except in a back-invalidation, which
 targets every holder of the victim line. In the tables, R is the requester and X
-another agent. A round needs a spare record number in the bank. Where a table
+another agent. "E by R" is state E with count 1 and ``ptr0`` = R. An E entry
+with count 0 has lost its owner in a parity repair (see Parity errors) and is
+never E by any agent, agent 0 included. A round needs a spare record number in the bank. Where a table
 shows a round and the bank has no spare, the request gets RTY and the entry is
 not changed (the line is not marked busy).
 
@@ -217,6 +220,10 @@ Read-shared (RDS)
      - busy, then S with ptr0 = R and count 1 at completion
      - GS at completion
      - X (unicast)
+   * - E, count 0 (owner lost)
+     - busy, then S with ptr0 = R and count 1 at completion
+     - GS at completion, or at once if no target
+     - broadcast, every enabled agent but R
    * - B
      - unchanged
      - GS
@@ -257,6 +264,10 @@ Read-exclusive (RDX)
      - busy, then E by R at completion
      - GE at completion
      - X (unicast)
+   * - E, count 0 (owner lost)
+     - busy, then E by R at completion
+     - GE at completion, or at once if no target
+     - broadcast, every enabled agent but R
    * - B
      - busy, then E by R at completion
      - GE at completion, or at once if no target
@@ -285,6 +296,10 @@ Upgrade (UPG)
      - unchanged
      - GU
      - none
+   * - E, count 0 (owner lost)
+     - as RDX
+     - GE, as RDX
+     - as RDX
    * - any other case (miss, S without R, E by X, B)
      - as RDX
      - GE, as RDX
@@ -324,12 +339,16 @@ EACK.
    * - E by X
      - unchanged
      - EACK
+   * - E, count 0 (owner lost)
+     - unchanged
+     - EACK
    * - B
      - unchanged
      - EACK
 
 A broadcast entry stays broadcast until a write makes it exclusive, because an
-eviction cannot tell which agents still hold the line.
+eviction cannot tell which agents still hold the line. For the same reason an E
+entry with count 0 stays until a round recalls the line.
 
 Victims and back-invalidation
 -----------------------------
@@ -361,19 +380,21 @@ follows.
      - RTY
 
 The victim is the way with the fewest targets, counting the pointer count in S, 1
-in E and 64 in B, with the lowest way winning a tie. Because no victim is taken
+in E by an agent, and 64 in B and in E with count 0, with the lowest way winning
+a tie. Because no victim is taken
 while any way of the set is busy, one miss evicts at most one line however often
 it is retried. The victim keeps its tag while busy, so requests to it get RTY.
 When the back-invalidation completes, the way is zeroed and free, and the retried
-miss can take it. A back-invalidation of a broadcast victim targets every enabled
-agent.
+miss can take it. A back-invalidation of a B victim, or of an E victim with count
+0, is a broadcast round and targets every enabled agent.
 
 Rounds and completion
 ---------------------
 
 A round starts at the bank's decision stage (DC), which takes the bank's spare
 record number and marks the line busy. For a pointer round the bank sends the
-target pointers. For a broadcast round it sends only a flag, and the result
+target pointers. A round on a B entry or on an E entry with count 0 is a
+broadcast round, for which the bank sends only a flag, and the result
 crossbar (XR) forms both the target mask and the ack count from one registered
 copy of the enabled-agent mask and its registered popcount, so a mask write can
 never make the two disagree. XR sends a round with one target as a unicast flit
@@ -544,13 +565,17 @@ The lookup stage (LK) checks both parity bits of all four ways on every op.
      - treated as invalid for this op, so it can be the free way
      - zeroed, or the op's new entry if the op takes that way
    * - par1 only (pointer half)
-     - keeps tag, busy and state (S and E become B), with pointers and count
-       set to 0, and the op proceeds against this repaired entry
+     - keeps tag and busy, with pointers and count set to 0 (S becomes B, E
+       stays E with count 0), and the op proceeds against this repaired entry
      - the repaired entry, or the op's new entry
 
 The write stage writes each macro whose word changed or was repaired, so one op
-may write both macros. Turning a damaged S or E entry into B keeps the directory
-safe, because a later write invalidates every enabled agent. A par0 error on a
+may write both macros. Turning a damaged S entry into B keeps the directory safe,
+because a later write invalidates every enabled agent. A damaged E entry may
+still have an owner, and B would let a reader share the line with it. It
+therefore stays E with count 0, and every RDS, RDX or UPG to it recalls the line
+with a broadcast round before it is granted. A busy entry with a par1 error stays
+busy, and the round's completion writes its new entry. A par0 error on a
 busy way drops the open round's line. Its completion then finds the way changed,
 writes nothing and still sends its grant.
 

@@ -63,6 +63,7 @@ module dir_bank_decide
   logic requester_in;
   logic [PTRS-1:0] others;
   logic upgrade;
+  logic owner_lost;
   logic start;
   change_t change;
   state_t fresh_state;
@@ -183,7 +184,9 @@ module dir_bank_decide
   end
 
   assign round = start && spare_held;
-  assign round_broadcast = base.state == ST_B;
+  // An E entry with count 0 lost its owner in a parity repair, so its rounds go to every agent.
+  assign owner_lost = base.state == ST_E && base.count == '0;
+  assign round_broadcast = base.state == ST_B || owner_lost;
   assign round_tag = base.tag;
   assign round_targets = round_back_inv ? base_live : others;
   assign round_ptr = base.ptr;

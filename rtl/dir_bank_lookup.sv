@@ -26,6 +26,7 @@ module dir_bank_lookup
   logic [WAYS-1:0] valid;
   logic [WAYS-1:0] match;
   logic [WAYS-1:0] busy;
+  logic [WAYS-1:0] owner_lost;
   logic [WAYS-1:0] first_free;
   logic [WAYS-1:0] victim;
   logic [WAYS-1:0][COUNT_W-1:0] weight;
@@ -38,9 +39,10 @@ module dir_bank_lookup
     assign tag_error[w] = ^{raw[w].par0, raw[w][31:0]};
     assign pointer_error[w] = ^{raw[w].par1, raw[w][61:32]};
 
-    // A bad pointer half turns the line into a broadcast entry. par0 is patched for the
-    // cleared count and the new state (B and I both add nothing), so the repaired entry
-    // leaves LK with correct parity.
+    // A bad pointer half clears pointers and count. S becomes B, and E stays E with count 0,
+    // which marks an exclusive line whose owner is lost, so that no reader is granted it before
+    // a broadcast round. par0 is patched for the cleared count and the S to B change, so the
+    // repaired entry leaves LK with correct parity.
     always_comb begin
       entry[w] = raw[w];
       if (tag_error[w]) begin
@@ -49,8 +51,8 @@ module dir_bank_lookup
         entry[w].ptr = '0;
         entry[w].count = '0;
         entry[w].par1 = 1'b0;
-        entry[w].par0 = ^{raw[w].par0, raw[w].state, raw[w].count};
-        if (raw[w].state != ST_I) begin
+        entry[w].par0 = ^{raw[w].par0, raw[w].count, raw[w].state == ST_S};
+        if (raw[w].state == ST_S) begin
           entry[w].state = ST_B;
         end
       end
@@ -60,7 +62,8 @@ module dir_bank_lookup
     assign valid[w] = entry[w].state != ST_I;
     assign match[w] = valid[w] && raw[w].tag == tag;
     assign busy[w] = valid[w] && entry[w].busy;
-    assign weight[w] = entry[w].state == ST_B ? '1 : entry[w].count;
+    assign owner_lost[w] = entry[w].state == ST_E && entry[w].count == '0;
+    assign weight[w] = entry[w].state == ST_B || owner_lost[w] ? '1 : entry[w].count;
 
     for (genvar i = 0; i < PTRS; i++) begin : g_ptr
       assign live[w][i] = entry[w].count > COUNT_W'(i);
