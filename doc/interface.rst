@@ -350,7 +350,9 @@ two-flop synchronizer, and the block accepts a new request only once the core's
 acknowledge of the previous one has dropped. An access completes (``reg_ack``
 rises) within 10 ``reg_clk`` cycles while the core is out of reset and swept.
 While the core is in reset or sweeping, an access waits and completes after the
-sweep. A write has taken effect in the core when ``reg_ack`` rises.
+sweep, and ``reg_ack`` rises only for an access that the core performed after its
+last reset (see Resets for the edge case). A write has taken effect in the core
+when ``reg_ack`` rises.
 
 Register map
 ------------
@@ -504,10 +506,15 @@ No port takes a transfer while the logic behind it is in reset.
      - advances by one if a round has been issued since the last advance
      - not changed
    * - register handshake
-     - An access still open (``reg_req`` high and ``reg_ack`` not yet raised)
-       is performed after the sweep with the held address and data, even if
-       the core had performed it just before the reset. An access already
-       acknowledged is not repeated.
+     - An access still open when ``core_rst_n`` falls (``reg_req`` high and
+       ``reg_ack`` not yet raised) is performed after the sweep with the held
+       address and data, even if the core had performed it just before the
+       reset, and ``reg_ack`` rises only then. This holds for reads and writes,
+       for a request the core had not yet seen, and for one whose acknowledge
+       was still crossing. An access already acknowledged is not repeated, and
+       the reset clears what it wrote. If ``core_rst_n`` falls within a flop's
+       setup time of the ``reg_clk`` edge that would raise ``reg_ack``, either
+       outcome can occur.
      - ``reg_ack`` goes low and ``reg_req`` is ignored during the reset. An
        access the core has already performed has taken effect. A request the
        core has not yet performed, for example during the sweep, is dropped when

@@ -897,7 +897,11 @@ of a flit. In ``test_mode`` the synchronizer's output takes the pin directly,
 and the two plain flops follow in both modes. Every other flop that needs a
 reset takes it synchronously from the active-high ``rst``, because the scan flops
 have no asynchronous reset. Data-path holding flops go without. The synchronized
-reset is ORed into every clock-gate enable, so gated flops are reset too.
+reset is ORed into every clock-gate enable, so gated flops are reset too. The
+register port also keeps a flag that ``core_rst_n`` sets asynchronously and that
+is released through a two-flop synchronizer of the pin on ``reg_clk``, so that
+the port never takes an acknowledge from before a core reset. These three flops
+are not scan flops, and in ``test_mode`` the pin stands in for the flag.
 
 A core reset alone drops everything in the core: buffers, queues, rounds,
 records, counters and all registers (the enabled-agent mask becomes zero and

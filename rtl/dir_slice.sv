@@ -321,6 +321,8 @@ module dir_slice #(
   reg_port register_port (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .core_rst_n(core_rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),

@@ -1,10 +1,14 @@
 // Register port on reg_clk. A request is accepted into held address and data flops and passed to the
 // core as a level; the core's acknowledge level comes back through a synchronizer and loads the read
 // data. The held flops have no reset, so that a register-port reset cannot change an access that the
-// core has already seen, and a new request waits until the core's acknowledge has dropped.
+// core has already seen, and a new request waits until the core's acknowledge has dropped. An
+// acknowledge that may stem from before a core reset is discarded, so the request stays up and the
+// core performs it again after its sweep.
 module reg_port (
   input  logic reg_clk,
   input  logic reg_rst,
+  input  logic core_rst_n,
+  input  logic test_mode,
   input  logic scan_en,
 
   // register port
@@ -25,8 +29,13 @@ module reg_port (
 );
 
   logic ack_sync;
+  logic core_first_n;
+  logic core_second_n;
+  logic core_reset_flag;
+  logic core_reset_seen;
   logic accept;
   logic done;
+  logic load;
   logic held_clk;
   logic rdata_clk;
 
@@ -36,9 +45,34 @@ module reg_port (
     .q(ack_sync)
   );
 
+  // core reset seen
+  // core_rst_n sets the flag at once, and it clears only once the pin has been seen high and
+  // ack_sync is low, when every acknowledge sample still in the synchronizer was taken after the
+  // internal reset had cleared the level. The core cannot acknowledge again until its sweep ends,
+  // about 30 reg_clk cycles later, so no legal acknowledge meets the flag.
+  always_ff @(posedge reg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_first_n <= 1'b0;
+      core_second_n <= 1'b0;
+      core_reset_flag <= 1'b1;
+    end else begin
+      core_first_n <= 1'b1;
+      core_second_n <= core_first_n;
+      if (core_second_n & ~ack_sync) begin
+        core_reset_flag <= 1'b0;
+      end
+    end
+  end
+
+  // In test mode the pin stands in for the flag, as in the reset synchronizers.
+  assign core_reset_seen = test_mode ? ~core_rst_n : core_reset_flag;
+
   // handshake
+  // Only reg_ack takes the acknowledge, and req_level drops one cycle after it, so that a core
+  // reset falling at the edge cannot raise reg_ack and also keep the request up.
   assign accept = reg_req & ~req_level & ~reg_ack & ~ack_sync & ~reg_rst;
-  assign done = req_level & ack_sync;
+  assign done = req_level & ack_sync & ~reg_ack & ~core_reset_seen;
+  assign load = req_level & ack_sync & ~reg_ack;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
@@ -47,7 +81,7 @@ module reg_port (
     end else begin
       if (accept) begin
         req_level <= 1'b1;
-      end else if (done) begin
+      end else if (reg_ack) begin
         req_level <= 1'b0;
       end
 
@@ -76,7 +110,7 @@ module reg_port (
   // read data
   clock_gate rdata_gate (
     .clk(reg_clk),
-    .enable(done),
+    .enable(load),
     .test_enable(scan_en),
     .gated_clk(rdata_clk)
   );

@@ -35,7 +35,7 @@ reason = "register request level into the core's two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["register_file.ack_level_reg"]
-reason = "core acknowledge level into the register port's two-flop synchronizer"
+reason = "core acknowledge level into the register port's two-flop synchronizer. A core reset can clear the level one to three core cycles after it rose, so the port ignores it while its core reset flag is set. core_rst_n sets the flag at once, and it clears once the pin is seen high and the synchronizer output is low."
 
 [[crossing]]
 scheme = "qualified"
