@@ -26,9 +26,9 @@ module dir_bank_lookup
   logic [WAYS-1:0] valid;
   logic [WAYS-1:0] match;
   logic [WAYS-1:0] busy;
-  logic [WAYS-1:0] owner_lost;
   logic [WAYS-1:0] first_free;
   logic [WAYS-1:0] victim;
+  logic [WAYS-1:0][COUNT_W-1:0] stored_weight;
   logic [WAYS-1:0][COUNT_W-1:0] weight;
 
   // macro 0 holds ways 1 and 0, macro 1 ways 3 and 2
@@ -62,8 +62,11 @@ module dir_bank_lookup
     assign valid[w] = entry[w].state != ST_I;
     assign match[w] = valid[w] && raw[w].tag == tag;
     assign busy[w] = valid[w] && entry[w].busy;
-    assign owner_lost[w] = entry[w].state == ST_E && entry[w].count == '0;
-    assign weight[w] = entry[w].state == ST_B || owner_lost[w] ? '1 : entry[w].count;
+    // The victim weight is taken from the raw entry, and the late pointer-half check only ORs into
+    // it, which keeps the victim choice within LK. A repaired way weighs as a broadcast line, and a
+    // way with a tag-half error is free, so its weight is never used.
+    assign stored_weight[w] = raw[w].state == ST_B || raw[w].state == ST_E && raw[w].count == '0 ? '1 : raw[w].count;
+    assign weight[w] = stored_weight[w] | {COUNT_W{pointer_error[w]}};
 
     for (genvar i = 0; i < PTRS; i++) begin : g_ptr
       assign live[w][i] = entry[w].count > COUNT_W'(i);
