@@ -50,6 +50,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the asynchronous stages, so the reset pins drive the aligned stages as scan data"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["register_port.core_reset_flag_reg"]
+modes = ["func"]
+reason = "core_rst_n sets the register port's core reset flag asynchronously, so that an acknowledge already crossing is not taken. The flag is released on reg_clk only after the pin has passed that port's own two-flop reset synchronizer."
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
