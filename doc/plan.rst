@@ -112,7 +112,8 @@ Entry format
 ============
 
 An entry is 64 bits. Pointers beyond the count are zero, and in state E the owner
-is ``ptr0`` when the count is 1. The sweep value (all zero) is an invalid entry with correct parity.
+is ``ptr0`` when the count is 1. The sweep value (all zero) is an invalid entry
+with correct parity.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +172,9 @@ a round never include the requester, except in a back-invalidation, which
 targets every holder of the victim line. In the tables, R is the requester and X
 another agent. "E by R" is state E with count 1 and ``ptr0`` = R. An E entry
 with count 0 has lost its owner in a parity repair (see Parity errors) and is
-never E by any agent, agent 0 included. A round needs a spare record number in the bank. Where a table
-shows a round and the bank has no spare, the request gets RTY and the entry is
-not changed (the line is not marked busy).
+never E by any agent, agent 0 included. A round needs a spare record number in
+the bank. Where a table shows a round and the bank has no spare, the request gets
+RTY and the entry is not changed (the line is not marked busy).
 
 Hits on a busy line
 -------------------
@@ -381,12 +382,12 @@ follows.
 
 The victim is the way with the fewest targets, counting the pointer count in S, 1
 in E by an agent, and 64 in B and in E with count 0, with the lowest way winning
-a tie. Because no victim is taken
-while any way of the set is busy, one miss evicts at most one line however often
-it is retried. The victim keeps its tag while busy, so requests to it get RTY.
-When the back-invalidation completes, the way is zeroed and free, and the retried
-miss can take it. A back-invalidation of a B victim, or of an E victim with count
-0, is a broadcast round and targets every enabled agent.
+a tie. Because no victim is taken while any way of the set is busy, one miss
+evicts at most one line however often it is retried. The victim keeps its tag
+while busy, so requests to it get RTY. When the back-invalidation completes, the
+way is zeroed and free, and the retried miss can take it. A back-invalidation of
+a B victim, or of an E victim with count 0, is a broadcast round and targets
+every enabled agent.
 
 Rounds and completion
 ---------------------
