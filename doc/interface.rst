@@ -350,9 +350,8 @@ two-flop synchronizer, and the block accepts a new request only once the core's
 acknowledge of the previous one has dropped. An access completes (``reg_ack``
 rises) within 10 ``reg_clk`` cycles while the core is out of reset and swept.
 While the core is in reset or sweeping, an access waits and completes after the
-sweep, and ``reg_ack`` rises only for an access that the core performed after its
-last reset (see Resets for the edge case). A write has taken effect in the core
-when ``reg_ack`` rises.
+sweep, and Resets gives the case of an access that is open when a core reset
+begins. A write has taken effect in the core when ``reg_ack`` rises.
 
 Register map
 ------------
