@@ -35,7 +35,7 @@ reason = "register request level into the core's two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["slice.register_file.ack_level_reg"]
-reason = "core acknowledge level into the register port's two-flop synchronizer"
+reason = "core acknowledge level into the register port's two-flop synchronizer. A core reset can clear the level one to three core cycles after it rose, so the port ignores it while its core reset flag is set. core_rst_n sets the flag at once, and it clears once the pin is seen high and the synchronizer output is low."
 
 [[crossing]]
 scheme = "qualified"
@@ -48,6 +48,13 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the asynchronous stages, so the reset pins drive the aligned stages as scan data"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["slice.register_port.core_reset_flag_reg"]
+modes = ["func"]
+reason = "core_rst_n sets the register port's core reset flag asynchronously, so that an acknowledge already crossing is not taken. The flag is released on reg_clk only after the pin has passed that port's own two-flop reset synchronizer."
 
 [[crossing]]
 scheme = "reset"
