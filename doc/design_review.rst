@@ -482,10 +482,10 @@ The bench runs are named by their ``+test=`` argument.
        bank field into each bank's parity logic, and the path crossed the die
        twice in one cycle (-122.0 ps at placement).
      - serious
-     - Open. Keeping the ``inject_arm`` nets in synthesis was tried in
-       place-d8-02 and place-d8-04, whose placement stage did not end (W25);
-       not committed.
-     - Run place-d8-01 (runs/place-d8-01.rst)
+     - Fixed. Synthesis keeps the ``inject_arm`` nets (flow/synth.tcl), so the
+       decode stays by the register file.
+     - Run place-d8-05, with W23 and W25: -1.4 ps and TNS -3.3 ps at placement,
+       against -122.0 and -11,824 in place-d8-01 (runs/place-d8-01.rst)
    * - W23
      - With four banks a row the record macros took the bank boundary at the
        die's centre line; the eight-bank result crossbar settled 18 um west of

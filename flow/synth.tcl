@@ -87,6 +87,9 @@ hierarchy -check -top $top
 yosys proc
 flatten
 setattr -set register_output 1 t:*dff* %x:+\[Q\] w:* %i
+# The parity-injection arms stay nets of their own. ABC otherwise folds the register file's bank
+# decode into every bank's parity logic, and at eight banks that path crossed the die twice.
+setattr -set keep 1 w:*inject_arm
 synth -top $top -run coarse:fine
 synth -top $top -run fine:check -noabc
 chformal -remove

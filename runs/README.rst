@@ -785,3 +785,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - place-d8-01.rst
+   * - place-d8-05
+     - 8b9ac57 with ``inject_arm`` kept in synthesis (committed next)
+     - dir_slice8 placement
+     - -1.4
+     - -3.3
+     - 
+     - 
+     - 
+     - 70,286 cells (synthesis)
+     - place-d8-01.rst

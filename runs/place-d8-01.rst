@@ -113,6 +113,40 @@ place-d8-02 met. The cause was the scan stitch's loop for a chain ending on a sy
 first stage: the register-clock chain ended on two of them, which it swapped for ever (W25,
 fixed in flow/scan_stitch.tcl). The run was stopped after 19 minutes.
 
+place-d8-05
+-----------
+
+``make BLOCK=dir_slice8 place`` on 8 threads at 8b9ac57's flow and RTL (W23's floorplan and
+W25's scan stitch) with the ``inject_arm`` nets kept in synthesis (W22, committed after it),
+70,286 cells. The placement stages ended normally, and the mirror stage's report at SS with
+ideal clocks read::
+
+    worst slack max -1.41
+    tns max -3.30
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS at SS
+     - TNS
+   * - place-d8-01
+     - none (4b1bd8d)
+     - -122.0 ps
+     - -11,824 ps
+   * - place-d8-03
+     - W23 (4 threads)
+     - -74.1 ps
+     - -4,193 ps
+   * - place-d8-05
+     - W22, W23, W25
+     - -1.4 ps
+     - -3.3 ps
+
+The RTL of this run predates the mend of the register port's core reset and of the parity
+repair of exclusive entries, so the placement of the release build is its own run.
+
 repeat-04
 ---------
 
