@@ -805,29 +805,37 @@ synthesized area, keeping the ratio between 1:1 and 1.25:1.
 RTL freeze and fixed outline
 ----------------------------
 
-The RTL is frozen at commit 5e56e9d, whose last change staged the enabled-agent
+The RTL was frozen at commit 5e56e9d, whose last change staged the enabled-agent
 mask in the result crossbar for timing. From there on the RTL changes only for a
-failing test or a functional fault, each with its reason in the commit.
+failing test or a functional fault, each with its reason in the commit. Two
+functional faults have changed it since: the register port now discards an
+acknowledge that may come from before a core reset (f6e1c49), and the parity
+repair keeps an exclusive entry exclusive with its owner marked lost (86510bc,
+05f67f3).
 
-At the freeze, synthesis gives 8,006 um2 of standard cells and 16,970
-um2 of macros; with the scan flops the placed netlist holds 8,988 um2 of cells.
+At the freeze, synthesis gave 8,006 um2 of standard cells and 16,970
+um2 of macros; with the scan flops the placed netlist held 8,988 um2 of cells.
 At 52% utilization and a height over width near 1.2, rounded to the site and row
 grid, the die is fixed at **205.362 um wide and 246.780 um tall (50,679 um2,
 1.20:1, taller north-south)**. flow/floorplan.tcl now uses this outline as given
 and prints the utilization that a netlist reaches in it.
 
+With both mends and the ``inject_arm`` nets kept, synthesis gives 8,024 um2 of
+standard cells (55,978 cells with the macros), and the floorplan counts 9,006 um2
+with the scan flops, 52.1% of the fixed outline (run rel-m at 0b0797b).
+
 Eight-bank derivative
 ---------------------
 
-``dir_slice8`` is the frozen RTL with ``NUM_BANKS`` at 8 (``rtl/dir_slice8.sv``
+``dir_slice8`` is dir_slice's RTL with ``NUM_BANKS`` at 8 (``rtl/dir_slice8.sv``
 sets the parameter and adds nothing else), the plan of record for bank count. It
 has the same ports, clocks, modes and port budgets as ``dir_slice``, 16
 ``fakeram_256x128`` and 2 ``fakeregfile_64x64``, and every bank field value lies
 in its line range. It must sustain 0.225 lookups per bank and cycle, 1.8 a cycle.
 
-Its synthesis (run synth-02) gives 10,069 um2 of standard cells and 22,474 um2 of
-macros by their Liberty areas. The floorplan counts what placement will hold, the
-scan flops and the macros' LEF outlines: 11,301 um2 of cells and 22,940 um2 of
+Its synthesis (run synth-02, before the two mends) gave 10,069 um2 of standard
+cells and 22,474 um2 of macros by their Liberty areas. The floorplan counts what
+placement will hold, the scan flops and the macros' LEF outlines: 11,301 um2 of cells and 22,940 um2 of
 macros. At 52% utilization the core needs (11,301 + 22,940) / 0.52 = 65,847 um2.
 At a height over width near 1.2, rounded to the site and row grid, the die is
 fixed at **234.468 um wide and 281.340 um tall (65,965 um2, 1.20:1, taller
@@ -835,7 +843,12 @@ north-south)**, and the netlist fills 52.0% of its core. A bank row is four bank
 of two 16.72 um macros. At the narrowest channel of 18 um it needs 205.8 um, so
 the width leaves channels of 25.2 um with the outer macros flush with the die's
 edges. The two bank rows take 168 um of the height and the three strips share
-113 um.
+113 um. With the mends and the ``inject_arm`` nets kept, synthesis gives 10,063
+um2 of standard cells (70,117 cells with the macros, run rel8-a at 0b0797b).
+
+At four banks a row the inner bank boundary at the die's centre line is left to
+the result crossbar, whose paths from all eight banks bind there, and the record
+macros stand on the boundary west of it.
 
 Power and IR drop
 -----------------
