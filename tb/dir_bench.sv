@@ -63,6 +63,7 @@ package dir_bench;
 
   typedef struct {
     longint due;
+    longint issued;
     int round;
     int record;
     int epoch;
@@ -240,6 +241,7 @@ package dir_bench;
     longint stat_rounds;
     longint stat_broadcasts;
     longint stat_acks;
+    longint stat_ack_delay;
     longint stat_back_invalidations;
     longint stat_races;
     longint stat_zero_target;
@@ -321,6 +323,7 @@ package dir_bench;
       stat_rounds = 0;
       stat_broadcasts = 0;
       stat_acks = 0;
+      stat_ack_delay = 0;
       stat_back_invalidations = 0;
       stat_races = 0;
       stat_zero_target = 0;
@@ -630,6 +633,7 @@ package dir_bench;
         if (r.targets[agent]) begin
           ack_t a;
           a.due = now + ack_delay + ((ack_jitter > 0) ? rng.below(ack_jitter + 1) : 0);
+          a.issued = now;
           a.round = id;
           a.record = r.record;
           a.epoch = r.epoch;
@@ -699,6 +703,7 @@ package dir_bench;
       end
       if (in_window()) begin
         stat_acks++;
+        stat_ack_delay += now + 1 - a.issued;
       end
       if (a.epoch != int'(model.epoch) || !rounds.exists(a.round) || a.excess) begin
         model.cnt_stale++;
@@ -1247,14 +1252,15 @@ package dir_bench;
 
     // Workload traffic: up to four lines in every set of every bank, one request per line in flight.
     // The share of requests that need a round and the broadcast share of those rounds are held at
-    // their targets by counting. Wide lines collect readers until they turn broadcast, the others
-    // are read, written and evicted by a few agents.
+    // their targets by counting, and every round is an RDX to a line that other agents hold. Wide
+    // lines collect readers until they turn broadcast, the others are read, written and evicted by
+    // a few agents.
     function logic [TAG_W-1:0] workload_tag(int index);
       return 26'h0a0_0000 + 26'(index * 26'h13_579b);
     endfunction
 
     function bit workload_request(output request_t r);
-      for (int tries = 0; tries < 8; tries++) begin
+      for (int tries = 0; tries < 32; tries++) begin
         int bank;
         int set;
         int index;
@@ -1280,6 +1286,12 @@ package dir_bench;
         shrink = wide ? 2 : 35;
         round = gen_rounds * 1000 < longint'(invalidating_permille) * gen_requests;
         broadcast = 1'b0;
+
+        // a due broadcast round looks further for a line in broadcast mode
+        if (round && e.state != ST_B && tries < 28 &&
+            gen_broadcasts * 1000 < longint'(broadcast_permille) * gen_rounds) begin
+          continue;
+        end
         choice = rng.below(100);
         case (e.state)
           ST_I: begin
@@ -1289,10 +1301,7 @@ package dir_bench;
           end
 
           ST_S: begin
-            if (round && !wide && e.count >= 2 && choice < 50) begin
-              r.op = OP_UPG;
-              r.agent = pick_holder(e);
-            end else if (round && !wide) begin
+            if (round && !wide) begin
               r.op = OP_RDX;
               r.agent = pick_outsider(e);
             end else begin
@@ -1304,7 +1313,7 @@ package dir_bench;
                 r.op = OP_EVN;
                 r.agent = pick_holder(e);
               end else if (e.count == 1 && choice >= 90) begin
-                r.op = OP_UPG;
+                r.op = OP_RDX;
                 r.agent = pick_holder(e);
               end else begin
                 r.op = OP_RDS;
@@ -1315,7 +1324,7 @@ package dir_bench;
 
           ST_E: begin
             if (round) begin
-              r.op = (choice < 50) ? OP_RDS : OP_RDX;
+              r.op = OP_RDX;
               r.agent = pick_outsider(e);
             end else begin
               r.op = (choice < 40) ? OP_EVN : (choice < 70) ? OP_RDS : OP_RDX;
@@ -1335,6 +1344,15 @@ package dir_bench;
           gen_requests++;
           gen_rounds += longint'(round);
           gen_broadcasts += longint'(broadcast);
+
+          // A deficit is never carried far, so that a stretch without a fitting line is not made
+          // up later by a burst of rounds that floods the ack links.
+          if (gen_rounds * 1000 + 8000 < longint'(invalidating_permille) * gen_requests) begin
+            gen_rounds = (longint'(invalidating_permille) * gen_requests - 8000) / 1000;
+          end
+          if (gen_broadcasts * 1000 + 2000 < longint'(broadcast_permille) * gen_rounds) begin
+            gen_broadcasts = (longint'(broadcast_permille) * gen_rounds - 2000) / 1000;
+          end
           return 1'b1;
         end
       end

@@ -1806,7 +1806,8 @@ module dir_slice_tb;
              requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
   endtask
 
-  // Workload: uniform addresses over all banks and sets, four lines a set, agents ack after a fixed delay
+  // Workload: uniform addresses over all banks and sets, four lines a set, every target acks 20 to 60
+  // cycles after its invalidation
   task automatic run_workload(string name, int invalidating_permille, int broadcast_permille, int lines_per_set,
                               int warmup, int window);
     real bank_rate;
@@ -1814,6 +1815,7 @@ module dir_slice_tb;
     real invalidating_share;
     real ack_use;
     real retry_share;
+    real ack_delay_mean;
     realtime window_start_ns;
     realtime window_end_ns;
     sb.strict = 1'b0;
@@ -1822,8 +1824,8 @@ module dir_slice_tb;
     sb.broadcast_permille = broadcast_permille;
     sb.lines_per_set = lines_per_set;
     sb.all_wide = lines_per_set == 1;
-    sb.ack_delay = 100;
-    sb.ack_jitter = 0;
+    sb.ack_delay = 20;
+    sb.ack_jitter = 40;
     consume_max = 0;
     sb.window_start = edge_count + warmup;
     sb.window_end = sb.window_start + window;
@@ -1839,6 +1841,7 @@ module dir_slice_tb;
     invalidating_share = real'(sb.stat_rounds) / real'(sb.stat_lookups + sb.stat_retries);
     ack_use = real'(sb.stat_acks) / (2.0 * real'(window));
     retry_share = real'(sb.stat_retries) / real'(sb.stat_lookups + sb.stat_retries);
+    ack_delay_mean = real'(sb.stat_ack_delay) / real'(sb.stat_acks > 0 ? sb.stat_acks : 1);
     $display("%s: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles", name,
              sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
              window);
@@ -1848,7 +1851,7 @@ module dir_slice_tb;
       $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
       $display("FIGURE workload_ack_link_use %0.4f", ack_use);
       $display("FIGURE workload_retry_share %0.4f", retry_share);
-      $display("FIGURE workload_ack_delay_cycles %0d", sb.ack_delay);
+      $display("FIGURE workload_ack_delay_mean_cycles %0.1f", ack_delay_mean);
       $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
       $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
       if (bank_rate < 0.225) begin
@@ -1861,6 +1864,7 @@ module dir_slice_tb;
       $display("FIGURE broadcast_heavy_lookups_per_bank_cycle %0.4f", bank_rate);
       $display("FIGURE broadcast_heavy_broadcast_round_share %0.4f", broadcast_share);
       $display("FIGURE broadcast_heavy_ack_link_use %0.4f", ack_use);
+      $display("FIGURE broadcast_heavy_ack_delay_mean_cycles %0.1f", ack_delay_mean);
     end
   endtask
 
@@ -2301,6 +2305,9 @@ module dir_slice_tb;
     if (test_name == "random") begin
       rsp_depth = 1 + sb.rng.below(4);
       inv_depth = 2 + sb.rng.below(3);
+    end else if (test_name == "workload" || test_name == "broadcast_heavy") begin
+      rsp_depth = 15;
+      inv_depth = 15;
     end
 
     limit_us = (test_name == "directed") ? 150 : 80;
@@ -2334,7 +2341,7 @@ module dir_slice_tb;
           "arbitration": test_arbitration();
           "random": test_random();
           "reset_traffic": test_reset_traffic();
-          "workload": run_workload("workload", 115, 1000, WAYS, 10000, 8000);
+          "workload": run_workload("workload", 90, 100, WAYS, 4000, 30000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
