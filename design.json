@@ -63,6 +63,7 @@
       "+test=regport",
       "+test=resets",
       "+test=reset_traffic",
+      "+test=reset_regport",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

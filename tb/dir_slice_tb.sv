@@ -159,6 +159,12 @@ module dir_slice_tb;
   bit reg_req_seen;
   bit reg_ack_seen;
   logic [31:0] reg_rdata_seen;
+  realtime reg_ack_rise_ns;
+  realtime release_ns;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns = $realtime;
+  end
 
   function automatic void fail(string text);
     errors++;
@@ -582,12 +588,16 @@ module dir_slice_tb;
     inv_owed = inv_depth;
   endfunction
 
-  // The pin falls a quarter cycle after a falling edge, once that edge's outputs are judged. The
-  // model resets two edges later, with the rounds that the block took until then.
-  task automatic core_reset(int length);
+  // The pin falls a quarter cycle after a falling edge, once that edge's outputs are judged, or at
+  // the given time. The model resets two edges later, with the rounds that the block took until then.
+  task automatic core_reset(int length, realtime fall_ns = -1.0);
     bit header_open;
-    @(negedge core_clk);
-    #(period_ns / 4.0);
+    if (fall_ns < 0.0) begin
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+    end else if (fall_ns > $realtime) begin
+      #(fall_ns - $realtime);
+    end
     core_rst_n = 1'b0;
     traffic_on = 1'b0;
     header_open = mask_due;
@@ -604,6 +614,7 @@ module dir_slice_tb;
     sb.core_reset();
     cycles(length - 2);
     core_rst_n = 1'b1;
+    release_ns = $realtime;
     partner_release();
     sb.model.sweep_done = 1'b1;
   endtask
@@ -2129,6 +2140,91 @@ module dir_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // register access open at a core reset alone
+  // The request rises at a reg_clk edge and core_rst_n falls 20 to 40 ns later, in steps of 1.11 ns
+  // so that the fall meets every phase of the two clocks. The access must be acknowledged only
+  // after the sweep, and then performed with the held values against the reset registers.
+  //--------------------------------------------------------------------------------------------------
+  localparam int REGPORT_PHASES = 19;
+  localparam logic [31:0] HELD_MASK_WORD = 32'h5a00_0001;
+
+  task automatic reset_regport_phase(bit write, realtime delay_ns, inout int open_count, inout int wrong_count);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] mask_word;
+    realtime request_ns;
+    realtime sweep_end_ns;
+    bit open_at_fall;
+    string kind;
+    string problems;
+    kind = write ? "AGENT_MASK_LO write" : "STATUS read";
+    reg_ack_rise_ns = -1.0;
+    open_at_fall = 1'b0;
+    fork
+      reg_access(write, write ? REG_AGENT_MASK_LO : REG_STATUS, HELD_MASK_WORD, data);
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+        #(delay_ns);
+        open_at_fall = !reg_ack;
+        core_reset(6, $realtime);
+      end
+    join
+    cycles(300);
+
+    // the sweep ends 256 cycles after the internal reset, at least four edges after the release
+    sweep_end_ns = release_ns + 260.0 * period_ns;
+    problems = "";
+    if (open_at_fall) begin
+      open_count++;
+      if (reg_ack_rise_ns < sweep_end_ns) begin
+        problems = {problems, $sformatf(", acknowledged %0.1f ns after the request and %0.1f ns before the sweep ends",
+                                        reg_ack_rise_ns - request_ns, sweep_end_ns - reg_ack_rise_ns)};
+      end
+      if (!write && data !== sb.model.reg_value(REG_STATUS)) begin
+        problems = {problems, $sformatf(", returned %h, expected %h", data, sb.model.reg_value(REG_STATUS))};
+      end
+    end else begin
+      // The bench saw the acknowledge only after the model's reset, so the write is undone there.
+      $display("reset_regport: %s acknowledged before the reset %0.2f ns after the request", kind, delay_ns);
+      if (write) begin
+        sb.model.mask[31:0] = '0;
+        sb.model.mask_lo_written = 1'b0;
+      end
+    end
+    reg_read_word(REG_STATUS, status);
+    reg_read_word(REG_AGENT_MASK_LO, mask_word);
+    if (status !== sb.model.reg_value(REG_STATUS) || mask_word !== sb.model.reg_value(REG_AGENT_MASK_LO)) begin
+      problems = {problems, $sformatf(", then STATUS %h and AGENT_MASK_LO %h, expected %h and %h", status, mask_word,
+                                      sb.model.reg_value(REG_STATUS), sb.model.reg_value(REG_AGENT_MASK_LO))};
+    end
+    if (problems != "") begin
+      wrong_count++;
+      fail($sformatf("reset_regport: %s with the core reset %0.2f ns after the request%s", kind, delay_ns,
+                     problems));
+    end
+    bring_up(64'hffff_ffff_ffff_ffff);
+  endtask
+
+  task automatic test_reset_regport();
+    int open_count;
+    int wrong_count;
+    open_count = 0;
+    wrong_count = 0;
+    for (int phase = 0; phase < REGPORT_PHASES; phase++) begin
+      realtime delay_ns;
+      delay_ns = 20.0 + 20.0 * real'(phase) / real'(REGPORT_PHASES - 1);
+      reset_regport_phase(1'b1, delay_ns, open_count, wrong_count);
+      reset_regport_phase(1'b0, delay_ns, open_count, wrong_count);
+    end
+    $display("reset_regport: %0d of %0d accesses open at the core reset, %0d wrong", open_count,
+             2 * REGPORT_PHASES, wrong_count);
+    if (open_count < 24) begin
+      fail($sformatf("reset_regport: only %0d accesses were open at the core reset", open_count));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // register port
   //--------------------------------------------------------------------------------------------------
   task automatic test_regport();
@@ -2273,6 +2369,8 @@ module dir_slice_tb;
     reg_req_seen = 1'b0;
     reg_ack_seen = 1'b0;
     reg_rdata_seen = '0;
+    reg_ack_rise_ns = -1.0;
+    release_ns = 0.0;
     line_counter = 0;
     foreach (fresh_count[b]) begin
       fresh_count[b] = 0;
@@ -2310,7 +2408,7 @@ module dir_slice_tb;
       inv_depth = 15;
     end
 
-    limit_us = (test_name == "directed") ? 150 : 80;
+    limit_us = (test_name == "directed" || test_name == "reset_regport") ? 150 : 80;
     fork
       begin
         #(longint'(limit_us) * 1000);
@@ -2341,6 +2439,7 @@ module dir_slice_tb;
           "arbitration": test_arbitration();
           "random": test_random();
           "reset_traffic": test_reset_traffic();
+          "reset_regport": test_reset_regport();
           "workload": run_workload("workload", 90, 100, WAYS, 4000, 30000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
