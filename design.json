@@ -64,6 +64,7 @@
       "+test=resets",
       "+test=reset_traffic",
       "+test=reset_regport",
+      "+test=parity_exclusive",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

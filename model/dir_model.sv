@@ -104,10 +104,24 @@ package dir_model;
     return m;
   endfunction
 
+  // An E entry with count 0 has lost its owner in a parity repair, so it is never E by any agent.
+  function automatic bit owned_by(entry_t e, int agent);
+    return e.state == ST_E && e.count == 3'd1 && e.ptr[0] == 6'(agent);
+  endfunction
+
+  function automatic bit owner_lost(entry_t e);
+    return e.state == ST_E && e.count == '0;
+  endfunction
+
+  // rounds on these entries go to every enabled agent
+  function automatic bit broadcast_entry(entry_t e);
+    return e.state == ST_B || owner_lost(e);
+  endfunction
+
   function automatic int holder_weight(entry_t e);
     case (e.state)
       ST_S: return int'(e.count);
-      ST_E: return 1;
+      ST_E: return owner_lost(e) ? 64 : 1;
       default: return 64;
     endcase
   endfunction
@@ -123,6 +137,7 @@ package dir_model;
     bit sweep_done;
     int unsigned epoch;
     bit round_since_advance;
+    logic [ADDR_W-1:0] dropped_lines[$];
     bit inject_arm;
     logic [1:0] inject_half;
     logic [2:0] inject_bank;
@@ -147,6 +162,7 @@ package dir_model;
     // resets
     function void core_reset();
       store.delete();
+      dropped_lines.delete();
       mask = '0;
       enable = 1'b0;
       mask_lo_written = 1'b0;
@@ -212,7 +228,7 @@ package dir_model;
       end
       r = e;
       if (errors[1]) begin
-        if (r.state != ST_I) begin
+        if (r.state == ST_S) begin
           r.state = ST_B;
         end
         r.count = '0;
@@ -261,6 +277,9 @@ package dir_model;
         errors = parity_errors(raw);
         ways[w] = repaired(raw);
         fixed[w] = errors != 2'b00;
+        if (commit && errors[0] && raw.state != ST_I) begin
+          dropped_lines.push_back(line_address(bank, set, raw.tag));
+        end
         if (errors != 2'b00 && !found) begin
           found = 1'b1;
           if (commit) begin
@@ -357,8 +376,11 @@ package dir_model;
                   next.count = '0;
                   next.ptr = '0;
                 end
-              end else if (e.state == ST_E && e.ptr[0] == 6'(agent)) begin
+              end else if (owned_by(e, agent)) begin
                 next = make_entry(tag, ST_S, agent);
+              end else if (owner_lost(e)) begin
+                d.action = ACT_ROUND;
+                d.broadcast = 1'b1;
               end else if (e.state == ST_E) begin
                 d.action = ACT_ROUND;
                 d.pointer_targets = pointer_mask(e);
@@ -366,17 +388,17 @@ package dir_model;
             end
 
             OP_RDX, OP_UPG: begin
-              if (op == OP_UPG && (in_ptrs || (e.state == ST_E && e.ptr[0] == 6'(agent)))) begin
+              if (op == OP_UPG && (in_ptrs || owned_by(e, agent))) begin
                 d.grant = GRANT_GU;
               end else begin
                 d.grant = GRANT_GE;
               end
               d.response = grant_response(d.grant);
-              if (e.state == ST_E && e.ptr[0] == 6'(agent)) begin
+              if (owned_by(e, agent)) begin
                 // owner asks again: nothing to change
               end else if (e.state == ST_S && others == '0) begin
                 next = make_entry(tag, ST_E, agent);
-              end else if (e.state == ST_B) begin
+              end else if (broadcast_entry(e)) begin
                 d.action = ACT_ROUND;
                 d.broadcast = 1'b1;
               end else begin
@@ -401,7 +423,7 @@ package dir_model;
                 if (j == 0) begin
                   next = '0;
                 end
-              end else if (e.state == ST_E && e.ptr[0] == 6'(agent)) begin
+              end else if (owned_by(e, agent)) begin
                 next = '0;
               end
             end
@@ -443,7 +465,7 @@ package dir_model;
           d.action = ACT_VICTIM;
           d.way = victim;
           d.round_tag = ways[victim].tag;
-          d.broadcast = ways[victim].state == ST_B;
+          d.broadcast = broadcast_entry(ways[victim]);
           d.pointer_targets = d.broadcast ? '0 : pointer_mask(ways[victim]);
           if (spare) begin
             ways[victim].busy = 1'b1;

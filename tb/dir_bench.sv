@@ -229,6 +229,7 @@ package dir_bench;
     bit race_open[int];
     int set_evicting[int];
     longint bank_round_seen[BANKS];
+    int exclusive_holder[longint];
     int next_txn[64];
     outcome_t outcomes[int];
 
@@ -711,6 +712,13 @@ package dir_bench;
       end
       r = rounds[a.round];
       note($sformatf("ack agent %0d record %0d (%0d of %0d)", a.agent, a.record, r.acks_sent + 1, r.acks_total));
+      begin
+        longint line;
+        line = longint'(line_address(r.bank, r.set, r.tag));
+        if (exclusive_holder.exists(line) && exclusive_holder[line] == a.agent) begin
+          exclusive_holder.delete(line);
+        end
+      end
       r.acks_sent++;
       r.last_ack = now + 1;
       rounds[a.round] = r;
@@ -743,6 +751,7 @@ package dir_bench;
         error($sformatf("response for %s carries line %h", describe(p), f.addr));
       end
       observe(key, cycle);
+      check_single_owner(p, f.kind);
       outcomes[key].done = 1'b1;
       outcomes[key].response = f.kind;
       outcomes[key].answered = cycle;
@@ -787,6 +796,29 @@ package dir_bench;
         line_retrying[longint'(p.req.addr)] = 1'b1;
       end
       retire(key);
+    endfunction
+
+    // Grants are held to one owner from the ports alone: after GE or GU to an agent, no other agent
+    // is granted the line until that agent has acked an invalidation of it or had its eviction
+    // notice answered. A tag-half parity repair drops the line, which the plan accepts.
+    function void check_single_owner(pending_t p, rsp_type_t kind);
+      longint line;
+      line = longint'(p.req.addr);
+      while (model.dropped_lines.size() > 0) begin
+        exclusive_holder.delete(longint'(model.dropped_lines.pop_front()));
+      end
+      if (exclusive_holder.exists(line) && exclusive_holder[line] != p.req.agent &&
+          (kind == RSP_GS || kind == RSP_GE || kind == RSP_GU)) begin
+        error($sformatf("%s granted to agent %0d while agent %0d may hold line %h exclusive", rsp_name(kind),
+                        p.req.agent, exclusive_holder[line], p.req.addr));
+      end
+      if (kind == RSP_GE || kind == RSP_GU) begin
+        exclusive_holder[line] = p.req.agent;
+      end else if (kind == RSP_GS || kind == RSP_EACK) begin
+        if (exclusive_holder.exists(line) && exclusive_holder[line] == p.req.agent) begin
+          exclusive_holder.delete(line);
+        end
+      end
     endfunction
 
     function void decide_on_response(int key, pending_t p, rsp_type_t kind);
@@ -1126,6 +1158,7 @@ package dir_bench;
 
     // core reset: requests and rounds in flight are dropped, queued acks become stale
     function void core_reset();
+      exclusive_holder.delete();
       pending.delete();
       line_open.delete();
       line_waiting.delete();

@@ -1330,6 +1330,99 @@ module dir_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // pointer-half parity error on an exclusive entry
+  // The owner's RDX writes the new E entry with par1 inverted. The repair keeps E with count 0, so
+  // every later RDS, RDX or UPG recalls the line from every enabled agent but the requester first.
+  //--------------------------------------------------------------------------------------------------
+  task automatic exclusive_with_error(int bank, int owner, logic [ADDR_W-1:0] line, string what);
+    int key;
+    reg_write_word(REG_PARITY_LOG, 0);
+    reg_write_word(REG_PARITY_INJECT, 32'(5 | (bank << 4)));
+    request(OP_RDX, owner, line, key);
+    if (outcome(key).response != RSP_GE || outcome(key).round) begin
+      fail($sformatf("%s: the owner's RDX got %s%s", what, rsp_name(outcome(key).response),
+                     outcome(key).round ? " after a round" : ""));
+    end
+    reg_check(REG_PARITY_INJECT, {what, ": injection disarmed"});
+  endtask
+
+  task automatic expect_recall(int key, rsp_type_t response, int requester, string what);
+    outcome_t o;
+    o = outcome(key);
+    if (!o.done || o.response != response || !o.round || !o.broadcast ||
+        o.targets != (sb.model.mask & ~(64'd1 << requester))) begin
+      fail($sformatf("%s: got %s after %0d cycles with %0d targets%s, expected %s after a broadcast round to %0d",
+                     what, rsp_name(o.response), o.latency, popcount(o.targets), o.round ? "" : " and no round",
+                     rsp_name(response), popcount(sb.model.mask & ~(64'd1 << requester))));
+    end
+  endtask
+
+  task automatic expect_parity_log(int bank, logic [ADDR_W-1:0] line, string what);
+    reg_expect(REG_PARITY_LOG, 32'ha000_0000 | (32'(bank) << 10) | (32'(addr_set(line)) << 2), {what, ": log"});
+    reg_check(REG_CNT_PARITY, {what, ": count"});
+  endtask
+
+  task automatic test_parity_exclusive();
+    logic [ADDR_W-1:0] line;
+    int key;
+    sb.strict = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      string what;
+
+      // RDS from another agent
+      what = $sformatf("bank %0d, RDS after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDS, 8, line, key);
+      expect_recall(key, RSP_GS, 8, what);
+      expect_parity_log(bank, line, what);
+      reg_write_word(REG_CNT_PARITY, 0);
+      request(OP_RDX, PROBE, line, key);
+      if (outcome(key).targets != 64'd1 << 8) begin
+        fail($sformatf("%s: the reader is not the only sharer left", what));
+      end
+
+      // RDX from another agent, and UPG from the lost owner
+      what = $sformatf("bank %0d, RDX after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDX, 9, line, key);
+      expect_recall(key, RSP_GE, 9, what);
+      expect_parity_log(bank, line, what);
+      what = $sformatf("bank %0d, UPG after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_UPG, 7, line, key);
+      expect_recall(key, RSP_GE, 7, what);
+
+      // the owner's eviction notice leaves the entry as it is
+      what = $sformatf("bank %0d, EVN after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_EVN, 7, line, key);
+      if (outcome(key).response != RSP_EACK || outcome(key).round) begin
+        fail($sformatf("%s: got %s", what, rsp_name(outcome(key).response)));
+      end
+      request(OP_RDS, 8, line, key);
+      expect_recall(key, RSP_GS, 8, what);
+
+      // the zeroed pointer is not agent 0
+      what = $sformatf("bank %0d, agent 0 after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDS, 0, line, key);
+      expect_recall(key, RSP_GS, 0, what);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 0, line, what);
+      request(OP_RDX, 0, line, key);
+      expect_recall(key, RSP_GE, 0, what);
+      reg_write_word(REG_CNT_PARITY, 0);
+    end
+    reg_write_word(REG_PARITY_LOG, 0);
+    check_counters("parity_exclusive");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // counterexamples of the protocol and pipeline models
   //--------------------------------------------------------------------------------------------------
   localparam int HOLDER = 40;
@@ -2440,6 +2533,7 @@ module dir_slice_tb;
           "random": test_random();
           "reset_traffic": test_reset_traffic();
           "reset_regport": test_reset_regport();
+          "parity_exclusive": test_parity_exclusive();
           "workload": run_workload("workload", 90, 100, WAYS, 4000, 30000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
