@@ -63,6 +63,8 @@
       "+test=regport",
       "+test=resets",
       "+test=reset_traffic",
+      "+test=reset_regport",
+      "+test=parity_exclusive",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

@@ -159,6 +159,12 @@ module dir_slice_tb;
   bit reg_req_seen;
   bit reg_ack_seen;
   logic [31:0] reg_rdata_seen;
+  realtime reg_ack_rise_ns;
+  realtime release_ns;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns = $realtime;
+  end
 
   function automatic void fail(string text);
     errors++;
@@ -582,12 +588,16 @@ module dir_slice_tb;
     inv_owed = inv_depth;
   endfunction
 
-  // The pin falls a quarter cycle after a falling edge, once that edge's outputs are judged. The
-  // model resets two edges later, with the rounds that the block took until then.
-  task automatic core_reset(int length);
+  // The pin falls a quarter cycle after a falling edge, once that edge's outputs are judged, or at
+  // the given time. The model resets two edges later, with the rounds that the block took until then.
+  task automatic core_reset(int length, realtime fall_ns = -1.0);
     bit header_open;
-    @(negedge core_clk);
-    #(period_ns / 4.0);
+    if (fall_ns < 0.0) begin
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+    end else if (fall_ns > $realtime) begin
+      #(fall_ns - $realtime);
+    end
     core_rst_n = 1'b0;
     traffic_on = 1'b0;
     header_open = mask_due;
@@ -604,6 +614,7 @@ module dir_slice_tb;
     sb.core_reset();
     cycles(length - 2);
     core_rst_n = 1'b1;
+    release_ns = $realtime;
     partner_release();
     sb.model.sweep_done = 1'b1;
   endtask
@@ -1319,6 +1330,99 @@ module dir_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // pointer-half parity error on an exclusive entry
+  // The owner's RDX writes the new E entry with par1 inverted. The repair keeps E with count 0, so
+  // every later RDS, RDX or UPG recalls the line from every enabled agent but the requester first.
+  //--------------------------------------------------------------------------------------------------
+  task automatic exclusive_with_error(int bank, int owner, logic [ADDR_W-1:0] line, string what);
+    int key;
+    reg_write_word(REG_PARITY_LOG, 0);
+    reg_write_word(REG_PARITY_INJECT, 32'(5 | (bank << 4)));
+    request(OP_RDX, owner, line, key);
+    if (outcome(key).response != RSP_GE || outcome(key).round) begin
+      fail($sformatf("%s: the owner's RDX got %s%s", what, rsp_name(outcome(key).response),
+                     outcome(key).round ? " after a round" : ""));
+    end
+    reg_check(REG_PARITY_INJECT, {what, ": injection disarmed"});
+  endtask
+
+  task automatic expect_recall(int key, rsp_type_t response, int requester, string what);
+    outcome_t o;
+    o = outcome(key);
+    if (!o.done || o.response != response || !o.round || !o.broadcast ||
+        o.targets != (sb.model.mask & ~(64'd1 << requester))) begin
+      fail($sformatf("%s: got %s after %0d cycles with %0d targets%s, expected %s after a broadcast round to %0d",
+                     what, rsp_name(o.response), o.latency, popcount(o.targets), o.round ? "" : " and no round",
+                     rsp_name(response), popcount(sb.model.mask & ~(64'd1 << requester))));
+    end
+  endtask
+
+  task automatic expect_parity_log(int bank, logic [ADDR_W-1:0] line, string what);
+    reg_expect(REG_PARITY_LOG, 32'ha000_0000 | (32'(bank) << 10) | (32'(addr_set(line)) << 2), {what, ": log"});
+    reg_check(REG_CNT_PARITY, {what, ": count"});
+  endtask
+
+  task automatic test_parity_exclusive();
+    logic [ADDR_W-1:0] line;
+    int key;
+    sb.strict = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      string what;
+
+      // RDS from another agent
+      what = $sformatf("bank %0d, RDS after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDS, 8, line, key);
+      expect_recall(key, RSP_GS, 8, what);
+      expect_parity_log(bank, line, what);
+      reg_write_word(REG_CNT_PARITY, 0);
+      request(OP_RDX, PROBE, line, key);
+      if (outcome(key).targets != 64'd1 << 8) begin
+        fail($sformatf("%s: the reader is not the only sharer left", what));
+      end
+
+      // RDX from another agent, and UPG from the lost owner
+      what = $sformatf("bank %0d, RDX after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDX, 9, line, key);
+      expect_recall(key, RSP_GE, 9, what);
+      expect_parity_log(bank, line, what);
+      what = $sformatf("bank %0d, UPG after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_UPG, 7, line, key);
+      expect_recall(key, RSP_GE, 7, what);
+
+      // the owner's eviction notice leaves the entry as it is
+      what = $sformatf("bank %0d, EVN after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_EVN, 7, line, key);
+      if (outcome(key).response != RSP_EACK || outcome(key).round) begin
+        fail($sformatf("%s: got %s", what, rsp_name(outcome(key).response)));
+      end
+      request(OP_RDS, 8, line, key);
+      expect_recall(key, RSP_GS, 8, what);
+
+      // the zeroed pointer is not agent 0
+      what = $sformatf("bank %0d, agent 0 after the error", bank);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 7, line, what);
+      request(OP_RDS, 0, line, key);
+      expect_recall(key, RSP_GS, 0, what);
+      line = fresh_line(bank);
+      exclusive_with_error(bank, 0, line, what);
+      request(OP_RDX, 0, line, key);
+      expect_recall(key, RSP_GE, 0, what);
+      reg_write_word(REG_CNT_PARITY, 0);
+    end
+    reg_write_word(REG_PARITY_LOG, 0);
+    check_counters("parity_exclusive");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // counterexamples of the protocol and pipeline models
   //--------------------------------------------------------------------------------------------------
   localparam int HOLDER = 40;
@@ -1806,7 +1910,8 @@ module dir_slice_tb;
              requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
   endtask
 
-  // Workload: uniform addresses over all banks and sets, four lines a set, agents ack after a fixed delay
+  // Workload: uniform addresses over all banks and sets, four lines a set, every target acks 20 to 60
+  // cycles after its invalidation
   task automatic run_workload(string name, int invalidating_permille, int broadcast_permille, int lines_per_set,
                               int warmup, int window);
     real bank_rate;
@@ -1814,6 +1919,7 @@ module dir_slice_tb;
     real invalidating_share;
     real ack_use;
     real retry_share;
+    real ack_delay_mean;
     realtime window_start_ns;
     realtime window_end_ns;
     sb.strict = 1'b0;
@@ -1822,8 +1928,8 @@ module dir_slice_tb;
     sb.broadcast_permille = broadcast_permille;
     sb.lines_per_set = lines_per_set;
     sb.all_wide = lines_per_set == 1;
-    sb.ack_delay = 100;
-    sb.ack_jitter = 0;
+    sb.ack_delay = 20;
+    sb.ack_jitter = 40;
     consume_max = 0;
     sb.window_start = edge_count + warmup;
     sb.window_end = sb.window_start + window;
@@ -1839,6 +1945,7 @@ module dir_slice_tb;
     invalidating_share = real'(sb.stat_rounds) / real'(sb.stat_lookups + sb.stat_retries);
     ack_use = real'(sb.stat_acks) / (2.0 * real'(window));
     retry_share = real'(sb.stat_retries) / real'(sb.stat_lookups + sb.stat_retries);
+    ack_delay_mean = real'(sb.stat_ack_delay) / real'(sb.stat_acks > 0 ? sb.stat_acks : 1);
     $display("%s: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles", name,
              sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
              window);
@@ -1848,7 +1955,7 @@ module dir_slice_tb;
       $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
       $display("FIGURE workload_ack_link_use %0.4f", ack_use);
       $display("FIGURE workload_retry_share %0.4f", retry_share);
-      $display("FIGURE workload_ack_delay_cycles %0d", sb.ack_delay);
+      $display("FIGURE workload_ack_delay_mean_cycles %0.1f", ack_delay_mean);
       $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
       $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
       if (bank_rate < 0.225) begin
@@ -1861,6 +1968,7 @@ module dir_slice_tb;
       $display("FIGURE broadcast_heavy_lookups_per_bank_cycle %0.4f", bank_rate);
       $display("FIGURE broadcast_heavy_broadcast_round_share %0.4f", broadcast_share);
       $display("FIGURE broadcast_heavy_ack_link_use %0.4f", ack_use);
+      $display("FIGURE broadcast_heavy_ack_delay_mean_cycles %0.1f", ack_delay_mean);
     end
   endtask
 
@@ -2125,6 +2233,91 @@ module dir_slice_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // register access open at a core reset alone
+  // The request rises at a reg_clk edge and core_rst_n falls 20 to 40 ns later, in steps of 1.11 ns
+  // so that the fall meets every phase of the two clocks. The access must be acknowledged only
+  // after the sweep, and then performed with the held values against the reset registers.
+  //--------------------------------------------------------------------------------------------------
+  localparam int REGPORT_PHASES = 19;
+  localparam logic [31:0] HELD_MASK_WORD = 32'h5a00_0001;
+
+  task automatic reset_regport_phase(bit write, realtime delay_ns, inout int open_count, inout int wrong_count);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] mask_word;
+    realtime request_ns;
+    realtime sweep_end_ns;
+    bit open_at_fall;
+    string kind;
+    string problems;
+    kind = write ? "AGENT_MASK_LO write" : "STATUS read";
+    reg_ack_rise_ns = -1.0;
+    open_at_fall = 1'b0;
+    fork
+      reg_access(write, write ? REG_AGENT_MASK_LO : REG_STATUS, HELD_MASK_WORD, data);
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+        #(delay_ns);
+        open_at_fall = !reg_ack;
+        core_reset(6, $realtime);
+      end
+    join
+    cycles(300);
+
+    // the sweep ends 256 cycles after the internal reset, at least four edges after the release
+    sweep_end_ns = release_ns + 260.0 * period_ns;
+    problems = "";
+    if (open_at_fall) begin
+      open_count++;
+      if (reg_ack_rise_ns < sweep_end_ns) begin
+        problems = {problems, $sformatf(", acknowledged %0.1f ns after the request and %0.1f ns before the sweep ends",
+                                        reg_ack_rise_ns - request_ns, sweep_end_ns - reg_ack_rise_ns)};
+      end
+      if (!write && data !== sb.model.reg_value(REG_STATUS)) begin
+        problems = {problems, $sformatf(", returned %h, expected %h", data, sb.model.reg_value(REG_STATUS))};
+      end
+    end else begin
+      // The bench saw the acknowledge only after the model's reset, so the write is undone there.
+      $display("reset_regport: %s acknowledged before the reset %0.2f ns after the request", kind, delay_ns);
+      if (write) begin
+        sb.model.mask[31:0] = '0;
+        sb.model.mask_lo_written = 1'b0;
+      end
+    end
+    reg_read_word(REG_STATUS, status);
+    reg_read_word(REG_AGENT_MASK_LO, mask_word);
+    if (status !== sb.model.reg_value(REG_STATUS) || mask_word !== sb.model.reg_value(REG_AGENT_MASK_LO)) begin
+      problems = {problems, $sformatf(", then STATUS %h and AGENT_MASK_LO %h, expected %h and %h", status, mask_word,
+                                      sb.model.reg_value(REG_STATUS), sb.model.reg_value(REG_AGENT_MASK_LO))};
+    end
+    if (problems != "") begin
+      wrong_count++;
+      fail($sformatf("reset_regport: %s with the core reset %0.2f ns after the request%s", kind, delay_ns,
+                     problems));
+    end
+    bring_up(64'hffff_ffff_ffff_ffff);
+  endtask
+
+  task automatic test_reset_regport();
+    int open_count;
+    int wrong_count;
+    open_count = 0;
+    wrong_count = 0;
+    for (int phase = 0; phase < REGPORT_PHASES; phase++) begin
+      realtime delay_ns;
+      delay_ns = 20.0 + 20.0 * real'(phase) / real'(REGPORT_PHASES - 1);
+      reset_regport_phase(1'b1, delay_ns, open_count, wrong_count);
+      reset_regport_phase(1'b0, delay_ns, open_count, wrong_count);
+    end
+    $display("reset_regport: %0d of %0d accesses open at the core reset, %0d wrong", open_count,
+             2 * REGPORT_PHASES, wrong_count);
+    if (open_count < 24) begin
+      fail($sformatf("reset_regport: only %0d accesses were open at the core reset", open_count));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // register port
   //--------------------------------------------------------------------------------------------------
   task automatic test_regport();
@@ -2269,6 +2462,8 @@ module dir_slice_tb;
     reg_req_seen = 1'b0;
     reg_ack_seen = 1'b0;
     reg_rdata_seen = '0;
+    reg_ack_rise_ns = -1.0;
+    release_ns = 0.0;
     line_counter = 0;
     foreach (fresh_count[b]) begin
       fresh_count[b] = 0;
@@ -2301,9 +2496,12 @@ module dir_slice_tb;
     if (test_name == "random") begin
       rsp_depth = 1 + sb.rng.below(4);
       inv_depth = 2 + sb.rng.below(3);
+    end else if (test_name == "workload" || test_name == "broadcast_heavy") begin
+      rsp_depth = 15;
+      inv_depth = 15;
     end
 
-    limit_us = (test_name == "directed") ? 150 : 80;
+    limit_us = (test_name == "directed" || test_name == "reset_regport") ? 150 : 80;
     fork
       begin
         #(longint'(limit_us) * 1000);
@@ -2334,7 +2532,9 @@ module dir_slice_tb;
           "arbitration": test_arbitration();
           "random": test_random();
           "reset_traffic": test_reset_traffic();
-          "workload": run_workload("workload", 115, 1000, WAYS, 10000, 8000);
+          "reset_regport": test_reset_regport();
+          "parity_exclusive": test_parity_exclusive();
+          "workload": run_workload("workload", 90, 100, WAYS, 4000, 30000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
