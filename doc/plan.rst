@@ -715,28 +715,84 @@ Sizes and margins
 Throughput
 ----------
 
-The requirement is 0.225 lookups per bank per cycle (1.35 at six banks) on
-uniformly spread addresses that fit the directory (at most four lines per set),
-with at most one lookup in eight needing invalidation, while two are offered per
-cycle.
+The requirement is 0.225 lookups per bank per cycle (1.35 a cycle at six banks,
+1.8 at eight) on uniformly spread addresses that fit the directory (at most four
+lines per set), with at most one lookup in eight needing invalidation, while two
+are offered per cycle. A sustained lookup is a request answered with GS, GE, GU
+or EACK. RTY answers are not counted.
 
 * Response links. Each request gets one response, so two links carry at most 2
-  lookups a cycle, retries included.
-* Acks. At 1.35 lookups a cycle with one in eight invalidating there are 0.169
-  rounds a cycle. The two ack links absorb 2 acks a cycle, so a round may average
-  at most 2 / 0.169 = 11.9 acks.
-* Records. Each bank keeps one spare, so 6 of the 64 records are always out of
-  use and 58 remain for open rounds. At 0.169 rounds a cycle a round may then
-  last at most 58 / 0.169 = 344 cycles on average (about 405 ns), from the
-  spare's take at DC to the delivery of its completion. About ten of those cycles
-  are the block's own (DC to XR, the output flop, two ack flops, the counter
-  update, the registered completion select, the record read and the delivery),
-  which leaves the agents a mean ack delay of about 330 cycles.
+  responses a cycle, retries included.
+* Acks. With one lookup in eight invalidating, the required rate gives the rounds
+  a cycle in the table below. The two ack links absorb 2 acks a cycle, so a round
+  may average at most 2 acks divided by the rounds a cycle.
+* Records. Each bank keeps one spare, so one record per bank is always out of use
+  and the rest remain for open rounds. Divided by the rounds a cycle, they give
+  the longest mean lifetime of a round, from the spare's take at DC to the
+  delivery of its completion. About ten of those cycles are the block's own (DC
+  to XR, the output flop, two ack flops, the counter update, the registered
+  completion select, the record read and the delivery), and the rest is left for
+  the agents' mean ack delay.
 * Broadcast share. A broadcast round costs up to 63 acks. With pointer rounds of
-  about two acks, the ack budget holds while (11.9 - 2) / (63 - 2), about one
-  round in six, is broadcast. Above that the ack links, not the response links,
+  about two acks, the ack budget holds while (acks per round - 2) / (63 - 2) of
+  the rounds are broadcast. Above that the ack links, not the response links,
   set the rate. The bench states its broadcast share and ack delay and reports the
   ack-link use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Budget
+     - six banks
+     - eight banks
+   * - lookups a cycle
+     - 1.35
+     - 1.8
+   * - rounds a cycle
+     - 0.169
+     - 0.225
+   * - mean acks per round
+     - 2 / 0.169 = 11.9
+     - 2 / 0.225 = 8.9
+   * - records for open rounds
+     - 64 - 6 = 58
+     - 64 - 8 = 56
+   * - mean round lifetime
+     - 58 / 0.169 = 344 cycles (405 ns)
+     - 56 / 0.225 = 249 cycles (293 ns)
+   * - mean ack delay left to the agents
+     - about 330 cycles
+     - about 239 cycles
+   * - broadcast share the acks carry
+     - 9.9 / 61, about one round in six
+     - 6.9 / 61, about one round in nine
+
+At eight banks a third more rounds a cycle share the same 64 records and two ack
+links, so each budget is about three quarters of its six-bank value.
+
+The bench's workload run enables all 64 agents, keeps four lines in every set of
+every bank and offers a request on each link every cycle. About 9% of the
+requests are RDX to lines that other agents hold, about one round in ten is a
+63-target broadcast, and every target acks 20 to 60 cycles after its
+invalidation. Run bench-h3-8 on commit e6ecbeb measured dir_slice8 at 0.2321
+sustained lookups per bank and cycle (1.857 a cycle), with 8.7% of the rounds
+broadcast, an ack-link use of 0.565, a mean ack delay of 43.2 cycles and 0.04% of
+the responses RTY. Run bench-h3-6 on the same commit measured dir_slice at 0.287
+(1.72 a cycle) with 9.1% of the rounds broadcast. A probed copy of the bench (run
+probe-h3-01) saw a mean of 9.3 open records and a mean round lifetime of 56
+cycles at eight banks, and the table never held 56 open records. The few RTYs
+left go to requests that need a round in the cycles between their bank's take of
+a spare and the arrival of the next one.
+
+The budgets are means. A broadcast round puts its 63 acks on the links within
+the spread of the agents' ack delay, and the acks of later rounds wait behind
+them, so a workload that bunches its broadcast rounds fills the table long
+before the mean lifetime is reached. When the bench's generator was let carry a
+shortfall of rounds and make it up in bursts (run probe-h3-02, 11.4% of the
+rounds broadcast), the mean ack delay rose to 211 cycles, the table held 56 or
+more open records in 20% of the cycles, and dir_slice8 fell to 0.2175 with 6.2%
+of the responses RTY, every one for a round in a bank without a spare.
 
 Bank service rate
 -----------------
@@ -746,6 +802,8 @@ lookups a cycle put 0.33 requests on each of the six banks, and one in eight of
 them adds a completion, so a bank is offered about 0.33 + 0.04 = 0.37 ops a
 cycle. The required 0.225 lookups and their completions need 0.225 + 0.03 = 0.25
 ops a cycle, which leaves a margin of about 2 for retries and for set hazards.
+At eight banks a bank is offered 0.25 + 0.03 = 0.28 ops a cycle and needs
+0.225 + 0.03 = 0.25, so the margin is the same.
 On uniformly spread addresses the set hazards stall about one issue in a hundred
 (two recent ops over 256 sets).
 

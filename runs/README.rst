@@ -765,3 +765,45 @@ DRC are given only where the run reached that stage.
      - dir_slice 8,006.0, dir_slice8 10,069.0 (synthesis)
      - lock passes (2 of 2 files); size passes for both: 55,732 and 70,163 synthesized cells
        against at most 75,000 (the size check counts no macros; Yosys counts 70,181 and 55,746 with the 18 and 14 macros)
+   * - bench-h3-8
+     - e6ecbeb
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` on the bench workload
+       with 20 to 60 cycles of ack delay
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-h3.rst: 14 of 14 passed, 0.2321 lookups per bank and cycle, 0.04% RTY
+   * - bench-h3-6
+     - e6ecbeb
+     - the same for dir_slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-h3.rst: 14 of 14 passed, 0.287 lookups per bank and cycle
+   * - probe-h3-01
+     - e6ecbeb
+     - scratch copy of the bench reading record occupancy, spares and RTY causes at eight and six
+       banks; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-h3.rst: mean 9.3 open records, mean round lifetime 56 cycles
+   * - probe-h3-02
+     - e6ecbeb
+     - probe-h3-01 with the generator's limit on a shortfall of rounds removed; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-h3.rst: 0.2175, 6.2% RTY, table full in 17% of the cycles
