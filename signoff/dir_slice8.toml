@@ -130,6 +130,14 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/w5_epoch_every_reset.patch"
 fails = "bench:run/test=reset_traffic"
 
+[[fault]]
+patch = "tests/faults/x1_ack_across_core_reset.patch"
+fails = "bench:run/test=reset_regport"
+
+[[fault]]
+patch = "tests/faults/x2_exclusive_repair_to_broadcast.patch"
+fails = "bench:run/test=parity_exclusive"
+
 # Hand-off views, committed in handoff/ and rebuilt from the signed-off block by make handoff
 [[rebuilt]]
 committed = "handoff/dir_slice8/*.lef"
