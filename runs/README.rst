@@ -837,3 +837,43 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - bench-h3.rst: 0.2175, 6.2% RTY, table full in 17% of the cycles
+   * - bench-old-01
+     - 3d6f3e9 with rtl/ of 8b9ac57 (scratch worktree)
+     - ``--only lock,design,bench`` for both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 of 16 in each block: reset_regport and parity_exclusive fail (fault-tests-01.rst)
+   * - bench-new-01
+     - 3d6f3e9
+     - the same on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 in each block (fault-tests-01.rst)
+   * - mutants-03
+     - 3d6f3e9
+     - ``--only lock,design,bench,coverage,mutants`` for dir_slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26 of 30 mutants (86.7%), 20 of 20 control, lines 100%, branches 99.4% (fault-tests-01.rst)
+   * - faults-01
+     - ec03a08
+     - ``--only lock,design,bench,faults`` for dir_slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 11: x1 and x2 caught, r1_record_budget not caught by the workload run (fault-tests-01.rst)

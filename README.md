@@ -137,12 +137,19 @@ other ways than rel-g's, rel-i's and rel-k's; tools of other versions.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 5e56e9d and has not changed since. The outline is fixed at 205.362
-um wide and 246.780 um tall (50,679 um2, 1.20:1, taller north-south), from 52% utilization of
-the frozen RTL's synthesized area. flow/floorplan.tcl uses it as given, and the limits hold the
-die area to it as a goal. A scratch sweep of core resets with traffic in flight found the bench's
-model one epoch behind the design in 2 of 84 resets. The design follows the epoch rule, so the
-bench was fixed and the RTL left as frozen (doc/design_review.rst, row W13).
+The RTL was frozen at commit 5e56e9d. It has changed since for two functional faults only. The
+register port discards an acknowledge that may come from before a core reset, so an access
+still open at a core reset alone is performed after the sweep (f6e1c49). The pointer-half
+parity repair keeps an exclusive entry E with count 0, so that no reader is granted the line
+before a broadcast round has recalled it (86510bc, 05f67f3). The bench's `+test=reset_regport`
+and `+test=parity_exclusive` fail on the RTL before the mends and pass after them, and the fault
+patches x1 and x2 put each fault back for sign-off's faults check (runs/fault-tests-01.rst).
+The outline is unchanged: 205.362 um wide and 246.780 um tall (50,679 um2, 1.20:1, taller
+north-south), from 52% utilization of the frozen RTL's synthesized area. flow/floorplan.tcl
+uses it as given, and the limits hold the die area to it as a goal. A scratch sweep of core
+resets with traffic in flight found the bench's model one epoch behind the design in 2 of 84
+resets. The design follows the epoch rule, so the bench was fixed and the RTL left as it was
+(doc/design_review.rst, row W13).
 
 ## Layout
 
