@@ -206,9 +206,6 @@ package dir_bench;
     request_t retry_queue[$];
     longint retry_due[$];
     bit line_retrying[longint];
-    longint gen_requests;
-    longint gen_rounds;
-    longint gen_broadcasts;
     request_t urgent[$];
 
     // bookkeeping
@@ -279,9 +276,6 @@ package dir_bench;
       lines_per_set = WAYS;
       all_wide = 1'b0;
       retry_delay = 40;
-      gen_requests = 0;
-      gen_rounds = 0;
-      gen_broadcasts = 0;
       next_round = 0;
       foreach (bank_round_seen[b]) begin
         bank_round_seen[b] = 0;
@@ -1284,8 +1278,8 @@ package dir_bench;
     endfunction
 
     // Workload traffic: up to four lines in every set of every bank, one request per line in flight.
-    // The share of requests that need a round and the broadcast share of those rounds are held at
-    // their targets by counting, and every round is an RDX to a line that other agents hold. Wide
+    // Each new request is drawn on its own as a round with the invalidating share, and a round as a
+    // broadcast with the broadcast share. A round is an RDX to a line that other agents hold. Wide
     // lines collect readers until they turn broadcast, the others are read, written and evicted by
     // a few agents.
     function logic [TAG_W-1:0] workload_tag(int index);
@@ -1293,6 +1287,10 @@ package dir_bench;
     endfunction
 
     function bit workload_request(output request_t r);
+      bit round;
+      bit broadcast;
+      round = rng.permille(invalidating_permille);
+      broadcast = round && rng.permille(broadcast_permille);
       for (int tries = 0; tries < 32; tries++) begin
         int bank;
         int set;
@@ -1303,8 +1301,7 @@ package dir_bench;
         logic [TAG_W-1:0] tag;
         entry_t e;
         bit wide;
-        bit round;
-        bit broadcast;
+        bit fits;
         bank = rng.below(BANKS);
         set = rng.below(SETS);
         index = rng.below(lines_per_set);
@@ -1317,12 +1314,11 @@ package dir_bench;
         wide = all_wide || index == WAYS - 1;
         grow = wide ? 97 : 40;
         shrink = wide ? 2 : 35;
-        round = gen_rounds * 1000 < longint'(invalidating_permille) * gen_requests;
-        broadcast = 1'b0;
 
-        // a due broadcast round looks further for a line in broadcast mode
-        if (round && e.state != ST_B && tries < 28 &&
-            gen_broadcasts * 1000 < longint'(broadcast_permille) * gen_rounds) begin
+        // A round looks a few lines further for one that fits its kind. Past that it takes the line
+        // as found, and a shortfall is never made up later.
+        fits = broadcast ? e.state == ST_B : e.state == ST_E || (e.state == ST_S && !wide);
+        if (round && !fits && tries < 28) begin
           continue;
         end
         choice = rng.below(100);
@@ -1330,28 +1326,24 @@ package dir_bench;
           ST_I: begin
             r.op = (wide || choice < 70) ? OP_RDS : OP_RDX;
             r.agent = rng.below(64);
-            round = 1'b0;
           end
 
           ST_S: begin
             if (round && !wide) begin
               r.op = OP_RDX;
               r.agent = pick_outsider(e);
+            end else if (choice < grow) begin
+              r.op = OP_RDS;
+              r.agent = pick_outsider(e);
+            end else if (choice < grow + shrink) begin
+              r.op = OP_EVN;
+              r.agent = pick_holder(e);
+            end else if (e.count == 1 && choice >= 90) begin
+              r.op = OP_RDX;
+              r.agent = pick_holder(e);
             end else begin
-              round = 1'b0;
-              if (choice < grow) begin
-                r.op = OP_RDS;
-                r.agent = pick_outsider(e);
-              end else if (choice < grow + shrink) begin
-                r.op = OP_EVN;
-                r.agent = pick_holder(e);
-              end else if (e.count == 1 && choice >= 90) begin
-                r.op = OP_RDX;
-                r.agent = pick_holder(e);
-              end else begin
-                r.op = OP_RDS;
-                r.agent = pick_holder(e);
-              end
+              r.op = OP_RDS;
+              r.agent = pick_holder(e);
             end
           end
 
@@ -1366,26 +1358,12 @@ package dir_bench;
           end
 
           default: begin
-            round = round && gen_broadcasts * 1000 < longint'(broadcast_permille) * gen_rounds;
-            broadcast = round;
             r.op = round ? OP_RDX : (choice < 60) ? OP_RDS : OP_EVN;
             r.agent = rng.below(64);
           end
         endcase
         r.txn = alloc_txn(r.agent);
         if (r.txn >= 0) begin
-          gen_requests++;
-          gen_rounds += longint'(round);
-          gen_broadcasts += longint'(broadcast);
-
-          // A deficit is never carried far, so that a stretch without a fitting line is not made
-          // up later by a burst of rounds that floods the ack links.
-          if (gen_rounds * 1000 + 8000 < longint'(invalidating_permille) * gen_requests) begin
-            gen_rounds = (longint'(invalidating_permille) * gen_requests - 8000) / 1000;
-          end
-          if (gen_broadcasts * 1000 + 2000 < longint'(broadcast_permille) * gen_rounds) begin
-            gen_broadcasts = (longint'(broadcast_permille) * gen_rounds - 2000) / 1000;
-          end
           return 1'b1;
         end
       end
