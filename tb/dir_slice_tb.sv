@@ -2534,7 +2534,10 @@ module dir_slice_tb;
           "reset_traffic": test_reset_traffic();
           "reset_regport": test_reset_regport();
           "parity_exclusive": test_parity_exclusive();
-          "workload": run_workload("workload", 90, 100, WAYS, 4000, 30000);
+          // A line turns B only after six readers, so broadcast lines are scarce for the first
+          // third of the window after the cold start. Rounds are drawn broadcast at 17% to bring
+          // the window's broadcast share to about 10% at eight banks.
+          "workload": run_workload("workload", 90, 170, WAYS, 4000, 30000);
           "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
