@@ -837,3 +837,69 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - bench-h3.rst: 0.2175, 6.2% RTY, table full in 17% of the cycles
+   * - bench-t4-01-d8
+     - 322f689
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` with rounds and
+       broadcasts drawn per request, broadcasts at 10%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: 16 of 16 passed, 0.2305 lookups per bank and cycle, 5.7% broadcast rounds
+   * - bench-t4-02
+     - 322f689
+     - scratch copy of the bench counting B lines, broadcast draws of 10 to 20% and searches of
+       28 to 1,024 lines, both blocks; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: no B lines at the window's start, 17% gives about 10% of the rounds
+   * - bench-t4-03-d8
+     - e90e9c9
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` with broadcasts drawn
+       at 17%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: 16 of 16 passed, 0.2305 lookups per bank and cycle, 10.0% broadcast
+       rounds, 0.59% RTY
+   * - bench-t4-03-d6
+     - e90e9c9
+     - the same for dir_slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: 16 of 16 passed, 0.2849 lookups per bank and cycle, 11.4% broadcast rounds
+   * - bench-t4-04
+     - e90e9c9
+     - the workload test of bench-t4-03's simulators at seeds 2 to 9 (dir_slice8) and 2 and 3
+       (dir_slice)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: dir_slice8 0.2285 to 0.2308, dir_slice 0.2830 and 0.2842
+   * - bench-t4-05
+     - e90e9c9
+     - scratch builds with the review fault R1 (16 free records), workload test at seed 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-t4.rst: dir_slice8 fails at 0.2193, dir_slice passes at 0.2730 (0.2849 with the
+       old generator)
