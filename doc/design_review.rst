@@ -30,7 +30,9 @@ The bench runs are named by their ``+test=`` argument.
        run states its broadcast share and ack delay and reports ack-link use.
      - ``+test=workload`` (sustained rate, broadcast share, ack-link use),
        ``+test=broadcast_heavy`` records the lower rate as a measured limit; the fault
-       ``r1_record_budget`` puts the finding back and fails it
+       ``r1_record_budget`` (16 free records) puts the finding back and fails the
+       workload run of dir_slice8 and the directed run of dir_slice, whose workload
+       run still makes its rate on 16 records
    * - R2
      - A miss to a full set takes a victim and is retried while the
        back-invalidation is open. The set still looks full, so the retry evicts a

@@ -94,9 +94,11 @@ names = ["req0_flit[53]", "req0_flit[54]", "req0_flit[55]", "req0_flit[56]", "re
 reason = "bits 63 to 53 of a request flit are reserved; the partner sends 0 and the block ignores them"
 
 # Design review faults, each put back into a copy of the RTL
+# At six banks the workload run still makes its rate on 16 free records, so the directed run
+# catches this one, at the first retry that no missing record explains.
 [[fault]]
 patch = "tests/faults/r1_record_budget.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=directed"
 
 [[fault]]
 patch = "tests/faults/r2_victim_while_busy.patch"
