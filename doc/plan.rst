@@ -800,27 +800,26 @@ At eight banks a third more rounds a cycle share the same 64 records and two ack
 links, so each budget is about three quarters of its six-bank value.
 
 The bench's workload run enables all 64 agents, keeps four lines in every set of
-every bank and offers a request on each link every cycle. About 9% of the
-requests are RDX to lines that other agents hold, about one round in ten is a
-63-target broadcast, and every target acks 20 to 60 cycles after its
-invalidation. Run bench-h3-8 on commit e6ecbeb measured dir_slice8 at 0.2321
-sustained lookups per bank and cycle (1.857 a cycle), with 8.7% of the rounds
-broadcast, an ack-link use of 0.565, a mean ack delay of 43.2 cycles and 0.04% of
-the responses RTY. Run bench-h3-6 on the same commit measured dir_slice at 0.287
-(1.72 a cycle) with 9.1% of the rounds broadcast. A probed copy of the bench (run
-probe-h3-01) saw a mean of 9.3 open records and a mean round lifetime of 56
-cycles at eight banks, and the table never held 56 open records. The few RTYs
-left go to requests that need a round in the cycles between their bank's take of
-a spare and the arrival of the next one.
+every bank and offers a request on each link every cycle. Each request is drawn
+on its own. About 9% of them are RDX to lines that other agents hold, each round
+is drawn as a 63-target broadcast often enough that about one round in ten of the
+window is one, and every target acks 20 to 60 cycles after its invalidation. Run
+bench-t4-03-d8 at e90e9c9 measured dir_slice8 at 0.2305 sustained lookups per bank
+and cycle, with 10.0% of the rounds broadcast, an ack-link use of 0.617, a mean
+ack delay of 148 cycles and 0.59% of the responses RTY. Seeds 2 to 9 gave 0.2285
+to 0.2308 (run bench-t4-04), so the lowest margin is 1.6%. Run bench-t4-03-d6
+measured dir_slice at 0.2849 with 11.4% of the rounds broadcast.
 
-The budgets are means. A broadcast round puts its 63 acks on the links within
-the spread of the agents' ack delay, and the acks of later rounds wait behind
-them, so a workload that bunches its broadcast rounds fills the table long
-before the mean lifetime is reached. When the bench's generator was let carry a
-shortfall of rounds and make it up in bursts (run probe-h3-02, 11.4% of the
-rounds broadcast), the mean ack delay rose to 211 cycles, the table held 56 or
-more open records in 20% of the cycles, and dir_slice8 fell to 0.2175 with 6.2%
-of the responses RTY, every one for a round in a bank without a spare.
+The budgets are means, and the eight-bank rate holds only while the broadcast
+share stays near its budget. A broadcast round puts its 63 acks on the links
+within the spread of the agents' ack delay, and the acks of later rounds wait
+behind them, so the records of every round live longer. In a sweep of the
+broadcast share on dir_slice8 (run bench-t4-02), the rate stayed at 0.228 to
+0.231 up to 11.8% of the rounds broadcast, and fell to 0.2248 at 13.3% (2.9% RTY)
+and 0.2176 at 14.2% (5.9% RTY). A probed copy of the bench whose generator made
+up shortfalls of rounds in bursts (run probe-h3-02, 11.4% broadcast) fell to
+0.2175. Every RTY there went to a request that needed a round in a bank without
+a spare record, and the table held 56 or more open records in 20% of the cycles.
 
 Bank service rate
 -----------------
