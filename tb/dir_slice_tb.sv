@@ -1362,6 +1362,79 @@ module dir_slice_tb;
     reg_check(REG_CNT_PARITY, {what, ": count"});
   endtask
 
+  //--------------------------------------------------------------------------------------------------
+  // repaired entry written back as it is
+  // A pointer-half error in every way of a set, on S entries of one to three sharers and on E
+  // entries, with the tag-half parity bit of the damaged entry alternating over banks and ways. The
+  // op that finds the error keeps the entry, so the write-back carries the repair's own par0, and
+  // the next op to the line must find the entry clean.
+  //--------------------------------------------------------------------------------------------------
+  localparam int REPAIR_SET = 220;
+
+  function automatic logic [TAG_W-1:0] tag_of_parity(logic [TAG_W-1:0] tag, state_t state, int count, bit parity);
+    if (^{3'(count), 1'b0, state, tag} != parity) begin
+      tag[0] = ~tag[0];
+    end
+    return tag;
+  endfunction
+
+  task automatic repaired_write_back(int bank);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int exclusive = 0; exclusive < 2; exclusive++) begin
+        logic [ADDR_W-1:0] line;
+        logic [TAG_W-1:0] tag;
+        int set;
+        int sharers;
+        bit tag_parity;
+        int key;
+        string what;
+        set = REPAIR_SET + exclusive;
+        sharers = exclusive ? 1 : 1 + (bank + w) % 3;
+        tag_parity = 1'((bank + w + exclusive) % 2);
+        tag = tag_of_parity(26'h300_0000 + 26'(w << 8) + 26'(bank << 4), exclusive ? ST_E : ST_S, sharers,
+                            tag_parity);
+        line = line_address(bank, set, tag);
+        what = $sformatf("bank %0d, way %0d, %s entry of tag-half parity %0d", bank, w, exclusive ? "E" : "S",
+                         tag_parity);
+
+        if (exclusive) begin
+          // the owner's EVN finds the error and leaves E with count 0
+          exclusive_with_error(bank, 11, line, what);
+          request(OP_EVN, 11, line, key);
+          if (outcome(key).response != RSP_EACK || outcome(key).round) begin
+            fail($sformatf("%s: the owner's EVN got %s", what, rsp_name(outcome(key).response)));
+          end
+          request(OP_RDS, 21, line, key);
+          expect_recall(key, RSP_GS, 21, what);
+        end else begin
+          // a reader finds the error, and the entry is B when the next reader comes
+          for (int i = 0; i < sharers - 1; i++) begin
+            request(OP_RDS, 11 + i, line, key);
+          end
+          reg_write_word(REG_PARITY_LOG, 0);
+          reg_write_word(REG_PARITY_INJECT, 32'(5 | (bank << 4)));
+          request(OP_RDS, 10 + sharers, line, key);
+          for (int reader = 20; reader <= 21; reader++) begin
+            request(OP_RDS, reader, line, key);
+            if (outcome(key).response != RSP_GS || outcome(key).round) begin
+              fail($sformatf("%s: RDS from agent %0d got %s%s", what, reader, rsp_name(outcome(key).response),
+                             outcome(key).round ? " after a round" : ""));
+            end
+          end
+        end
+
+        // one error, logged at this way, and none on the second op
+        reg_expect(REG_PARITY_LOG, 32'ha000_0000 | (32'(bank) << 10) | (32'(set) << 2) | 32'(w),
+                   {what, ": log after the next op"});
+        if (!exclusive) begin
+          request(OP_RDX, PROBE, line, key);
+          expect_recall(key, RSP_GE, PROBE, {what, ", RDX to the B entry"});
+        end
+      end
+    end
+    reg_check(REG_CNT_PARITY, $sformatf("bank %0d, repaired entries: count", bank));
+  endtask
+
   task automatic test_parity_exclusive();
     logic [ADDR_W-1:0] line;
     int key;
@@ -1416,6 +1489,9 @@ module dir_slice_tb;
       exclusive_with_error(bank, 0, line, what);
       request(OP_RDX, 0, line, key);
       expect_recall(key, RSP_GE, 0, what);
+      reg_write_word(REG_CNT_PARITY, 0);
+
+      repaired_write_back(bank);
       reg_write_word(REG_CNT_PARITY, 0);
     end
     reg_write_word(REG_PARITY_LOG, 0);
