@@ -837,3 +837,76 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - bench-h3.rst: 0.2175, 6.2% RTY, table full in 17% of the cycles
+   * - mut-m7-01
+     - ec03a08
+     - ``signoff run signoff/dir_slice.toml --only lock,design,bench`` before the bench change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 passed, parity_exclusive ends at 16 us
+   * - mut-m7-02
+     - 7e22e61
+     - the same with parity_exclusive's repaired entries written back in every bank and way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 passed, parity_exclusive ends at 37 us
+   * - mut-m7-03
+     - 7e22e61
+     - the same for dir_slice8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 passed, parity_exclusive ends at 49 us
+   * - mut-m7-04
+     - 7e22e61
+     - ``signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 27 of 30 and 20 of 20 (26 of 30 at ec03a08), the same 30 drawn, survivors 1, 4
+       and 14; lines 100%, branches 99.4%
+   * - mut-m7-05
+     - 7e22e61
+     - scratch copy with mutant 7 put in by hand (bank 1, way 1 alone), parity_exclusive; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails with 5 errors, the first ``bank 1, way 1, S entry of tag-half parity 0: log after the
+       next op: register 4 reads e0000771, expected a0000771``
+   * - mut-m7-06
+     - 7e22e61
+     - scratch copy with mutant 14's flag copied beside the real one, reset_regport at 397 fall
+       times from 8 to 40 ns after the request, pulses of 5 and 6 core cycles; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass, the flags apart in 542 ``reg_clk`` cycles and never where ``reg_ack`` could rise
+   * - mut-m7-07
+     - 7e22e61
+     - mut-m7-06 with pulses of about 2 core cycles, below the minimum; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the mutated flag would raise ``reg_ack`` early in 21 of the 794 resets

@@ -336,9 +336,25 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
 - The largest classes of hold buffers are flop-to-flop paths (2,580 in rel-h's signed-off block)
   and scan hops under one clock gate (2,169, at 0.7 ps of mean skew). The latter pad to the 15 ps
   hold margin, which is kept.
-- Two mutants survive in the draw of 30: two clock-gate enables stuck open. No test at the ports
-  can catch them, the bench may not reach inside the block, and the mutants are simulated
-  without the RTL's assertions; `make check-gating` catches both by watching the gates.
+- Three mutants survive in the draw of 30 (27 of 30 and 20 of 20 in mut-m7-04). Two are
+  clock-gate enables stuck open. No test at the ports can catch them, the bench may not reach
+  inside the block, and the mutants are simulated without the RTL's assertions; `make
+  check-gating` catches both by watching the gates.
+- The third holds `core_first_n` in rtl/reg_port.sv at 1, so the core reset flag may clear one
+  `reg_clk` edge early. No input that the interface allows shows it. Call E1 the first `reg_clk`
+  edge that sees `core_rst_n` high, E0 the edge before it and E2, E3 the edges after it. The
+  core's acknowledge level is cleared at the third or fourth `core_clk` edge after the pin falls,
+  which is within the pin's minimum of four cycles, and it cannot rise again until the sweep has
+  ended, about 30 `reg_clk` cycles after the release. As built, the flag clears at E3, where
+  `ack_sync` holds the level sampled at E1, which is always low. With the mutant it clears at E2
+  if the level sampled at E0 was low, and otherwise also at E3. The flag is read only where
+  `reg_ack` is raised, and at E3 that needs the same sample from E1, so `reg_ack` and the read
+  data never differ. The second stage is there because a release close to a `reg_clk` edge can
+  leave `core_first_n` metastable, which an RTL simulation does not show. In a scratch sweep of
+  794 core resets of five and six core cycles at fall times 0.08 ns apart, a copy of the mutated
+  flag differed from the real one in 542 cycles and never where it could raise `reg_ack`
+  (mut-m7-06). With pulses of about two core cycles, below the minimum, it would have raised
+  `reg_ack` early in 21 of the 794 resets (mut-m7-07).
 - A round that the block takes in the last cycle before its internal core reset counts toward
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
