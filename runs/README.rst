@@ -1016,3 +1016,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - the mutated flag would raise ``reg_ack`` early in 21 of the 794 resets
+   * - faults-02
+     - e5a7ca9
+     - ``--only lock,design,bench,faults`` for dir_slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 faults caught, r1_record_budget by the directed run (fault-tests-01.rst)
+   * - bench-new-02
+     - a2e69e6
+     - ``--only lock,design,bench`` for both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 in each block, 0.2849 and 0.2305 lookups per bank and cycle (fault-tests-01.rst)

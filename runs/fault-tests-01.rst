@@ -1,5 +1,5 @@
-bench-old-01, bench-new-01, mutants-03 and faults-01: tests of the two functional mends
-=====================================================================================
+bench-old-01, bench-new-01, mutants-03, faults-01 and faults-02: tests of the two mends
+=======================================================================================
 
 The register port now discards an acknowledge that may come from before a core reset
 (f6e1c49), and the pointer-half repair keeps an exclusive entry E with count 0, whose next
@@ -52,3 +52,12 @@ review faults with their named tests. It failed r1_record_budget: with only 16 r
 the workload run of 3d6f3e9 still passed (0.2849 lookups per bank and cycle, 68 RTY), because
 its rounds live 56 cycles on average and never need more than 16 records. The patch was caught
 by ``+test=directed`` instead (an RDX retried though its bank started no round).
+
+After that, ``+test=parity_exclusive`` was extended to every way of a set in every bank, with
+the damaged entry's par0 at 0 and at 1 (7e22e61), and mut-m7-04 caught the par0 mutant with it:
+27 of 30 and 20 of 20. The ``core_first_n`` mutant still survives, and the README gives the
+argument why no input that the interface allows shows it. faults-02 (``--only
+lock,design,bench,faults`` for dir_slice at e5a7ca9, where r1_record_budget names the directed
+run) passed 11 of 11. bench-new-02 ran the bench of a2e69e6, which merges the extended test with
+the workload run of e90e9c9, and passed 16 of 16 in both blocks (0.2849 and 0.2305 lookups per
+bank and cycle).
