@@ -5,9 +5,7 @@
 // queue. After reset the bank writes zeros to every set before it issues anything.
 module dir_bank
   import dir_pkg::*;
-#(
-  parameter bit BROADCAST_HOLD = 1'b0
-) (
+(
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
@@ -24,7 +22,6 @@ module dir_bank
   output logic spare_need,
   input  logic spare_give,
   input  logic [REC_W-1:0] spare_record,
-  input  logic broadcast_hold,
 
   // output queues
   output logic rsp_valid,
@@ -336,24 +333,7 @@ module dir_bank
   // behind the injecting one must not see it.
   assign inject_enable = inject_arm && !inject_taken;
 
-  // broadcast hold, registered beside the decision
-  logic broadcast_held;
-
-  if (BROADCAST_HOLD) begin : g_broadcast_hold
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        broadcast_held <= 1'b0;
-      end else begin
-        broadcast_held <= broadcast_hold;
-      end
-    end
-  end else begin : g_no_broadcast_hold
-    assign broadcast_held = 1'b0;
-  end
-
-  dir_bank_decide #(
-    .BROADCAST_HOLD(BROADCAST_HOLD)
-  ) decide (
+  dir_bank_decide decide (
     .completion(lk_op.completion),
     .back_inv(lk_op.back_inv),
     .granted(lk_op.granted),
@@ -370,7 +350,6 @@ module dir_bank
     .live(lk_live),
     .requester(lk_requester),
     .spare_held(spare_held),
-    .broadcast_hold(broadcast_held),
     .inject_enable(inject_enable),
     .inject_half(inject_half),
     .respond(decide_respond),

@@ -8,8 +8,7 @@
 module txn_table
   import dir_pkg::*;
 #(
-  parameter int NUM_BANKS = 6,
-  parameter int BROADCAST_RESERVE = 0
+  parameter int NUM_BANKS = 6
 ) (
   input  logic clk,
   input  logic rst,
@@ -21,7 +20,6 @@ module txn_table
   input  logic [NUM_BANKS-1:0] spare_need,
   output logic [NUM_BANKS-1:0] spare_give,
   output logic [REC_W-1:0] spare_record,
-  output logic broadcast_hold,
 
   // round issue
   input  logic issue_valid,
@@ -429,26 +427,6 @@ module txn_table
     if (give) begin
       spare_record <= free_index;
     end
-  end
-
-  // free records
-  // The free list's count is kept beside the bitmap, less one for each spare handed out and
-  // more one for each delivery. Broadcasts are held back while no more than the reserve is free,
-  // so that pointer rounds, whose acks wait behind every broadcast's, still find a record.
-  if (BROADCAST_RESERVE > 0) begin : g_free_count
-    logic [REC_W:0] free_count;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        free_count <= (REC_W + 1)'(RECORDS);
-        broadcast_hold <= 1'b0;
-      end else begin
-        free_count <= free_count - (REC_W + 1)'(give) + (REC_W + 1)'(deliver_valid[0]) + (REC_W + 1)'(deliver_valid[1]);
-        broadcast_hold <= free_count <= (REC_W + 1)'(BROADCAST_RESERVE);
-      end
-    end
-  end else begin : g_no_free_count
-    assign broadcast_hold = 1'b0;
   end
 
 endmodule
