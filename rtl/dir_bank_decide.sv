@@ -1,7 +1,9 @@
 // Decision: protocol table against the looked-up set, new entry and the words to write back
 module dir_bank_decide
   import dir_pkg::*;
-(
+#(
+  parameter bit BROADCAST_HOLD = 1'b0
+) (
   // op
   input  logic completion,
   input  logic back_inv,
@@ -23,6 +25,7 @@ module dir_bank_decide
 
   // spare record and parity injection
   input  logic spare_held,
+  input  logic broadcast_hold,
   input  logic inject_enable,
   input  logic [1:0] inject_half,
 
@@ -39,6 +42,7 @@ module dir_bank_decide
   output logic [TAG_W-1:0] round_tag,
   output logic [PTRS-1:0] round_targets,
   output logic [PTRS-1:0][AGENT_W-1:0] round_ptr,
+  output logic round_held,
 
   // write back
   output logic [1:0] write,
@@ -65,6 +69,7 @@ module dir_bank_decide
   logic upgrade;
   logic owner_lost;
   logic start;
+  logic round_open;
   change_t change;
   state_t fresh_state;
   entry_t next;
@@ -172,7 +177,7 @@ module dir_bank_decide
 
     // A round needs the spare record; without it the op is retried and changes nothing.
     if (start) begin
-      if (spare_held) begin
+      if (round_open) begin
         change = MARK_BUSY;
         respond = round_back_inv;
         rsp_kind = RSP_RTY;
@@ -183,7 +188,16 @@ module dir_bank_decide
     end
   end
 
-  assign round = start && spare_held;
+  // While the table holds broadcasts back, a broadcast round is retried like one without a spare.
+  if (BROADCAST_HOLD) begin : g_broadcast_hold
+    assign round_open = spare_held && !(broadcast_hold && round_broadcast);
+    assign round_held = start && spare_held && broadcast_hold && round_broadcast && !round_back_inv;
+  end else begin : g_spare_only
+    assign round_open = spare_held;
+    assign round_held = 1'b0;
+  end
+
+  assign round = start && round_open;
   // An E entry with count 0 lost its owner in a parity repair, so its rounds go to every agent.
   assign owner_lost = base.state == ST_E && base.count == '0;
   assign round_broadcast = base.state == ST_B || owner_lost;

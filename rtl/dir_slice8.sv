@@ -49,6 +49,9 @@ module dir_slice8 (
   input  logic test_mode
 );
 
-  dir_slice #(.NUM_BANKS(8)) slice (.*);
+  dir_slice #(
+    .NUM_BANKS(8),
+    .BROADCAST_ACK_LIMIT(256)
+  ) slice (.*);
 
 endmodule
