@@ -5,9 +5,7 @@
 // queue. After reset the bank writes zeros to every set before it issues anything.
 module dir_bank
   import dir_pkg::*;
-#(
-  parameter bit BROADCAST_HOLD = 1'b0
-) (
+(
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
@@ -24,7 +22,6 @@ module dir_bank
   output logic spare_need,
   input  logic spare_give,
   input  logic [REC_W-1:0] spare_record,
-  input  logic broadcast_hold,
 
   // output queues
   output logic rsp_valid,
@@ -71,10 +68,6 @@ module dir_bank
   cpl_t cpl_head;
   logic [2:0] cpl_free;
   logic issue_req;
-  logic issue_parked;
-  logic parked_pick;
-  logic parked_valid;
-  bank_req_t parked;
   logic issue_cpl;
 
   dir_bank_fifo #(
@@ -172,10 +165,9 @@ module dir_bank
   assign issue_open = sweep_done && !dc_valid && rsp_room;
   assign cpl_pick = cpl_head_valid && cpl_clear;
   assign issue_cpl = issue_open && cpl_pick;
-  assign issue_parked = issue_open && !cpl_pick && parked_pick;
-  assign issue_req = issue_open && !cpl_pick && !parked_pick && req_head_valid && req_clear && inv_room;
-  assign issue = issue_cpl || issue_parked || issue_req;
-  assign read_set = cpl_pick ? cpl_head.set : parked_pick ? parked.set : req_head.set;
+  assign issue_req = issue_open && !cpl_pick && req_head_valid && req_clear && inv_room;
+  assign issue = issue_cpl || issue_req;
+  assign read_set = cpl_pick ? cpl_head.set : req_head.set;
   assign issue_way = cpl_head.way;
 
   always_comb begin
@@ -189,12 +181,6 @@ module dir_bank
       issue_op.txn = cpl_head.txn;
       issue_op.set = cpl_head.set;
       issue_op.tag = cpl_head.tag;
-    end else if (parked_pick) begin
-      issue_op.opcode = parked.opcode;
-      issue_op.agent = parked.agent;
-      issue_op.txn = parked.txn;
-      issue_op.set = parked.set;
-      issue_op.tag = parked.tag;
     end else begin
       issue_op.opcode = req_head.opcode;
       issue_op.agent = req_head.agent;
@@ -342,59 +328,12 @@ module dir_bank
   logic [1:0] decide_write;
   logic [1:0][127:0] decide_word;
   logic decide_inject;
-  logic decide_held;
-  logic park;
 
   // The register file drops the arm at the edge that ends inject_taken, so the op right
   // behind the injecting one must not see it.
   assign inject_enable = inject_arm && !inject_taken;
 
-  // broadcast hold, registered beside the decision
-  logic broadcast_held;
-
-  // A request whose broadcast round is held waits in the bank's parking slot instead of taking
-  // RTY, and issues again once the hold is released.
-  if (BROADCAST_HOLD) begin : g_broadcast_hold
-    logic parked_clear;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        broadcast_held <= 1'b0;
-        parked_valid <= 1'b0;
-      end else begin
-        broadcast_held <= broadcast_hold;
-        if (park) begin
-          parked_valid <= 1'b1;
-        end else if (issue_parked) begin
-          parked_valid <= 1'b0;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (park) begin
-        parked.opcode <= lk_op.opcode;
-        parked.agent <= lk_op.agent;
-        parked.txn <= lk_op.txn;
-        parked.set <= lk_op.set;
-        parked.tag <= lk_op.tag;
-      end
-    end
-
-    assign park = lk_valid && !lk_op.completion && decide_held && (!parked_valid || issue_parked);
-    assign parked_clear = !(rd_valid && rd_op.set == parked.set) && !(lk_valid && lk_op.set == parked.set);
-    assign parked_pick = parked_valid && !broadcast_held && parked_clear && inv_room;
-  end else begin : g_no_broadcast_hold
-    assign broadcast_held = 1'b0;
-    assign park = 1'b0;
-    assign parked_pick = 1'b0;
-    assign parked_valid = 1'b0;
-    assign parked = '0;
-  end
-
-  dir_bank_decide #(
-    .BROADCAST_HOLD(BROADCAST_HOLD)
-  ) decide (
+  dir_bank_decide decide (
     .completion(lk_op.completion),
     .back_inv(lk_op.back_inv),
     .granted(lk_op.granted),
@@ -411,7 +350,6 @@ module dir_bank
     .live(lk_live),
     .requester(lk_requester),
     .spare_held(spare_held),
-    .broadcast_hold(broadcast_held),
     .inject_enable(inject_enable),
     .inject_half(inject_half),
     .respond(decide_respond),
@@ -424,7 +362,6 @@ module dir_bank
     .round_tag(decide_tag),
     .round_targets(decide_targets),
     .round_ptr(decide_ptr),
-    .round_held(decide_held),
     .write(decide_write),
     .word(decide_word),
     .inject_taken(decide_inject)
@@ -477,12 +414,12 @@ module dir_bank
       ev_retry <= 1'b0;
       ev_broadcast <= 1'b0;
     end else begin
-      dc_respond <= lk_valid && decide_respond && !park;
+      dc_respond <= lk_valid && decide_respond;
       dc_round <= lk_valid && decide_round;
       inject_taken <= lk_valid && decide_inject;
       parity_event <= lk_valid && lk_error;
-      ev_lookup <= lk_valid && !lk_op.completion && !park;
-      ev_retry <= lk_valid && !lk_op.completion && decide_respond && decide_rsp_kind == RSP_RTY && !park;
+      ev_lookup <= lk_valid && !lk_op.completion;
+      ev_retry <= lk_valid && !lk_op.completion && decide_respond && decide_rsp_kind == RSP_RTY;
       ev_broadcast <= lk_valid && decide_round && decide_broadcast;
     end
   end

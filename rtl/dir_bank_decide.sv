@@ -1,9 +1,7 @@
 // Decision: protocol table against the looked-up set, new entry and the words to write back
 module dir_bank_decide
   import dir_pkg::*;
-#(
-  parameter bit BROADCAST_HOLD = 1'b0
-) (
+(
   // op
   input  logic completion,
   input  logic back_inv,
@@ -25,7 +23,6 @@ module dir_bank_decide
 
   // spare record and parity injection
   input  logic spare_held,
-  input  logic broadcast_hold,
   input  logic inject_enable,
   input  logic [1:0] inject_half,
 
@@ -42,7 +39,6 @@ module dir_bank_decide
   output logic [TAG_W-1:0] round_tag,
   output logic [PTRS-1:0] round_targets,
   output logic [PTRS-1:0][AGENT_W-1:0] round_ptr,
-  output logic round_held,
 
   // write back
   output logic [1:0] write,
@@ -69,7 +65,6 @@ module dir_bank_decide
   logic upgrade;
   logic owner_lost;
   logic start;
-  logic round_open;
   change_t change;
   state_t fresh_state;
   entry_t next;
@@ -177,7 +172,7 @@ module dir_bank_decide
 
     // A round needs the spare record; without it the op is retried and changes nothing.
     if (start) begin
-      if (round_open) begin
+      if (spare_held) begin
         change = MARK_BUSY;
         respond = round_back_inv;
         rsp_kind = RSP_RTY;
@@ -188,16 +183,7 @@ module dir_bank_decide
     end
   end
 
-  // While the table holds broadcasts back, a broadcast round is retried like one without a spare.
-  if (BROADCAST_HOLD) begin : g_broadcast_hold
-    assign round_open = spare_held && !(broadcast_hold && round_broadcast);
-    assign round_held = start && spare_held && broadcast_hold && round_broadcast && !round_back_inv;
-  end else begin : g_spare_only
-    assign round_open = spare_held;
-    assign round_held = 1'b0;
-  end
-
-  assign round = start && round_open;
+  assign round = start && spare_held;
   // An E entry with count 0 lost its owner in a parity repair, so its rounds go to every agent.
   assign owner_lost = base.state == ST_E && base.count == '0;
   assign round_broadcast = base.state == ST_B || owner_lost;

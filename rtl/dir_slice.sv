@@ -1,7 +1,6 @@
 // Coherence directory slice: ingress, eight directory banks, result crossbar and transaction table
 module dir_slice #(
-  parameter int NUM_BANKS = 6,
-  parameter int BROADCAST_ACK_LIMIT = 0
+  parameter int NUM_BANKS = 6
 ) (
   // clocks and resets
   input  logic core_clk,
@@ -72,7 +71,6 @@ module dir_slice #(
   logic [NUM_BANKS-1:0] cpl_ready;
   logic [NUM_BANKS-1:0] spare_need;
   logic [NUM_BANKS-1:0] spare_give;
-  logic broadcast_hold;
   logic [REC_W-1:0] spare_record;
   logic [NUM_BANKS-1:0] bank_rsp_valid;
   rsp_msg_t [NUM_BANKS-1:0] bank_rsp;
@@ -192,9 +190,7 @@ module dir_slice #(
 
   // directory banks
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
-    dir_bank #(
-      .BROADCAST_HOLD(BROADCAST_ACK_LIMIT > 0)
-    ) directory (
+    dir_bank directory (
       .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
@@ -207,7 +203,6 @@ module dir_slice #(
       .spare_need(spare_need[b]),
       .spare_give(spare_give[b]),
       .spare_record(spare_record),
-      .broadcast_hold(broadcast_hold),
       .rsp_valid(bank_rsp_valid[b]),
       .rsp(bank_rsp[b]),
       .rsp_pop(bank_rsp_pop[b]),
@@ -298,8 +293,7 @@ module dir_slice #(
   );
 
   txn_table #(
-    .NUM_BANKS(NUM_BANKS),
-    .BROADCAST_ACK_LIMIT(BROADCAST_ACK_LIMIT)
+    .NUM_BANKS(NUM_BANKS)
   ) transaction_table (
     .clk(core_clk),
     .rst(rst),
@@ -309,7 +303,6 @@ module dir_slice #(
     .spare_need(spare_need),
     .spare_give(spare_give),
     .spare_record(spare_record),
-    .broadcast_hold(broadcast_hold),
     .issue_valid(issue_valid),
     .issue_record(issue_record),
     .issue_data(issue_data),

@@ -49,9 +49,6 @@ module dir_slice8 (
   input  logic test_mode
 );
 
-  dir_slice #(
-    .NUM_BANKS(8),
-    .BROADCAST_ACK_LIMIT(256)
-  ) slice (.*);
+  dir_slice #(.NUM_BANKS(8)) slice (.*);
 
 endmodule

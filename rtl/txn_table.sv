@@ -8,8 +8,7 @@
 module txn_table
   import dir_pkg::*;
 #(
-  parameter int NUM_BANKS = 6,
-  parameter int BROADCAST_ACK_LIMIT = 0
+  parameter int NUM_BANKS = 6
 ) (
   input  logic clk,
   input  logic rst,
@@ -21,7 +20,6 @@ module txn_table
   input  logic [NUM_BANKS-1:0] spare_need,
   output logic [NUM_BANKS-1:0] spare_give,
   output logic [REC_W-1:0] spare_record,
-  output logic broadcast_hold,
 
   // round issue
   input  logic issue_valid,
@@ -429,31 +427,6 @@ module txn_table
     if (give) begin
       spare_record <= free_index;
     end
-  end
-
-  // acks owed
-  // The sum of the ack counters is kept as a running total: a round adds its count when it is
-  // written and every ack that decrements a counter is taken off a cycle later. Broadcasts are
-  // held back from the limit on, so that the ack links' backlog, which every round waits behind,
-  // stays short.
-  if (BROADCAST_ACK_LIMIT > 0) begin : g_acks_owed
-    localparam int OWED_W = $clog2(RECORDS * (RECORDS + 1));
-    logic [1:0] counted;
-    logic [OWED_W-1:0] owed;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        counted <= '0;
-        owed <= '0;
-        broadcast_hold <= 1'b0;
-      end else begin
-        counted <= ack_current & ~stale;
-        owed <= owed + (round_valid ? OWED_W'(round_count) : '0) - OWED_W'(counted[0]) - OWED_W'(counted[1]);
-        broadcast_hold <= owed >= OWED_W'(BROADCAST_ACK_LIMIT);
-      end
-    end
-  end else begin : g_no_acks_owed
-    assign broadcast_hold = 1'b0;
   end
 
 endmodule
