@@ -837,3 +837,78 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - bench-h3.rst: 0.2175, 6.2% RTY, table full in 17% of the cycles
+   * - rate-r5-01
+     - 46d209a
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` with broadcasts held
+       while 512 acks are owed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: broadcast_heavy fails on the scoreboard's retry rule, workload 0.2321
+   * - rate-r5-02
+     - 46d209a
+     - scratch copy of the bench with probe-h3-02's generator and a probe, seeds 1, 3, 5 and 7,
+       with and without the limit; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 0.2241 with the limit, 0.2194 without
+   * - rate-r5-03
+     - 97475d5
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` with broadcasts held
+       while 12 or fewer records are free
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 16 of 16 bench items passed
+   * - rate-r5-04
+     - 97475d5
+     - rate-r5-02's scratch bench with the record reserve; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 0.2218
+   * - rate-r5-05
+     - b849121
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` with the limit at 256
+       and a parking slot for a held broadcast in each bank
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 16 of 16 bench items passed
+   * - rate-r5-06
+     - b849121
+     - rate-r5-02's scratch bench with the parking slot; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 0.2239
+   * - rate-r5-07
+     - 46d209a
+     - wt-f3tb's bench (e4bcd2c) in a scratch copy with the RTL of 3d6f3e9 and of 46d209a,
+       seeds 1 to 3; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-r5.rst: 0.2285 to 0.2308 without the limit, 0.2301 to 0.2308 with it
