@@ -821,6 +821,20 @@ up shortfalls of rounds in bursts (run probe-h3-02, 11.4% broadcast) fell to
 0.2175. Every RTY there went to a request that needed a round in a bank without
 a spare record, and the table held 56 or more open records in 20% of the cycles.
 
+The eight-bank rate is therefore missed on a workload that bunches its broadcast
+rounds. With probe-h3-02's generator (11.4% of the rounds broadcast, every target
+acking 20 to 60 cycles after its invalidation, 196 cycles of mean ack delay once
+the acks have queued), dir_slice8 sustains 0.2194 lookups per bank and cycle
+(0.2175 to 0.2219 over four seeds, run rate-r5-02) against the required 0.225.
+The cause is the two ack links. The 63 acks of each broadcast round in a burst
+queue on them, every later round waits behind them, and the records run out, so
+requests that need a round are answered RTY. Three changes that hold broadcast
+rounds back at eight banks were tried and are not in the design: a limit on the
+acks owed to open rounds (0.2241), a reserve of records for pointer rounds
+(0.2218), and the limit with a held request parked in each bank (0.2239, runs
+rate-r5-02 to rate-r5-06). Each moves the wait from the ack links into retries
+and does not shorten it.
+
 Bank service rate
 -----------------
 

@@ -1,0 +1,59 @@
+rel-n: dir_slice built with the two mends
+=========================================
+
+rel-n is ``make handoff`` in a checkout of 3d6f3e9, with ``build/`` a link to an
+empty folder, on this machine (15 cores, 47 GB), beside dir_slice8's build (rel8-b) from
+placement to its ECO stage. Its stage inputs are those of every later commit up to the
+release: the commits after 3d6f3e9 change the bench, the sign-off configuration, the
+documents and the committed views, none of them an input of a flow stage. The RTL differs
+from release 1.0.1's by the register port's core reset flag (f6e1c49) and the repair of an
+exclusive entry (86510bc, 05f67f3), and synthesis keeps the ``inject_arm`` nets (0b0797b).
+The flow is release 1.0.1's with the floorplan, scan and tree changes of W14, W23, W24 and
+W25 (doc/design_review.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+     - result
+   * - synthesis
+     - 1
+     - 42 s
+     - 55,978 cells with the macros, 24,994 um2 with the macros' Liberty areas
+   * - floorplan, scan, power grid
+     - 8
+     - 69 s
+     - outline 205.362 x 246.780 um, 9,006 um2 of cells, 52.1% utilization
+   * - placement (three sessions)
+     - 8
+     - 382 s, 21 s, 49 s
+     - setup -16.1 ps at SS with ideal clocks, TNS -105 ps
+   * - clock tree
+     - 8
+     - 460 s
+     - 5,855 hold buffers
+   * - routing
+     - 12
+     - 1,933 s, beside rel8-b's tree and routing
+     - global route: overflow 0; before repair setup -49.6 ps and hold -9.4 ps at SS, after
+       repair (493 hold buffers) setup +25.0 ps, hold +15.0 ps at SS and +10.7 ps at FF;
+       detailed route: 0 violations
+   * - finishing, clock-pin slew at TT
+     - 8
+     - 254 s, 47 s
+     - extracted: setup +6.6 ps, hold -7.0 ps at SS and -14.3 ps at FF, 43 slew pins; 13,488
+       register clock pins at TT, worst 53.1 ps. 44 violations
+   * - ECO round 1
+     - 12
+     - 1,566 s beside rel8-b's routing, 38 s for the clock-pin slew
+     - 21 slew buffers in 16 nets and 4 resizes, 7 hold buffers; detailed route 0 violations;
+       extracted: setup +22.8 ps, hold +8.9 ps at SS and +6.9 ps at FF, clock-pin slew at TT
+       worst 52.8 ps. 0 violations, so the stage ended after one round
+   * - GDS, hand-off views
+     - 1
+     - 14 s; 29 s (GDS, netlist, SPEF, LEF), 5 s (bank note), 101 s and 99 s (SDC), Liberty a
+       corner at a time
+     - the LEF abstract, pin order and bank note equal release 1.0.1's; the Liberty views, SDC
+       files and manifest differ and were committed at ae069f7
