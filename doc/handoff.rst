@@ -7,10 +7,10 @@ north edge towards a mesh stop and its south edge towards the multicast engine.
 The views below are written from the database that sign-off passed (the last ECO
 round, ``ECO_ODB`` in flow/route.mk) and from the GDS that sign-off read, so the
 die sees exactly the block that was signed off. The committed views come from run
-rel-k, a clean build of commit 763e5e9 on a second machine, whose views release-04
-judged at fe27f90 (runs/rel-j.rst). Its block equals that of rel-h, a clean ``make
-signoff`` of commit 906d77f on the first machine, which signoff-07 passed
-(runs/rel-h.rst), byte for byte in every database, the GDS and the netlist.
+rel-n, ``make handoff`` of commit 3d6f3e9, whose block signoff-08 passed
+(runs/rel-n.rst). That block holds the register port's core reset flag and the
+repair of an exclusive entry, and its ports, pins and outline are release
+1.0.1's.
 
 Views
 =====
@@ -146,10 +146,9 @@ The fabric die must take the views together, from one build: the netlist,
 SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
 builds mixed together describe none. The committed views always come from the
 build that the release run judged, and sign-off's rebuilt check holds every new
-build to them. The views in handoff/ are release 1.0.1's, from rel-k (committed
-at fe27f90; rel-h's, committed at cd1d94e, differed only in the order of the
-SDC derate lines); release 1.0's came from full-04 (0439b22) and describe
-another block, since the placement changed between the two.
+build to them. The views in handoff/ are rel-n's (committed at ae069f7).
+Release 1.0.1's came from rel-k (fe27f90) and release 1.0's from full-04
+(0439b22), and each describes another block.
 
 Clocks and modes
 ================
@@ -357,8 +356,8 @@ The macros of bank N are ``bank[N].directory.sram_west.macro`` and
 transaction table sit in the middle strip. The latency is the bench's
 measurement of a request to an idle, non-busy line, from its input flop to the
 output flop of its response or invalidation header, in its latency run
-(``make bench`` in run rel-h). handoff/dir_slice_banks.rst records the same table as built
-from the signed-off database of run rel-h and that latency run.
+(``make bench`` in run rel-n). handoff/dir_slice_banks.rst records the same table as built
+from the signed-off database of run rel-n and that latency run.
 
 Bring-up
 ========
@@ -377,7 +376,8 @@ returns no request credit. Software then follows this order on the register port
 STATUS (address 1) shows the sweep done in bit 0, the two mask words written in
 bits 2 and 3, and the block accepting in bit 1. Once it accepts, the block returns
 its 8 credits on each request link within a few cycles. A register access issued
-during the sweep waits and completes after it. A core reset
+during the sweep, or still open when a core reset alone begins, waits and
+completes after the sweep. A core reset
 alone repeats steps 1 to 3, and a register-port reset alone leaves every core
 register as it was.
 

@@ -1111,3 +1111,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - rate-r5.rst: 0.2285 to 0.2308 without the limit, 0.2301 to 0.2308 with it
+   * - signoff-08
+     - ae069f7 on rel-n's build (3d6f3e9's stage inputs)
+     - ``make signoff`` with ``--record``
+     - +22.8 at SS
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - 10,033.6
+     - rel-n.rst: SIGNOFF PASS, 30 checks; own checks and reports pass
+   * - checks-n
+     - ae069f7 on rel-n's build
+     - ``make check-faults tree-reports-fault`` and ``make check-floorplan``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every own check's fault seen; floorplan check passes (rel-n.rst)

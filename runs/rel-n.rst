@@ -57,3 +57,21 @@ W25 (doc/design_review.rst).
        corner at a time
      - the LEF abstract, pin order and bank note equal release 1.0.1's; the Liberty views, SDC
        files and manifest differ and were committed at ae069f7
+
+signoff-08 is ``make signoff SIGNOFF_JOBS=8`` on rel-n's build folder at ae069f7, the commit that
+adds rel-n's views. Every stage was up to date but the bench's latency run, whose testbench had
+changed since 3d6f3e9. Sign-off passed with ``--record``::
+
+    SIGNOFF PASS dir_slice: 30 passed; not applicable: frozen, antenna, levels, record
+
+It took about 35 minutes beside rel8-b's ECO rounds, and the own checks and reports about five
+more. The recorded figures went to runs/signoff.csv. Among them: setup +22.8 ps at SS, hold
++6.9 ps at FF, port register skew 36.3 ps at SS, clock-pin slew 52.8 ps at TT, IR drop 2.15% on
+VSS, 95.0 mW on the workload window, 55,964 synthesized cells, mutants 27 of 30 and 20 of 20,
+faults 11 of 11, and 0.2849 sustained lookups per bank and cycle. The crossings check passed 8
+of 8 entries, among them the register port's core reset flag (``core_rst_n`` into
+``register_port.core_reset_flag_reg``, recovery +1.136 ns at SS).
+
+checks-n ran ``make check-faults tree-reports-fault`` and ``make check-floorplan`` on the same
+build: every own check failed on its bad input as it must (2 min 30 s, exit 0), and the
+floorplan check passed on the placed block.

@@ -1,8 +1,9 @@
 name,figure,value
+dir_slice,bench_broadcast_heavy_ack_delay_mean_cycles,1935.5
 dir_slice,bench_broadcast_heavy_ack_link_use,1
-dir_slice,bench_broadcast_heavy_broadcast_round_share,0.6612
-dir_slice,bench_broadcast_heavy_lookups_per_bank_cycle,0.0316
-dir_slice,bench_cycles,19577
+dir_slice,bench_broadcast_heavy_broadcast_round_share,1
+dir_slice,bench_broadcast_heavy_lookups_per_bank_cycle,0.0415
+dir_slice,bench_cycles,35547
 dir_slice,bench_directed_latency_max_cycles,135
 dir_slice,bench_idle_latency_bank0_cycles,7
 dir_slice,bench_idle_latency_bank1_cycles,7
@@ -12,25 +13,25 @@ dir_slice,bench_idle_latency_bank4_cycles,7
 dir_slice,bench_idle_latency_bank5_cycles,7
 dir_slice,bench_idle_latency_max_cycles,7
 dir_slice,bench_idle_latency_min_cycles,7
-dir_slice,bench_sustained_lookups_per_bank_cycle,0.2788
-dir_slice,bench_workload_ack_delay_cycles,100
-dir_slice,bench_workload_ack_link_use,0.409
-dir_slice,bench_workload_broadcast_round_share,0.0513
-dir_slice,bench_workload_invalidating_share,0.1148
-dir_slice,bench_workload_retry_share,0.0021
-dir_slice,bench_workload_window_end_ns,21799.5
-dir_slice,bench_workload_window_start_ns,12391.5
-dir_slice,cell_area_um2,9988.83
+dir_slice,bench_sustained_lookups_per_bank_cycle,0.2849
+dir_slice,bench_workload_ack_delay_mean_cycles,113.7
+dir_slice,bench_workload_ack_link_use,0.6409
+dir_slice,bench_workload_broadcast_round_share,0.1144
+dir_slice,bench_workload_invalidating_share,0.0884
+dir_slice,bench_workload_retry_share,0.0041
+dir_slice,bench_workload_window_end_ns,40635.5
+dir_slice,bench_workload_window_start_ns,5355.5
+dir_slice,cell_area_um2,10033.6
 dir_slice,core_area_um2,50568.3
 dir_slice,die_area_um2,50679.2
-dir_slice,excepted_endpoints,1510
+dir_slice,excepted_endpoints,1524
 dir_slice,exceptions,13
-dir_slice,hold_slack_ns,0.008517
+dir_slice,hold_slack_ns,0.006917
 dir_slice,idle_latency_spread_cycles,0
 dir_slice,max_delays_ns,1.176
 dir_slice,period_ns,1.176
-dir_slice,power_mw,94.9361
-dir_slice,setup_slack_ns,0.020329
-dir_slice,synth_cells,55732
-dir_slice,timed_endpoints,58232
-dir_slice,wire_length_um,577947
+dir_slice,power_mw,95.0489
+dir_slice,setup_slack_ns,0.022771
+dir_slice,synth_cells,55964
+dir_slice,timed_endpoints,58242
+dir_slice,wire_length_um,581998

@@ -62,34 +62,28 @@ the setting, no variant for AVX2, FMA or FMA4 is taken on any CPU. `signoff` run
 the setting, as from the shell. The content stamps hold the inputs' files, not the tools'
 versions nor this setting: a build folder made before 763e5e9 is to be emptied.
 
-The times are those of run rel-h, `make signoff` in a clean clone of commit 906d77f with an
-empty build folder, on the first 15-core machine with 47 GB of memory, with a second build (rel-i)
-started 45 minutes later beside it, so that from placement on the two shared the machine.
-rel-h's first `make signoff` ran at 906d77f against release 1.0's committed views, so its
-rebuilt check failed as it should (Release 1.0.1); its views were then committed, and a second
-`make signoff` at that commit found every stage done and passed (signoff-07).
+The times are those of run rel-n, `make handoff` at 3d6f3e9 from an empty build folder on a
+15-core machine with 47 GB of memory, with dir_slice8's build (rel8-b) started a minute later
+beside it, and of signoff-08, `make signoff` on rel-n's build folder once its views were
+committed.
 
 | stage | threads | time |
 |---|---|---|
-| synthesis (Yosys) | 1 | 73 s |
-| floorplan, scan, power grid | 8 | 121 s |
-| placement: global placement and scan stitching; port buffers, repair and detailed placement; mirroring | 8 | 923 s, 48 s, 107 s |
-| clock tree | 8 | 1,137 s |
-| global and detailed routing | 12 | 3,862 s, beside rel-i's placement, tree and routing (1,980 s alone in full-04) |
-| finishing and extraction, clock-pin slew at TT | 8 | 367 s, 67 s |
-| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 3,384 s, one round, beside rel-i's round; 56 s for the clock-pin slew |
-| GDS, hand-off views | 1 to 3 | 23 s; about 8 minutes for the views, three at a time |
-| sign-off (`signoff run`) | 12 jobs | about 43 minutes in the first run, beside rel-i's ECO round; about 35 minutes in signoff-07 |
-| own checks, reports | 1 to 8 | about 12 minutes |
+| synthesis (Yosys) | 1 | 42 s |
+| floorplan, scan, power grid | 8 | 69 s |
+| placement: global placement and scan stitching; port buffers, repair and detailed placement; mirroring | 8 | 382 s, 21 s, 49 s |
+| clock tree | 8 | 460 s |
+| global and detailed routing | 12 | 1,933 s, beside rel8-b's tree and routing |
+| finishing and extraction, clock-pin slew at TT | 8 | 254 s, 47 s |
+| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,566 s, one round, beside rel8-b's routing; 38 s for the clock-pin slew |
+| GDS, hand-off views | 1 | 14 s; about 7 minutes for the views |
+| sign-off (`signoff run`) | 8 jobs | about 35 minutes in signoff-08, beside rel8-b's ECO rounds |
+| own checks, reports | 1 to 8 | about 5 minutes |
 
-On the second machine rel-k took 2 h 38 min 6 s from an empty folder to the views
-(runs/rel-j.rst), beside rel-j at the lowest priority, with 17,810,132 kB in its largest process.
-
-rel-h's first `make signoff` took 3 h 37 min to the end of its sign-off, with 17,447,848 kB
-(16.6 GiB) resident in its largest process (the ECO router); it was then stopped by hand in its
-own checks, which the second run made in full. The second, at cd1d94e, took 47 min 1 s and
-exited 0. The build folder holds 2.9 GB. `build/` should be a link to a folder outside the
-checkout.
+rel-n took 1 h 37 min from an empty folder to the views. Release 1.0.1's build, rel-h, took 3 h
+37 min to the end of its sign-off on another machine of the same kind, with 17,447,848 kB
+(16.6 GiB) resident in its largest process (the ECO router). `build/` should be a link to a
+folder outside the checkout.
 
 ### What repeats
 
@@ -131,7 +125,7 @@ What the runs have shown so far:
 - write_sdc gave the macros' derate lines in another order on the second machine; the hand-off
   script orders them since 613985a. The SPEF's header carries its date.
 
-Not shown: a build on a third machine, or on a CPU whose other features (AVX-512, say) glibc
+Not shown: a second build of 3d6f3e9, so rel-n's block has not been repeated; a build on a third machine, or on a CPU whose other features (AVX-512, say) glibc
 might use in routines that the setting does not name; a build whose environment differs in
 other ways than rel-g's, rel-i's and rel-k's; tools of other versions.
 
@@ -153,79 +147,76 @@ resets. The design follows the epoch rule, so the bench was fixed and the RTL le
 
 ## Layout
 
-![routed block, run rel-h](runs/rel-h-routed.png)
+![routed block, run rel-n](runs/rel-n-routed.png)
 
-Release 1.0.1's signed-off block (run rel-h), with signal and supply wires hidden so that the
-clock nets show: six banks in two rows of three, each bank's two macros facing across its 20 um
-channel, the two record macros in the middle strip, and the clock trunk entering from the west
-along that strip. Release 1.0's block is runs/full-04-routed.png.
+The signed-off block of run rel-n, with signal and supply wires hidden so that the clock nets
+show: six banks in two rows of three, each bank's two macros facing across its 20 um channel,
+the two record macros in the middle strip west of the centre line, and the clock trunk
+entering from the west along that strip. Release 1.0.1's block is runs/rel-h-routed.png, and
+release 1.0's runs/full-04-routed.png.
 
 ## Targets and results
 
-The table is release 1.0.1's block: run rel-h, `make signoff` in a clean clone of commit
-906d77f with an empty build folder, signed off by signoff-07 (`make signoff` in that clone at
-cd1d94e, which adds rel-h's views): SIGNOFF PASS with 30 checks passed and signoff/pending
-empty. rel-k rebuilt the same block byte for byte on a second machine at 763e5e9, and
-release-04 (fe27f90) measured sign-off's figures again there: each of the 35 that
-runs/signoff.csv records came out within 0.01% of signoff-07's (runs/rel-j.rst).
-Every figure below comes from signoff-07 unless the run column says otherwise;
-runs/rel-h.rst has the details, and runs/signoff.csv the recorded figures. Release 1.0's figures
-(signoff-06, full-04, b1da13d) are in runs/full-04.rst.
+The table is dir_slice with the two mends: run rel-n, `make handoff` at 3d6f3e9, whose views
+were committed at ae069f7, signed off by signoff-08 (`make signoff` on rel-n's build folder at
+ae069f7): SIGNOFF PASS with 30 checks passed and signoff/pending empty. Every figure comes from
+signoff-08 unless the run column says otherwise; runs/rel-n.rst has the stages, and
+runs/signoff.csv the recorded figures. Release 1.0.1's figures (signoff-07, rel-h, 906d77f)
+are in runs/rel-h.rst and release 1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +20.3 ps at SS, +183.4 ps at TT, +219.1 ps at FF; shift: +489.1 ps at SS | signoff-07 at cd1d94e on rel-h (906d77f) |
-| hold | 0 ps | +15.9 ps at SS, +15.3 ps at TT, +8.5 ps at FF (both modes) | signoff-07 at cd1d94e on rel-h (906d77f) |
-| register clock and scan shift | 10 ns | met in both modes | signoff-07 at cd1d94e on rel-h (906d77f) |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-07 at cd1d94e on rel-h (906d77f) |
-| port register skew | 5% of the period (58.8 ps) | 32.0 ps at SS, 22.6 ps at TT, 17.3 ps at FF (323 port registers) | signoff-07 at cd1d94e on rel-h (906d77f) |
-| clock-pin slew at TT | 60 ps | 56.3 ps, no pin over | signoff-07 at cd1d94e on rel-h (906d77f) |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 273.7 ps and 15.3 fF, no pin over either limit | signoff-07 at cd1d94e on rel-h (906d77f) |
-| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,732 synthesized, 50,387 logic cells, 13,471 registers; size check passes against 50,000 (size-01) | signoff-07 at cd1d94e on rel-h (906d77f); size-01 |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.5% final | signoff-07 at cd1d94e on rel-h (906d77f) |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-07 at cd1d94e on rel-h (906d77f) |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-07 at cd1d94e on rel-h (906d77f) |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-07 at cd1d94e on rel-h (906d77f) |
-| SLVT share | at most 35% | 0.5% | rel-h (906d77f), `make check-vt-mix` at cd1d94e |
-| sustained lookups per bank and cycle | at least 0.225 | 0.279 | signoff-07 (bench) at cd1d94e on rel-h (906d77f) |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-07 (bench) at cd1d94e on rel-h (906d77f) |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.7%; 28 of 30 and 20 of 20 | signoff-07 at cd1d94e on rel-h (906d77f) |
-| design review faults | each fails the bench | 9 of 9 | signoff-07 at cd1d94e on rel-h (906d77f) |
-| power on the workload window | none | 94.9 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-07 at cd1d94e on rel-h (906d77f) |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.8 ps at SS, +197.5 ps at TT, +230.0 ps at FF; shift: +464.8 ps at SS | signoff-08 |
+| hold | 0 ps | +8.9 ps at SS, +19.7 ps at TT, +6.9 ps at FF (both modes) | signoff-08 |
+| register clock and scan shift | 10 ns | met in both modes | signoff-08 |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-08 |
+| port register skew | 5% of the period (58.8 ps) | 36.3 ps at SS, 27.3 ps at TT, 22.3 ps at FF (323 port registers) | signoff-08 |
+| clock-pin slew at TT | 60 ps | 52.8 ps, no pin over | signoff-08 |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 308.5 ps and 15.6 fF, no pin over either limit | signoff-08 |
+| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,964 synthesized, 50,606 logic cells (buffers and ties aside), 13,474 registers | signoff-08 |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.6% final | signoff-08 |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-08 |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-08 |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-08 |
+| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-08 |
+| SLVT share | at most 35% | 0.5% | rel-n, `make check-vt-mix` in signoff-08 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2849, with 11.4% of the rounds broadcast and a mean ack delay of 114 cycles | signoff-08 (bench) |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-08 (bench) |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-08 |
+| design review faults and mends | each fails the bench | 11 of 11 | signoff-08 |
+| power on the workload window | none | 95.0 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-08 |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
-estimates. The flow's own figures for the same block (`make report` in rel-h, runs/rel-h.rst)
-agree: setup +20.3 ps at SS, hold +15.9 ps at SS and +8.2 ps at FF (sign-off: +8.5 ps at FF).
+estimates. The flow's own figures for the same block (`make report` in signoff-08) agree:
+setup +22.8 ps at SS, hold +8.9 ps at SS and +6.9 ps at FF.
 
-| clock tree (own scripts, `make tree-reports`) | full-03, cb044c2 | full-04, b1da13d | rel-h, 906d77f |
+| clock tree (own scripts, `make tree-reports`) | full-04, b1da13d | rel-h, 906d77f | rel-n, 3d6f3e9 |
 |---|---|---|---|
-| hold buffers after the tree stage | 7,152 | 4,571 | 4,874 (tree stage's log) |
-| hold buffers in the signed-off block | not counted | 5,525 | 5,863 |
-| register clock latency at SS after the tree stage, mean (min to max) | 421.0 ps (280.6 to 523.2) | 354.8 ps (241.8 to 464.2) | 357.9 ps (234.0 to 464.5), tree stage's log |
-| register clock latency at SS in the signed-off block, mean (min to max) | not measured | 355.8 ps (235.8 to 448.1) | 359.3 ps (234.7 to 467.9) |
-| ECO rounds | 3, fixed | 3, while violations remained | 1, a timing round |
+| hold buffers after the tree stage | 4,571 | 4,874 (tree stage's log) | 5,855 (tree stage's log) |
+| hold buffers in the signed-off block | 5,525 | 5,863 | 6,355 |
+| register clock latency at SS after the tree stage, mean (min to max) | 354.8 ps (241.8 to 464.2) | 357.9 ps (234.0 to 464.5), tree stage's log | not read |
+| register clock latency at SS in the signed-off block, mean (min to max) | 355.8 ps (235.8 to 448.1) | 359.3 ps (234.7 to 467.9) | 368.0 ps (237.2 to 550.9) |
+| ECO rounds | 3, while violations remained | 1, a timing round | 1, a timing round |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has a fault target that passes only when the
-check fails on a bad input. `make check-faults tree-reports-fault` on full-04's signed-off block
-saw every one of them fail as it should, and so did they on rel-h's block after release-02
-(11 min 43 s, exit 0). The results below are those of `make signoff`
-at cd1d94e on rel-h's build, which runs them after sign-off. `make checks tree-reports` on
-rel-k's equal block at fe27f90, on the second machine, passed every check and gave the same
-tree reports (exit 0), and `make check-faults tree-reports-fault` there saw every fault (5 min
-14 s, exit 0).
+check fails on a bad input. The results below are those of `make signoff` on rel-n's build
+(signoff-08), which runs them after sign-off, and of `make check-faults tree-reports-fault`
+and `make check-floorplan` on the same build (checks-n).
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, in rel-h) |
-| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL, in rel-h) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on the signed-off netlist of rel-h |
-| SLVT share | `make check-vt-mix` | 0.5% on rel-h |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on the placed block in CI (ci-10, a3a05bd), whose placed database equals rel-h's |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on rel-h with the latency run of its `make bench` |
-| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on rel-h's abstract (474 pins) |
-| hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (runs/rel-h.rst) |
+| four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, 651 core and 77 register samples) |
+| idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on rel-n's signed-off netlist |
+| SLVT share | `make check-vt-mix` | 0.5% on rel-n |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on rel-n's placed block (checks-n) |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on rel-n with the latency run of its `make bench` |
+| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on rel-n's abstract (474 pins) |
+| hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (Targets and results) |
+
+`make check-faults tree-reports-fault` on rel-n's signed-off block saw every fault (four-state, gating, Vt mix, scan, latency, abstract and the tree reports; 2 min 30 s, exit 0, checks-n).
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
@@ -234,9 +225,9 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
 `make handoff` writes the views that the fabric die takes (GDS, netlist, LEF abstract, pin order,
 SDC of each mode, Liberty at SS, TT and FF, and the bank note) to build/handoff/. The text views
 and a manifest of the GDS and netlist digests are committed in handoff/, and sign-off's rebuilt
-check compares them with a new build. The committed views are rel-k's (fe27f90), equal to rel-h's
-but for the order of the SDC files' macro derate lines. doc/handoff.rst is the note for the die's
-integrator.
+check compares them with a new build. The committed views are rel-n's (ae069f7). Its LEF
+abstract, pin order and bank note equal release 1.0.1's. doc/handoff.rst is the note for the
+die's integrator.
 
 ## Release 1.0
 
@@ -335,14 +326,17 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   passes (runs/eco-trials.rst).
 - A clock net that the ECO stage splits still has no parasitics until its round has routed it;
   since 906d77f such a round repairs no timing, and the next round does (W7). No build has
-  needed a split since: rel-h's finished block had no register clock pin over 56.2 ps at TT. The
+  needed a split since: rel-n's finished block had no register clock pin over 53.1 ps at TT. The
   flow's limit of 57 ps allows 3 ps for a difference between its extraction and sign-off's that
   has not been measured.
 - The worst FF hold endpoint still moves 16.5 ps from global route to extraction in full-04
-  (23.9 ps in full-03), against an aim of about 5 ps; not measured on rel-h.
-- The largest classes of hold buffers are flop-to-flop paths (2,580 in rel-h's signed-off block)
-  and scan hops under one clock gate (2,169, at 0.7 ps of mean skew). The latter pad to the 15 ps
+  (23.9 ps in full-03), against an aim of about 5 ps; not measured on rel-h nor on rel-n.
+- The largest classes of hold buffers are flop-to-flop paths (2,894 in rel-n's signed-off block)
+  and scan hops under one clock gate (2,386, at 1.2 ps of mean skew). The latter pad to the 15 ps
   hold margin, which is kept.
+- The register clock latency at SS reaches 550.9 ps in rel-n's block (bank 5's lookup registers),
+  against 467.9 ps in rel-h's, with the tree script of W14 and W24; the spread is paid in hold
+  buffers (6,355 against 5,863) and in setup margin (+22.8 ps at SS).
 - Three mutants survive in the draw of 30 (27 of 30 and 20 of 20 in mut-m7-04). Two are
   clock-gate enables stuck open. No test at the ports can catch them, the bench may not reach
   inside the block, and the mutants are simulated without the RTL's assertions; `make
@@ -366,6 +360,15 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
+- dir_slice8 misses its 0.225 lookups per bank and cycle on a workload that bunches its
+  broadcast rounds: 0.2194 (0.2175 to 0.2219 over four seeds, run rate-r5-02) with 11.4% of the
+  rounds broadcast and a mean ack delay of 196 cycles, every target acking 20 to 60 cycles after
+  its invalidation. The bench's workload run, whose rounds are drawn one request at a time,
+  gives 0.2305 (10.0% broadcast, mean ack delay 148 cycles, run bench-t4-03-d8) and 0.2285 at its
+  lowest seed, a margin of 1.6%; at 13.3% and 14.2% broadcast it gave 0.2248 and 0.2176
+  (bench-t4-02). The cause is the two ack links, which queue each burst's 63-ack rounds so that
+  the records run out. Three changes that hold broadcast rounds back reached at most 0.2241 and
+  were not kept (runs/rate-r5.rst); doc/plan.rst, Throughput, gives the eight-bank budget.
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
 - Repeatability is shown on two machines of one kind, and with the routines for FMA left out
@@ -376,29 +379,21 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
   found.
 - The content stamps hold the stage inputs' files, not the environment nor the tools'
   versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
-- The recorded figures and the own checks' results in the tables were measured on rel-h, on
-  the first machine; release-04 and `make checks tree-reports` measured them again on rel-k's
-  equal block, where the own checks' fault targets also ran.
-- No `make signoff` has run from an empty folder at the release commit fe27f90 itself: the
-  targets' figures come from signoff-07 at cd1d94e (rel-h's views copied in by `make
-  handoff-update` first), and rel-k's views were remade after its clone moved to 613985a and
-  copied in the same way; release-04 then judged fe27f90 on rel-k's build.
+- The recorded figures and the own checks' results in the tables were measured on rel-n's
+  build, on one machine, and rel-n has not been built a second time.
+- No `make signoff` has run from an empty folder at a release commit in one go: rel-n ran `make
+  handoff` from an empty folder at 3d6f3e9, its views were copied in by `make handoff-update`
+  (ae069f7), and signoff-08 then ran `make signoff` on the same build folder.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
-- signoff/pending is empty: signoff-07 and release-04 passed every check that applies, with no
-  pending row.
+- signoff/pending is empty: signoff-08 passed every check that applies, with no pending row.
 - The eight-bank derivative `dir_slice8` (`make BLOCK=dir_slice8`) is synthesized and has its
   fixed outline (runs/synth-02-dir_slice8.rst), but is not signed off. Its first placement
   (place-d8-01 at 4b1bd8d) missed setup by 122.0 ps at SS before the clock tree, against an aim
   of about 5% of the period; the causes and the fixes tried, whose placement did not end, are in
   runs/place-d8-01.rst (doc/design_review.rst, W22 and W23). No clock tree, routing, sign-off or
   hand-off of dir_slice8 has run.
-- Since fe27f90 the tree stage's script has changed (W14, W24; runs/place-d8-01.rst), a stage
-  input of dir_slice. Release 1.0.1 stays at fe27f90; a later release of dir_slice needs a
-  build from an empty folder and a sign-off at its own commit. repeat-04 placed dir_slice at
-  979f744 on a third machine into rel-h's placed database; the current tree script has completed
-  on dir_slice only with W22's trial netlist (cts-03), not on the release netlist.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
-  (`make signoff`, about three to four hours).
+  (`make signoff`, about 2 h 15 min in rel-n and signoff-08).
