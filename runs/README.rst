@@ -1131,3 +1131,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - every own check's fault seen; floorplan check passes (rel-n.rst)
+   * - ci-13
+     - 38fdd85, clean clone, empty environment and HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 15 min 40 s; placed databases equal rel-n's and rel8-b's

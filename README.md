@@ -12,7 +12,7 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
 
 | tool | used for |
 |---|---|
-| `signoff` | sign-off checks, configured in `signoff/dir_slice.toml` |
+| `signoff` | sign-off checks, configured in `signoff/dir_slice.toml` and `signoff/dir_slice8.toml` |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan, scan, placement, clock tree, routing |
 | Verilator | testbench |
@@ -26,15 +26,14 @@ block is built flat in ASAP7 at 850 MHz, with about 50,000 cells and full scan.
     .ci/run
 
 This runs `make -j2 ci` (dir_slice) and `make -j2 BLOCK=dir_slice8 ci` side by side and fails
-naming the block that failed. For dir_slice, `make ci` runs the testbench, its coverage and its mutants under `signoff`, the flow through global
-placement, the early sign-off of the constraints on the placed database, and the floorplan check
-(15 to 20 minutes in runs ci-01 to ci-08; 26 min 45 s in ci-09 beside two routing builds, and
-24 min 42 s in ci-10 at a3a05bd; 24 min 37 s in ci-11 at fe27f90 on the second machine, whose
-placed database equals rel-h's). For dir_slice8, `make BLOCK=dir_slice8 ci` runs its bench
-(not its mutants: its RTL is dir_slice's), the flow through placement, its early sign-off and
-the floorplan check. The times above are of dir_slice alone, before 4b1bd8d. ci-12, `.ci/run` in a clean
-clone of 33f876a from an empty environment and HOME on a third machine, passed both blocks in
-17 min 7 s; dir_slice's placed database again equals rel-h's.
+naming the block that failed. For dir_slice, `make ci` runs the testbench, its coverage and its
+mutants under `signoff`, the flow through global placement, the early sign-off of the
+constraints on the placed database, and the floorplan check. For dir_slice8, `make
+BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), the flow through
+placement, its early sign-off and the floorplan check. ci-13, `.ci/run` in a clean clone of
+38fdd85 from an empty environment and HOME, passed both blocks in 15 min 40 s, beside
+dir_slice8's sign-off; the placed databases of both blocks equal those of rel-n and rel8-b.
+Earlier runs took 15 to 27 minutes (ci-01 to ci-12, runs/README.rst).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
