@@ -1141,3 +1141,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - both blocks pass in 15 min 40 s; placed databases equal rel-n's and rel8-b's
+   * - signoff-d8-01
+     - 1e7df48 on rel8-b's build (3d6f3e9's stage inputs)
+     - ``make BLOCK=dir_slice8 signoff``
+     - +11.2 at SS
+     - 0
+     - +6.4 at SS
+     - 0
+     - 0
+     - 12,618.3
+     - rel8-b.rst: SIGNOFF FAIL, 28 passed; mutants 22 of 30 and fault r3 not caught

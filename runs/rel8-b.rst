@@ -52,3 +52,20 @@ synchronizer stage (W25).
      - 1,533 s, 46 s for the clock-pin slew
      - 6 slew buffers in 4 nets, 32 hold buffers; extracted: setup +11.2 ps, hold +6.4 ps at SS
        and +7.5 ps at FF; clock-pin slew worst 47.4 ps. 0 violations
+
+signoff-d8-01 is ``make BLOCK=dir_slice8 signoff SIGNOFF_JOBS=8`` on rel8-b's build folder at
+1e7df48, the commit that adds its views. It failed two checks, so runs/signoff.csv was put
+back::
+
+    SIGNOFF FAIL dir_slice8 (not signed off): 28 passed; failed: mutants, faults; not applicable: frozen, antenna, levels, record
+      fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+      fail r3_count_from_live_mask: no item of bench:run/test=directed went from pass to fail
+
+The mutants are drawn from dir_slice8's own netlist, so the draw differs from dir_slice's, and
+eight of its mutants survive the bench. The mask-write trials of the directed run catch R3's
+fault at six banks but not at eight. The other checks passed: setup +11.2 ps at SS, +164.4 ps
+at TT, +212.3 ps at FF; hold +6.4 ps at SS, +19.0 ps at TT, +7.5 ps at FF; port register skew
+37.1 ps at SS; clock-pin slew 47.4 ps at TT; IR drop 1.59% on VDD and 1.71% on VSS; 70,099
+synthesized cells (63,383 counted against 50,000 planned, at most 75,000); 65,965.2 um2, the
+fixed outline, at 54.4%; 119.4 mW on the workload window, 99.8 mW of it in the 18 macros; 0.2305
+sustained lookups per bank and cycle; crossings 8 of 8; DRC, LVS and routing clean.

@@ -317,6 +317,27 @@ committed ones), then `signoff run signoff/dir_slice.toml --release`. rel-k took
 the views and release-04 34 minutes on the second machine. A whole `make signoff` at fe27f90
 from an empty folder was not run: rel-k ran its flow and views, release-04 its sign-off.
 
+## Release 1.1
+
+Release 1.1 is dir_slice with two functional mends: an access still open on the register port
+when a core reset alone begins is performed after the sweep, and a pointer-half parity error
+on an exclusive entry keeps the line exclusive with its owner lost, so that no reader is
+granted it before a broadcast round has recalled it (RTL freeze and outline). Its ports, pins,
+outline and bank placement are release 1.0.1's, and its views replace release 1.0.1's in
+handoff/. The block is rel-n's (runs/rel-n.rst), signed off by signoff-08 with `--record` at
+ae069f7. The release commit is the one that adds this section. Its stage inputs equal
+3d6f3e9's, and `make -q` on rel-n's build folder there finds nothing to rebuild in the
+signed-off database, the GDS, the views or the bench's latency run.
+
+To rebuild release 1.1, check out its commit, make `build/` a link to an empty folder outside
+the checkout, and run `make signoff` (its rebuilt check compares the new views with the
+committed ones), then `signoff run signoff/dir_slice.toml --release`. rel-n took 1 h 37 min to
+the views and signoff-08 about 40 minutes on this machine. A whole `make signoff` from an
+empty folder at the release commit was not run.
+
+`signoff run signoff/dir_slice.toml --release` at the release commit, on rel-n's build folder,
+is run release-05.
+
 ## Open items
 
 - The ECO stage routes the whole block again in every round (56 minutes beside a second build
@@ -386,12 +407,12 @@ from an empty folder was not run: rel-k ran its flow and views, release-04 its s
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
 - signoff/pending is empty: signoff-08 passed every check that applies, with no pending row.
-- The eight-bank derivative `dir_slice8` (`make BLOCK=dir_slice8`) is synthesized and has its
-  fixed outline (runs/synth-02-dir_slice8.rst), but is not signed off. Its first placement
-  (place-d8-01 at 4b1bd8d) missed setup by 122.0 ps at SS before the clock tree, against an aim
-  of about 5% of the period; the causes and the fixes tried, whose placement did not end, are in
-  runs/place-d8-01.rst (doc/design_review.rst, W22 and W23). No clock tree, routing, sign-off or
-  hand-off of dir_slice8 has run.
+- The eight-bank derivative `dir_slice8` (`make BLOCK=dir_slice8`) is built but not signed off.
+  rel8-b routed it at 3d6f3e9 with 0 routing violations in two ECO rounds (runs/rel8-b.rst), and
+  `make BLOCK=dir_slice8 signoff` on that build at 1e7df48 (signoff-d8-01) passed 28 checks and
+  failed two: mutants, with 22 of 30 caught (73.3%, at least 85) in the draw of its own
+  netlist, and faults, where the directed run does not catch r3_count_from_live_mask at eight
+  banks. Its setup, hold, IR drop, DRC, LVS, crossings, rate and latency checks passed.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
