@@ -1151,3 +1151,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 12,618.3
      - rel8-b.rst: SIGNOFF FAIL, 28 passed; mutants 22 of 30 and fault r3 not caught
+   * - release-05
+     - 400d773 on rel-n's build
+     - ``signoff run signoff/dir_slice.toml --release``
+     - +22.8 at SS
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - 10,033.6
+     - SIGNOFF PASS, 31 passed; rebuilt 9 of 9, record 38 of 38, faults 11 of 11; 21 min 52 s (rel-n.rst)

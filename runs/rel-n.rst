@@ -75,3 +75,11 @@ of 8 entries, among them the register port's core reset flag (``core_rst_n`` int
 checks-n ran ``make check-faults tree-reports-fault`` and ``make check-floorplan`` on the same
 build: every own check failed on its bad input as it must (2 min 30 s, exit 0), and the
 floorplan check passed on the placed block.
+
+release-05 is ``signoff run signoff/dir_slice.toml -j 8 --release`` at 400d773, release 1.1's
+commit, on rel-n's build folder::
+
+    SIGNOFF PASS dir_slice: 31 passed; not applicable: frozen, antenna, levels
+
+It took 21 min 52 s. rebuilt found the 9 committed views equal to rel-n's, record found the 38
+recorded figures within 2%, and faults caught 11 of 11.

@@ -335,8 +335,12 @@ committed ones), then `signoff run signoff/dir_slice.toml --release`. rel-n took
 the views and signoff-08 about 40 minutes on this machine. A whole `make signoff` from an
 empty folder at the release commit was not run.
 
-`signoff run signoff/dir_slice.toml --release` at the release commit, on rel-n's build folder,
-is run release-05.
+`signoff run signoff/dir_slice.toml --release` at the release commit 400d773, on rel-n's build
+folder (run release-05): `SIGNOFF PASS dir_slice: 31 passed; not applicable: frozen, antenna,
+levels`, rebuilt 9 of 9 views equal, record 38 of 38 figures within 2% of runs/signoff.csv,
+mutants 27 of 30 and 20 of 20, faults 11 of 11; 21 min 52 s on 8 jobs. `make -q` on the
+signed-off database, GDS, views and latency run found nothing to rebuild there, before and
+after. Release 1.1 is commit 400d773.
 
 ## Open items
 
