@@ -1151,3 +1151,43 @@ DRC are given only where the run reached that stage.
      - 0
      - 12,618.3
      - rel8-b.rst: SIGNOFF FAIL, 28 passed; mutants 22 of 30 and fault r3 not caught
+   * - r3-a
+     - 400d773 with r3_count_from_live_mask applied (scratch)
+     - dir_slice8 bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the directed run passes: 5 of 28 mask-write trials took the old mask, 23 the new one; the fault is missed
+   * - r3-b
+     - the mask-write trials on both links at every offset (56 trials), with the fault
+     - dir_slice8 bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the directed run fails as it should: register 10 reads 00000002, expected 00000001
+   * - r3-c
+     - the same for dir_slice
+     - dir_slice bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the directed run fails: register 10 reads 00000004, expected 00000001
+   * - r3-d6, r3-d8
+     - the 56 trials without the fault
+     - bench of both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 in each block

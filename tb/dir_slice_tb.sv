@@ -1096,10 +1096,11 @@ module dir_slice_tb;
     sb.ack_jitter = 30;
     old_before = sb.stat_old_mask;
     new_before = sb.stat_new_mask;
-    for (int trial = 0; trial < 28; trial++) begin
+    // every offset is tried on both request links
+    for (int trial = 0; trial < 56; trial++) begin
       logic [ADDR_W-1:0] line;
       int key;
-      line = fresh_line(trial % BANKS);
+      line = fresh_line((trial / 2) % BANKS);
       reg_write_word(REG_AGENT_MASK_HI, old_mask[63:32]);
       reg_write_word(REG_AGENT_MASK_LO, old_mask[31:0]);
       make_broadcast(line, 40);
@@ -1109,7 +1110,7 @@ module dir_slice_tb;
         reg_write_word(REG_AGENT_MASK_LO, new_mask[31:0]);
         begin
           @(negedge reg_clk);
-          cycles(trial);
+          cycles(trial / 2);
           key = queue_request(OP_RDX, 30, line, trial % 2);
         end
       join
