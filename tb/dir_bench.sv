@@ -766,7 +766,10 @@ package dir_bench;
           end else if (cycle <= r.last_ack) begin
             error($sformatf("grant for %s in the cycle of its last ack", describe(p)));
           end
-          void'(model.complete(r.bank, r.set, r.way, r.tag, 1'b0, r.grant, r.agent));
+          // A grant whose line a parity repair dropped is no longer tracked by the directory.
+          if (!model.complete(r.bank, r.set, r.way, r.tag, 1'b0, r.grant, r.agent)) begin
+            exclusive_holder.delete(longint'(line_address(r.bank, r.set, r.tag)));
+          end
           rounds.delete(p.round);
         end
 

@@ -309,8 +309,15 @@ module dir_slice_tb;
     // acks first, so that a set whose round ends now is held before traffic picks it
     for (int l = 0; l < 2; l++) begin
       ack_t a;
+      int decoy;
       ack_valid[l] = 1'b0;
       ack_flit[l] = 16'(noise.next());
+
+      // With valid low the flit is free, so every other cycle it names an open round's record
+      // in the current epoch, which the block must not count.
+      if (now % 2 == longint'(l) && sb.record_round.first(decoy)) begin
+        ack_flit[l] = {10'(sb.model.epoch), 6'(decoy)};
+      end
       if (raw_acks.size() > 0) begin
         ack_valid[l] = 1'b1;
         ack_flit[l] = raw_acks.pop_front();
@@ -1018,6 +1025,7 @@ module dir_slice_tb;
   task automatic directed_records_full();
     logic [ADDR_W-1:0] lines [$];
     logic [ADDR_W-1:0] full [5];
+    logic [ADDR_W-1:0] line;
     int owners [$];
     int key;
     int tries;
@@ -1078,11 +1086,54 @@ module dir_slice_tb;
     if (outcome(key).response != RSP_GS) begin
       fail("records full: the victim of the retried miss was left busy");
     end
+
+    // Every hold ends at once while the response links return no credit, so completions queue
+    // up in the banks and reach them in bursts. A second fill then needs every record again,
+    // each released once.
+    rsp_hold[0] = 1'b1;
+    rsp_hold[1] = 1'b1;
     foreach (sb.hold_agent[i]) begin
       sb.hold_agent[i] = 1'b0;
     end
+    cycles(300);
+    release_responses();
+    wait_quiet();
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b1;
+    end
+    tries = 0;
+    for (int i = 0; i < 80 && sb.record_round.size() < RECORDS; i++) begin
+      key = queue_request(OP_RDX, 30 + i % 6, lines[i], i % 2);
+      wait_observed(key);
+      cycles(12);
+      tries++;
+    end
+    if (sb.record_round.size() != RECORDS) begin
+      fail($sformatf("records full again: only %0d rounds open after %0d requests", sb.record_round.size(), tries));
+    end
+    rsp_hold[0] = 1'b1;
+    rsp_hold[1] = 1'b1;
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b0;
+    end
+    cycles(300);
+    release_responses();
     wait_quiet();
     sb.strict = 1'b1;
+
+    // Every record now holds a finished round. A round with no target then leaves the issued
+    // count at zero for a while, and no old record may complete again.
+    reg_write_word(REG_AGENT_MASK_LO, 32'd1 << REQUESTER);
+    reg_write_word(REG_AGENT_MASK_HI, 32'd0);
+    line = fresh_line(2);
+    make_broadcast(line, 1);
+    request(OP_RDX, REQUESTER, line, key);
+    if (outcome(key).response != RSP_GE || outcome(key).targets != '0) begin
+      fail("records full: the broadcast round with no target did not grant at once");
+    end
+    cycles(200);
+    reg_write_word(REG_AGENT_MASK_LO, DIRECTED_MASK[31:0]);
+    reg_write_word(REG_AGENT_MASK_HI, DIRECTED_MASK[63:32]);
   endtask
 
   // mask writes around the issue of a broadcast round; the count must match the targets sent
@@ -1323,6 +1374,24 @@ module dir_slice_tb;
       request(OP_RDX, PROBE, line, key);
       if (outcome(key).targets != 64'd1 << 3) begin
         fail($sformatf("parity in bank %0d: the dropped busy line was written at its completion", bank));
+      end
+
+      // The same, with the recall's ack held until the reader has taken the way again, so that
+      // the completion finds the line present and not busy, and must leave it as it is.
+      line = fresh_line(bank);
+      make_shared(line, '{1, 4});
+      reg_write_word(REG_PARITY_INJECT, 32'(3 | (bank << 4)));
+      sb.hold_agent[4] = 1'b1;
+      key = queue_request(OP_RDX, 2, line, 0);
+      wait_observed(key);
+      key = queue_request(OP_RDS, 3, line, 1);
+      wait_observed(key);
+      cycles(12);
+      sb.hold_agent[4] = 1'b0;
+      wait_quiet();
+      request(OP_RDX, PROBE, line, key);
+      if (outcome(key).targets != 64'd1 << 3) begin
+        fail($sformatf("parity in bank %0d: a completion rewrote the line taken again after the error", bank));
       end
     end
     check_counters("parity in every bank");
@@ -1938,8 +2007,27 @@ module dir_slice_tb;
     end
   endtask
 
+  // The first conflict after reset goes to link 0. Both links send a read of a fresh line of one
+  // bank in one cycle, so link 0's request is decided, and answered, one cycle ahead.
+  task automatic arbitration_first_conflict();
+    int keys [2];
+    while (req_credits[0] == 0 || req_credits[1] == 0) begin
+      cycles(1);
+    end
+    keys[0] = queue_request(OP_RDS, 11, fresh_line(2), 0);
+    keys[1] = queue_request(OP_RDS, 12, fresh_line(2), 1);
+    wait_quiet();
+    if (outcome(keys[0]).capture != outcome(keys[1]).capture) begin
+      fail("first conflict after reset: the two requests were not captured together");
+    end else if (outcome(keys[0]).answered >= outcome(keys[1]).answered) begin
+      fail($sformatf("first conflict after reset: link 0's request answered at edge %0d, link 1's at %0d",
+                     outcome(keys[0]).answered, outcome(keys[1]).answered));
+    end
+  endtask
+
   task automatic test_arbitration();
     sb.strict = 1'b1;
+    arbitration_first_conflict();
     arbitration_completions();
     arbitration_responses();
     arbitration_invalidations();
@@ -2450,15 +2538,24 @@ module dir_slice_tb;
     wait_observed(key);
     sb.hold_agent[8] = 1'b0;
     wait_quiet();
+
+    // current-epoch acks with no open round, so that CNT_STALE_ACKS has counted too
+    for (int i = 0; i < 3; i++) begin
+      raw_acks.push_back({10'(sb.model.epoch), 6'(7 * i)});
+      raw_counted.push_back(1'b1);
+    end
+    cycles(20);
     check_counters("counters");
+
+    // A write clears its own counter and leaves the others counting.
     for (int addr = REG_CNT_LOOKUPS; addr <= REG_CNT_PARITY; addr++) begin
       logic [31:0] data;
       reg_read_word(addr, data);
-      if (addr != REG_CNT_STALE_ACKS && addr != REG_CNT_PARITY && data == 0) begin
+      if (addr != REG_CNT_PARITY && data == 0) begin
         fail($sformatf("counter %0d did not count", addr));
       end
       reg_write_word(addr, 32'h1234_5678);
-      reg_check(addr, "counter after a write");
+      check_counters($sformatf("counters after a write to counter %0d", addr));
     end
 
     // credits are held back while ENABLE is clear
