@@ -313,10 +313,15 @@ module dir_slice_tb;
       ack_valid[l] = 1'b0;
       ack_flit[l] = 16'(noise.next());
 
-      // With valid low the flit is free, so every other cycle it names an open round's record
-      // in the current epoch, which the block must not count.
-      if (now % 2 == longint'(l) && sb.record_round.first(decoy)) begin
-        ack_flit[l] = {10'(sb.model.epoch), 6'(decoy)};
+      // With valid low the flit is free, so every other cycle it names the open rounds'
+      // records in turn, in the current epoch. The block must not count them.
+      if (now % 2 == longint'(l) && sb.record_round.size() > 0) begin
+        decoy = int'((now / 2) % longint'(sb.record_round.size()));
+        foreach (sb.record_round[record]) begin
+          if (decoy-- == 0) begin
+            ack_flit[l] = {10'(sb.model.epoch), 6'(record)};
+          end
+        end
       end
       if (raw_acks.size() > 0) begin
         ack_valid[l] = 1'b1;
@@ -2233,6 +2238,12 @@ module dir_slice_tb;
     reg_check(REG_CNT_STALE_ACKS, "stale ack to an open record");
     reg_check(REG_STATUS, "status after the core reset");
 
+    // With CNT_STALE_ACKS counting too, a write clears its own counter and no other.
+    for (int addr = REG_CNT_LOOKUPS; addr <= REG_CNT_PARITY; addr++) begin
+      reg_write_word(addr, 32'h0000_0001);
+      check_counters($sformatf("counters after a write to counter %0d", addr));
+    end
+
     // two core resets in quick succession: the epoch advances once
     // A register write open across both resets is performed after the sweep.
     random_traffic(1500);
@@ -2538,20 +2549,13 @@ module dir_slice_tb;
     wait_observed(key);
     sb.hold_agent[8] = 1'b0;
     wait_quiet();
-
-    // current-epoch acks with no open round, so that CNT_STALE_ACKS has counted too
-    for (int i = 0; i < 3; i++) begin
-      raw_acks.push_back({10'(sb.model.epoch), 6'(7 * i)});
-      raw_counted.push_back(1'b1);
-    end
-    cycles(20);
     check_counters("counters");
 
     // A write clears its own counter and leaves the others counting.
     for (int addr = REG_CNT_LOOKUPS; addr <= REG_CNT_PARITY; addr++) begin
       logic [31:0] data;
       reg_read_word(addr, data);
-      if (addr != REG_CNT_PARITY && data == 0) begin
+      if (addr != REG_CNT_STALE_ACKS && addr != REG_CNT_PARITY && data == 0) begin
         fail($sformatf("counter %0d did not count", addr));
       end
       reg_write_word(addr, 32'h1234_5678);
