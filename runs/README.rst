@@ -1141,3 +1141,77 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - both blocks pass in 15 min 40 s; placed databases equal rel-n's and rel8-b's
+   * - mut8-01
+     - 25a5ce0
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench`` before the bench change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 passed
+   * - mut8-02
+     - 25a5ce0
+     - the same with a first draft of the new tests; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 of 16 passed; the scoreboard refused two undecided requests to one line, and the held
+       parity case met its single-owner check (mut8.rst)
+   * - mut8-03
+     - 00ff93e
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 26 of 30 and 18 of 20 (22 of 30 at 25a5ce0), survivors 4, 5, 12 and 13; lines
+       100%, branches 99.4%
+   * - mut8-04
+     - 00ff93e
+     - the same with the decoy acks taking the open records in turn; stopped in the mutants
+       check for the next change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, lines 100%, branches 99.4%
+   * - mut8-05
+     - 1d21b3d
+     - ``signoff run signoff/dir_slice8.toml --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 27 of 30 and 18 of 20, survivors 4, 5 and 12; lines 100%, branches 99.4%
+   * - mut8-06-d6
+     - 1d21b3d
+     - ``signoff run signoff/dir_slice.toml --only lock,design,bench,faults``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, faults 11 of 11
+   * - mut8-07
+     - 25a5ce0 to 00ff93e
+     - scratch copies of the RTL with mutants 4 and 13 on every record, 13 on record 57 alone,
+       11, 24 in every bank and 26 put in by hand; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every copy fails at least one run (mut8.rst)
