@@ -1275,3 +1275,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - every copy fails at least one run (mut8.rst)
+   * - merge-d6
+     - 6b3f248
+     - ``--only lock,design,bench,faults`` for dir_slice with the changed bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, faults 11 of 11
+   * - signoff-d8-02
+     - 6b3f248 on rel8-b's build
+     - ``make BLOCK=dir_slice8 signoff`` with ``--record``
+     - +11.2 at SS
+     - 0
+     - +6.4 at SS
+     - 0
+     - 0
+     - 12,618.3
+     - rel8-b.rst: SIGNOFF PASS, 30 checks; mutants 27 of 30 and 18 of 20, faults 11 of 11

@@ -69,3 +69,12 @@ at TT, +212.3 ps at FF; hold +6.4 ps at SS, +19.0 ps at TT, +7.5 ps at FF; port 
 synthesized cells (63,383 counted against 50,000 planned, at most 75,000); 65,965.2 um2, the
 fixed outline, at 54.4%; 119.4 mW on the workload window, 99.8 mW of it in the 18 macros; 0.2305
 sustained lookups per bank and cycle; crossings 8 of 8; DRC, LVS and routing clean.
+
+signoff-d8-02 is the same ``make BLOCK=dir_slice8 signoff`` at 6b3f248, whose bench adds the
+tests of runs/mut8.rst and the mask-write trials on both links (1dde210). Every flow stage was
+up to date. It passed with ``--record``::
+
+    SIGNOFF PASS dir_slice8: 30 passed; not applicable: frozen, antenna, levels, record
+
+Mutants 27 of 30 and 18 of 20, faults 11 of 11, and the other figures as in signoff-d8-01. The
+own checks and reports then passed (Vt mix 0.3% SLVT, scan, latency note, abstract).

@@ -342,6 +342,41 @@ mutants 27 of 30 and 20 of 20, faults 11 of 11; 21 min 52 s on 8 jobs. `make -q`
 signed-off database, GDS, views and latency run found nothing to rebuild there, before and
 after. Release 1.1 is commit 400d773.
 
+## dir_slice8
+
+dir_slice8 (`make BLOCK=dir_slice8`) is the eight-bank derivative, the plan of record for bank
+count: dir_slice's RTL with `NUM_BANKS` at 8, 16 `fakeram_256x128` and 2 `fakeregfile_64x64`,
+the same ports, clocks, modes and port budgets, and an outline of 234.468 x 281.340 um fixed
+from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-b, `make
+BLOCK=dir_slice8 handoff` at 3d6f3e9 (runs/rel8-b.rst), with its views committed in
+handoff/dir_slice8/ at 1e7df48. signoff-d8-02, `make BLOCK=dir_slice8 signoff` on that build at
+6b3f248, whose bench holds the tests added for dir_slice8's own mutants and for R3's fault at
+eight banks, gave `SIGNOFF PASS dir_slice8: 30 passed` with `--record`. Its figures are in
+runs/signoff.csv under dir_slice8.
+
+| target | limit | measured (signoff-d8-02) |
+|---|---|---|
+| core clock, setup | 1.176 ns | func: +11.2 ps at SS, +164.4 ps at TT, +212.3 ps at FF; shift: +522.7 ps at SS |
+| hold | 0 ps | +6.4 ps at SS, +19.0 ps at TT, +7.5 ps at FF |
+| port register skew | 58.8 ps | 37.1 ps at SS, 30.6 ps at TT, 27.8 ps at FF (323 port registers) |
+| clock-pin slew at TT | 60 ps | 47.4 ps, no pin over |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 311.1 ps and 16.6 fF, no pin over |
+| planned size | 50,000 cells | 70,099 synthesized, 63,383 counted (at most 75,000), 16,906 registers |
+| outline (a goal of the limits) | 65,965.0 to 65,965.5 um2 | 65,965.2 um2, 54.4% final |
+| static IR drop per rail | 3% | VDD 1.59%, VSS 1.71%, at the record macros |
+| DRC, LVS, routing, crossings | clean | pass; crossings 8 of 8 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2305, with 10.0% of the rounds broadcast and a mean ack delay of 148 cycles |
+| idle latency | at most 7 cycles, 0 spread | 7 cycles in every bank |
+| coverage and mutants | 90%, 85% and 70% | 100% and 99.4%; 27 of 30 and 18 of 20 in its own draw |
+| design review faults and mends | each fails the bench | 11 of 11 |
+| power on the workload window | none | 119.4 mW, of which 99.8 mW in the 18 macros (typical views) |
+
+The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-b (Vt mix 0.3% SLVT, scan
+through all 16 chains, every bank 7 cycles, the abstract's 474 pins); the tree reports count
+8,358 hold buffers and a mean register clock arrival of 409.9 ps at SS (243.2 to 532.8). The
+routed picture is runs/rel8-b-routed.png. `signoff run signoff/dir_slice8.toml --release` at the
+commit that adds this section, on rel8-b's build folder, is run release-d8-01.
+
 ## Open items
 
 - The ECO stage routes the whole block again in every round (56 minutes beside a second build
@@ -380,6 +415,14 @@ after. Release 1.1 is commit 400d773.
   flag differed from the real one in 542 cycles and never where it could raise `reg_ack`
   (mut-m7-06). With pulses of about two core cycles, below the minimum, it would have raised
   `reg_ack` early in 21 of the 794 resets (mut-m7-07).
+- dir_slice8 draws its own 30 mutants, and three survive there (27 of 30 and 18 of 20 in
+  mut8-05, runs/mut8.rst). Two cannot be seen within the interface: the register port's
+  read-data load held at 1 changes `reg_rdata` only while `reg_ack` is low, where the interface
+  gives it no meaning, and the core reset synchronizer's first stage without reset ends the
+  internal reset one edge early, which moves nothing that the interface times. The third
+  releases record 45 without a delivery; it needs record 45 selected for a stalled bank and
+  handed out again while every lower record is in use, and that directed sequence is not
+  written.
 - A round that the block takes in the last cycle before its internal core reset counts toward
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
@@ -411,12 +454,12 @@ after. Release 1.1 is commit 400d773.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
 - signoff/pending is empty: signoff-08 passed every check that applies, with no pending row.
-- The eight-bank derivative `dir_slice8` (`make BLOCK=dir_slice8`) is built but not signed off.
-  rel8-b routed it at 3d6f3e9 with 0 routing violations in two ECO rounds (runs/rel8-b.rst), and
-  `make BLOCK=dir_slice8 signoff` on that build at 1e7df48 (signoff-d8-01) passed 28 checks and
-  failed two: mutants, with 22 of 30 caught (73.3%, at least 85) in the draw of its own
-  netlist, and faults, where the directed run does not catch r3_count_from_live_mask at eight
-  banks. Its setup, hold, IR drop, DRC, LVS, crossings, rate and latency checks passed.
+- dir_slice8's first sign-off (signoff-d8-01, at 1e7df48) failed mutants (22 of 30) and the fault
+  r3_count_from_live_mask, which the directed run's mask-write trials missed at eight banks.
+  Both were answered with bench changes (1dde210, 1d21b3d) and signoff-d8-02 passed. Since then
+  dir_slice's bench is the changed one too; dir_slice passed its bench and faults with it
+  (merge-d6 at 6b3f248: 16 of 16, 11 of 11), but its full sign-off was not run again after
+  release 1.1.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
