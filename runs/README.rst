@@ -1295,3 +1295,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 12,618.3
      - rel8-b.rst: SIGNOFF PASS, 30 checks; mutants 27 of 30 and 18 of 20, faults 11 of 11
+   * - release-d8-01
+     - 711eae1 on rel8-b's build
+     - ``signoff run signoff/dir_slice8.toml --release``
+     - +11.2 at SS
+     - 0
+     - +6.4 at SS
+     - 0
+     - 0
+     - 12,618.3
+     - SIGNOFF PASS, 31 passed; record 40 of 40, faults 11 of 11

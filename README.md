@@ -375,7 +375,11 @@ The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-b (Vt mix 0.3% 
 through all 16 chains, every bank 7 cycles, the abstract's 474 pins); the tree reports count
 8,358 hold buffers and a mean register clock arrival of 409.9 ps at SS (243.2 to 532.8). The
 routed picture is runs/rel8-b-routed.png. `signoff run signoff/dir_slice8.toml --release` at the
-commit that adds this section, on rel8-b's build folder, is run release-d8-01.
+commit 711eae1, which adds this section, on rel8-b's build folder (run release-d8-01): `SIGNOFF
+PASS dir_slice8: 31 passed; not applicable: frozen, antenna, levels`, record 40 of 40, faults 11
+of 11. dir_slice8 is signed off at 711eae1. The bench's record-filling sequence in the directed
+run is written twice (the first fill and the refill after a release), which `duplicates` lists;
+it was left as it is.
 
 ## Open items
 
