@@ -1026,6 +1026,37 @@ module dir_slice_tb;
     request(OP_UPG, REQUESTER, lines[4], key);
   endtask
 
+  // every agent's acks held, rounds opened on the given lines until every record is taken
+  task automatic fill_records(logic [ADDR_W-1:0] lines [$], int first_agent, string what);
+    int key;
+    int tries;
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b1;
+    end
+    tries = 0;
+    for (int i = 0; i < 80 && sb.record_round.size() < RECORDS; i++) begin
+      key = queue_request(OP_RDX, first_agent + i % 6, lines[i], i % 2);
+      wait_observed(key);
+      cycles(12);
+      tries++;
+    end
+    if (sb.record_round.size() != RECORDS) begin
+      fail($sformatf("%s: only %0d rounds open after %0d requests", what, sb.record_round.size(), tries));
+    end
+  endtask
+
+  // every held ack let go at once while the response links return no credit
+  task automatic release_held_rounds();
+    rsp_hold[0] = 1'b1;
+    rsp_hold[1] = 1'b1;
+    foreach (sb.hold_agent[i]) begin
+      sb.hold_agent[i] = 1'b0;
+    end
+    cycles(300);
+    release_responses();
+    wait_quiet();
+  endtask
+
   // every record held by slow agents: new rounds are retried at once and mark nothing busy
   task automatic directed_records_full();
     logic [ADDR_W-1:0] lines [$];
@@ -1033,7 +1064,6 @@ module dir_slice_tb;
     logic [ADDR_W-1:0] line;
     int owners [$];
     int key;
-    int tries;
     longint invalidations_seen;
     for (int i = 0; i < 5; i++) begin
       full[i] = set_line(1, 209, i);
@@ -1045,19 +1075,7 @@ module dir_slice_tb;
       request(OP_RDX, owners[i], lines[i], key);
     end
     sb.strict = 1'b0;
-    foreach (sb.hold_agent[i]) begin
-      sb.hold_agent[i] = 1'b1;
-    end
-    tries = 0;
-    for (int i = 0; i < 80 && sb.record_round.size() < RECORDS; i++) begin
-      key = queue_request(OP_RDX, 41 + i % 6, lines[i], i % 2);
-      wait_observed(key);
-      cycles(12);
-      tries++;
-    end
-    if (sb.record_round.size() != RECORDS) begin
-      fail($sformatf("records full: only %0d rounds open after %0d requests", sb.record_round.size(), tries));
-    end
+    fill_records(lines, 41, "records full");
     for (int i = 80; i < 96; i++) begin
       key = queue_request(OP_RDX, 47, lines[i], 0);
       wait_observed(key);
@@ -1095,35 +1113,9 @@ module dir_slice_tb;
     // Every hold ends at once while the response links return no credit, so completions queue
     // up in the banks and reach them in bursts. A second fill then needs every record again,
     // each released once.
-    rsp_hold[0] = 1'b1;
-    rsp_hold[1] = 1'b1;
-    foreach (sb.hold_agent[i]) begin
-      sb.hold_agent[i] = 1'b0;
-    end
-    cycles(300);
-    release_responses();
-    wait_quiet();
-    foreach (sb.hold_agent[i]) begin
-      sb.hold_agent[i] = 1'b1;
-    end
-    tries = 0;
-    for (int i = 0; i < 80 && sb.record_round.size() < RECORDS; i++) begin
-      key = queue_request(OP_RDX, 30 + i % 6, lines[i], i % 2);
-      wait_observed(key);
-      cycles(12);
-      tries++;
-    end
-    if (sb.record_round.size() != RECORDS) begin
-      fail($sformatf("records full again: only %0d rounds open after %0d requests", sb.record_round.size(), tries));
-    end
-    rsp_hold[0] = 1'b1;
-    rsp_hold[1] = 1'b1;
-    foreach (sb.hold_agent[i]) begin
-      sb.hold_agent[i] = 1'b0;
-    end
-    cycles(300);
-    release_responses();
-    wait_quiet();
+    release_held_rounds();
+    fill_records(lines, 30, "records full again");
+    release_held_rounds();
     sb.strict = 1'b1;
 
     // Every record now holds a finished round. A round with no target then leaves the issued
