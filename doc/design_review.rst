@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W21 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W30 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -522,3 +522,48 @@ The bench runs are named by their ``+test=`` argument.
      - Run place-d8-04: its log stopped after chain 14 of 16, with one thread
        busy; place-d8-02, with the same synthesis change, had stopped in the
        same stage (runs/place-d8-01.rst)
+   * - W26
+     - A register access still open when a core reset alone began could take the
+       core's acknowledge pulse from before the internal reset, so ``reg_ack``
+       rose during the reset and the write was lost.
+     - serious
+     - Fixed (f6e1c49). A flag set by ``core_rst_n`` keeps the request up and
+       discards that acknowledge, so the core performs the access after the
+       sweep. The crossing entry of ``register_file.ack_level_reg`` and a new one
+       for the flag give the reason.
+     - ``+test=reset_regport``; fault ``x1_ack_across_core_reset``; runs
+       bench-old-01, faults-02, signoff-08 (crossings 8 of 8)
+   * - W27
+     - A pointer-half parity error on an E entry turned it into B with no
+       pointers, so a later RDS was granted while the owner still held the line.
+     - serious
+     - Fixed (86510bc, 05f67f3). The entry stays E with count 0, and RDS, RDX
+       and UPG to it recall the line with a broadcast round.
+     - ``+test=parity_exclusive``; fault ``x2_exclusive_repair_to_broadcast``;
+       runs bench-old-01, mut-m7-04
+   * - W28
+     - At eight banks the sustained rate falls below 0.225 when broadcast rounds
+       come bunched (0.2194 at 11.4% broadcast) or above a 13% broadcast share,
+       because the two ack links queue each burst's acks until the records run
+       out.
+     - serious
+     - Open. The plan's Throughput section gives the eight-bank budget. Three
+       changes that hold broadcast rounds back reached at most 0.2241 and were
+       not kept.
+     - Runs bench-t4-02, bench-t4-03-d8, rate-r5-02 to rate-r5-06
+       (runs/bench-t4.rst, runs/rate-r5.rst)
+   * - W29
+     - The review faults were judged only at six banks. At eight banks the
+       directed run's mask-write trials missed R3's fault, and at six banks the
+       workload run no longer missed its rate with R1's 16 free records.
+     - minor
+     - Fixed in the bench. The mask-write trials try every offset on both links,
+       and dir_slice's R1 fault names the directed run.
+     - Runs r3-a to r3-d8, faults-02, signoff-d8-02 (faults 11 of 11)
+   * - W30
+     - dir_slice8 draws its own mutants, and the bench caught 22 of 30 of them.
+     - minor
+     - Bench tests added (runs/mut8.rst). Two survivors cannot be seen within
+       the interface; one, record 45 released without a delivery, needs a
+       directed sequence that is not written (open).
+     - Runs mut8-05 (27 of 30), signoff-d8-02

@@ -1305,3 +1305,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 12,618.3
      - SIGNOFF PASS, 31 passed; record 40 of 40, faults 11 of 11
+   * - refactor-d6, refactor-d8
+     - d474dce
+     - ``--only lock,design,bench`` for both blocks after the record-fill tasks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 in each block, workload figures unchanged (0.2849, 0.2305)

@@ -157,33 +157,34 @@ release 1.0's runs/full-04-routed.png.
 ## Targets and results
 
 The table is dir_slice with the two mends: run rel-n, `make handoff` at 3d6f3e9, whose views
-were committed at ae069f7, signed off by signoff-08 (`make signoff` on rel-n's build folder at
-ae069f7): SIGNOFF PASS with 30 checks passed and signoff/pending empty. Every figure comes from
+were copied in by hand with `make handoff-update` and committed at ae069f7, signed off by
+signoff-08 (`make signoff` on rel-n's build folder at ae069f7, with SIGNOFF_JOBS=8 given on
+the command line; the job count changes no result): SIGNOFF PASS with 30 checks passed and signoff/pending empty. Every figure comes from
 signoff-08 unless the run column says otherwise; runs/rel-n.rst has the stages, and
 runs/signoff.csv the recorded figures. Release 1.0.1's figures (signoff-07, rel-h, 906d77f)
 are in runs/rel-h.rst and release 1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.8 ps at SS, +197.5 ps at TT, +230.0 ps at FF; shift: +464.8 ps at SS | signoff-08 |
-| hold | 0 ps | +8.9 ps at SS, +19.7 ps at TT, +6.9 ps at FF (both modes) | signoff-08 |
-| register clock and scan shift | 10 ns | met in both modes | signoff-08 |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-08 |
-| port register skew | 5% of the period (58.8 ps) | 36.3 ps at SS, 27.3 ps at TT, 22.3 ps at FF (323 port registers) | signoff-08 |
-| clock-pin slew at TT | 60 ps | 52.8 ps, no pin over | signoff-08 |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 308.5 ps and 15.6 fF, no pin over either limit | signoff-08 |
-| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,964 synthesized, 50,606 logic cells (buffers and ties aside), 13,474 registers | signoff-08 |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.6% final | signoff-08 |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-08 |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-08 |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-08 |
-| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-08 |
-| SLVT share | at most 35% | 0.5% | rel-n, `make check-vt-mix` in signoff-08 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.2849, with 11.4% of the rounds broadcast and a mean ack delay of 114 cycles | signoff-08 (bench) |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-08 (bench) |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-08 |
-| design review faults and mends | each fails the bench | 11 of 11 | signoff-08 |
-| power on the workload window | none | 95.0 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-08 |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.8 ps at SS, +197.5 ps at TT, +230.0 ps at FF; shift: +464.8 ps at SS | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| hold | 0 ps | +8.9 ps at SS, +19.7 ps at TT, +6.9 ps at FF (both modes) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| register clock and scan shift | 10 ns | met in both modes | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| port register skew | 5% of the period (58.8 ps) | 36.3 ps at SS, 27.3 ps at TT, 22.3 ps at FF (323 port registers) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| clock-pin slew at TT | 60 ps | 52.8 ps, no pin over | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 308.5 ps and 15.6 fF, no pin over either limit | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,964 synthesized, 50,606 logic cells (buffers and ties aside), 13,474 registers | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.6% final | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| SLVT share | at most 35% | 0.5% | rel-n (3d6f3e9), `make check-vt-mix` in signoff-08 at ae069f7 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2849, with 11.4% of the rounds broadcast and a mean ack delay of 114 cycles | signoff-08 (bench) at ae069f7 on rel-n (3d6f3e9) |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-08 (bench) at ae069f7 on rel-n (3d6f3e9) |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| design review faults and mends | each fails the bench | 11 of 11 | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| power on the workload window | none | 95.0 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
 estimates. The flow's own figures for the same block (`make report` in signoff-08) agree:
@@ -348,13 +349,13 @@ dir_slice8 (`make BLOCK=dir_slice8`) is the eight-bank derivative, the plan of r
 count: dir_slice's RTL with `NUM_BANKS` at 8, 16 `fakeram_256x128` and 2 `fakeregfile_64x64`,
 the same ports, clocks, modes and port budgets, and an outline of 234.468 x 281.340 um fixed
 from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-b, `make
-BLOCK=dir_slice8 handoff` at 3d6f3e9 (runs/rel8-b.rst), with its views committed in
-handoff/dir_slice8/ at 1e7df48. signoff-d8-02, `make BLOCK=dir_slice8 signoff` on that build at
+BLOCK=dir_slice8 handoff` at 3d6f3e9 (runs/rel8-b.rst), with its views copied in by hand with `make handoff-update` and committed in
+handoff/dir_slice8/ at 1e7df48. Every flow stage was up to date at 6b3f248. signoff-d8-02, `make BLOCK=dir_slice8 signoff` on that build at
 6b3f248, whose bench holds the tests added for dir_slice8's own mutants and for R3's fault at
 eight banks, gave `SIGNOFF PASS dir_slice8: 30 passed` with `--record`. Its figures are in
 runs/signoff.csv under dir_slice8.
 
-| target | limit | measured (signoff-d8-02) |
+| target | limit | measured (signoff-d8-02 at 6b3f248 on rel8-b, built from 3d6f3e9) |
 |---|---|---|
 | core clock, setup | 1.176 ns | func: +11.2 ps at SS, +164.4 ps at TT, +212.3 ps at FF; shift: +522.7 ps at SS |
 | hold | 0 ps | +6.4 ps at SS, +19.0 ps at TT, +7.5 ps at FF |
