@@ -1315,3 +1315,13 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - 16 of 16 in each block, workload figures unchanged (0.2849, 0.2305)
+   * - refactor-d8-mut
+     - d474dce
+     - ``--only lock,design,bench,coverage,mutants,faults`` for dir_slice8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants and faults pass after the refactor
