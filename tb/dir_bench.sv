@@ -6,7 +6,8 @@ package dir_bench;
   typedef enum int {
     TRAFFIC_NONE,
     TRAFFIC_RANDOM,
-    TRAFFIC_WORKLOAD
+    TRAFFIC_WORKLOAD,
+    TRAFFIC_UNIFORM
   } traffic_t;
 
   typedef enum int {
@@ -208,6 +209,12 @@ package dir_bench;
     bit line_retrying[longint];
     request_t urgent[$];
 
+    // agents' own view of each line
+    logic [63:0] line_holders[longint];
+    bit line_exclusive[longint];
+    bit drop_after_answer[int];
+    int held_rdx_permille;
+
     // bookkeeping
     pending_t pending[int];
     int line_open[longint];
@@ -245,6 +252,12 @@ package dir_bench;
     longint stat_zero_target;
     longint stat_old_mask;
     longint stat_new_mask;
+    longint stat_round_targets;
+    longint stat_rounds_seen;
+    longint stat_records_full;
+    int records_full_level;
+    longint total_rounds;
+    longint total_lookups;
     int latency_min;
     int latency_max;
     int latency_count;
@@ -276,6 +289,10 @@ package dir_bench;
       lines_per_set = WAYS;
       all_wide = 1'b0;
       retry_delay = 40;
+      held_rdx_permille = 0;
+      records_full_level = RECORDS - BANKS;
+      total_rounds = 0;
+      total_lookups = 0;
       next_round = 0;
       foreach (bank_round_seen[b]) begin
         bank_round_seen[b] = 0;
@@ -324,6 +341,9 @@ package dir_bench;
       stat_zero_target = 0;
       stat_old_mask = 0;
       stat_new_mask = 0;
+      stat_round_targets = 0;
+      stat_rounds_seen = 0;
+      stat_records_full = 0;
     endfunction
 
     function bit in_window();
@@ -418,6 +438,9 @@ package dir_bench;
         end
         agent_line_open[agent_line(r.agent, r.addr)] = key;
       end
+      if (r.op == OP_EVN) begin
+        drop_line(r.agent, longint'(r.addr));
+      end
       clear_outcome(key);
       outcomes[key].capture = capture;
       if (in_window()) begin
@@ -457,7 +480,40 @@ package dir_bench;
         end
       end
       race_open.delete(key);
+      drop_after_answer.delete(key);
       pending.delete(key);
+    endfunction
+
+    function void drop_line(int agent, longint line);
+      if (!line_holders.exists(line)) begin
+        return;
+      end
+      line_holders[line][agent] = 1'b0;
+      if (line_holders[line] == '0) begin
+        line_holders.delete(line);
+        line_exclusive.delete(line);
+      end
+    endfunction
+
+    // A grant adds its requester, unless an invalidation reached the agent while the request was
+    // open. The agent then makes its one access and drops the line.
+    function void view_answer(int key, pending_t p, rsp_type_t kind);
+      longint line;
+      line = longint'(p.req.addr);
+      if (drop_after_answer.exists(key) || !(kind == RSP_GS || kind == RSP_GE || kind == RSP_GU)) begin
+        return;
+      end
+      if (kind == RSP_GS) begin
+        if (!line_holders.exists(line)) begin
+          line_holders[line] = '0;
+        end
+        line_holders[line][p.req.agent] = 1'b1;
+        line_exclusive.delete(line);
+      end else begin
+        line_holders[line] = '0;
+        line_holders[line][p.req.agent] = 1'b1;
+        line_exclusive[line] = 1'b1;
+      end
     endfunction
 
     function longint agent_line(int agent, logic [ADDR_W-1:0] addr);
@@ -563,6 +619,8 @@ package dir_bench;
     endfunction
 
     function void count_decision(rsp_type_t response, bit round, bit broadcast);
+      total_rounds += longint'(round);
+      total_lookups += longint'(response != RSP_RTY);
       if (!in_window()) begin
         return;
       end
@@ -624,6 +682,10 @@ package dir_bench;
         stat_back_invalidations++;
         set_evicting[set_key(r.bank, r.set)] = id;
       end
+      if (in_window()) begin
+        stat_rounds_seen++;
+        stat_round_targets += longint'(r.acks_total);
+      end
       for (int agent = 0; agent < 64; agent++) begin
         if (r.targets[agent]) begin
           ack_t a;
@@ -640,7 +702,9 @@ package dir_bench;
           // answered, even when the invalidation overtakes the response.
           if (agent_line_open.exists(agent_line(agent, line_address(r.bank, r.set, r.tag)))) begin
             a.wait_key = agent_line_open[agent_line(agent, line_address(r.bank, r.set, r.tag))];
+            drop_after_answer[a.wait_key] = 1'b1;
           end
+          drop_line(agent, longint'(line_address(r.bank, r.set, r.tag)));
 
           if (a.wait_key < 0 && race_permille > 0 && rng.permille(race_permille) && !(agent == r.agent && !r.back_inv)) begin
             request_t e;
@@ -674,11 +738,14 @@ package dir_bench;
       acks.insert(i, a);
     endfunction
 
-    // first ready ack, taken out of the queue
-    function bit next_ack(output ack_t a);
+    // first ready ack, of any round or of the given one, taken out of the queue
+    function bit next_ack(output ack_t a, input int round = -1);
       for (int i = 0; i < acks.size(); i++) begin
         if (acks[i].due > now) begin
           return 1'b0;
+        end
+        if (round >= 0 && acks[i].round != round) begin
+          continue;
         end
         if (!hold_agent[acks[i].agent] &&
             !(acks[i].wait_key >= 0 && (race_open.exists(acks[i].wait_key) || pending.exists(acks[i].wait_key)))) begin
@@ -787,12 +854,25 @@ package dir_bench;
 
         default: decide_on_response(key, p, f.kind);
       endcase
+      view_answer(key, p, f.kind);
       if (f.kind == RSP_RTY && traffic == TRAFFIC_WORKLOAD) begin
-        retry_queue.push_back(p.req);
-        retry_due.push_back(now + retry_delay);
-        line_retrying[longint'(p.req.addr)] = 1'b1;
+        queue_retry(p.req, now + retry_delay);
+      end else if (f.kind == RSP_RTY && traffic == TRAFFIC_UNIFORM) begin
+        queue_retry(p.req, now + 4 + rng.below(37));
       end
       retire(key);
+    endfunction
+
+    // retries in the order they fall due
+    function void queue_retry(request_t r, longint due);
+      int i;
+      i = retry_due.size();
+      while (i > 0 && retry_due[i-1] > due) begin
+        i--;
+      end
+      retry_queue.insert(i, r);
+      retry_due.insert(i, due);
+      line_retrying[longint'(r.addr)] = 1'b1;
     endfunction
 
     // Grants are held to one owner from the ports alone: after GE or GU to an agent, no other agent
@@ -977,6 +1057,7 @@ package dir_bench;
         end
         if (!w.expected) begin
           d = commit(w.request, 1'b1);
+          total_rounds++;
           if (in_window()) begin
             stat_rounds++;
             stat_broadcasts += longint'(d.broadcast);
@@ -1052,6 +1133,9 @@ package dir_bench;
         end
       end
       judge_suspects(1'b0);
+      if (in_window() && rounds.size() >= records_full_level) begin
+        stat_records_full++;
+      end
       if (now % 32 != 0) begin
         return;
       end
@@ -1174,6 +1258,9 @@ package dir_bench;
       retry_queue.delete();
       retry_due.delete();
       line_retrying.delete();
+      line_holders.delete();
+      line_exclusive.delete();
+      drop_after_answer.delete();
       model.core_reset();
       for (int i = 0; i < acks.size(); i++) begin
         acks[i].due = 0;
@@ -1204,6 +1291,7 @@ package dir_bench;
       case (traffic)
         TRAFFIC_RANDOM: return random_request(r);
         TRAFFIC_WORKLOAD: return workload_request(r);
+        TRAFFIC_UNIFORM: return uniform_request(r);
         default: return 1'b0;
       endcase
     endfunction
@@ -1369,6 +1457,65 @@ package dir_bench;
         if (r.txn >= 0) begin
           return 1'b1;
         end
+      end
+      return 1'b0;
+    endfunction
+
+    // Uniform traffic: any agent, any of the four lines of any set, judged by the agents' own view.
+    // A share of the requests are RDX to lines that other agents hold, and the rest read, write and
+    // evict as the view allows, so broadcast rounds come from lines that have turned B.
+    function logic [ADDR_W-1:0] uniform_line();
+      return line_address(rng.below(BANKS), rng.below(SETS), workload_tag(rng.below(lines_per_set)));
+    endfunction
+
+    function bit line_free(logic [ADDR_W-1:0] addr);
+      return !line_open.exists(longint'(addr)) && !line_retrying.exists(longint'(addr));
+    endfunction
+
+    function logic [63:0] holders_of(logic [ADDR_W-1:0] addr);
+      return line_holders.exists(longint'(addr)) ? line_holders[longint'(addr)] : '0;
+    endfunction
+
+    function bit uniform_request(output request_t r);
+      // RDX to a line that another agent holds
+      if (rng.permille(held_rdx_permille)) begin
+        r.agent = rng.below(64);
+        for (int tries = 0; tries < 1000; tries++) begin
+          logic [63:0] others;
+          r.addr = uniform_line();
+          others = holders_of(r.addr);
+          others[r.agent] = 1'b0;
+          if (others != '0 && line_free(r.addr)) begin
+            r.op = OP_RDX;
+            r.txn = alloc_txn(r.agent);
+            return r.txn >= 0;
+          end
+        end
+      end
+
+      // Otherwise a line that another agent holds exclusive is drawn again.
+      for (int tries = 0; tries < 1000; tries++) begin
+        logic [63:0] others;
+        bit own;
+        r.agent = rng.below(64);
+        r.addr = uniform_line();
+        if (!line_free(r.addr)) begin
+          continue;
+        end
+        others = holders_of(r.addr);
+        own = others[r.agent];
+        others[r.agent] = 1'b0;
+        if (own && rng.below(2) == 0) begin
+          r.op = OP_EVN;
+        end else if (others != '0 && line_exclusive.exists(longint'(r.addr))) begin
+          continue;
+        end else if (others != '0) begin
+          r.op = OP_RDS;
+        end else begin
+          r.op = rng.permille(300) ? OP_RDX : OP_RDS;
+        end
+        r.txn = alloc_txn(r.agent);
+        return r.txn >= 0;
       end
       return 1'b0;
     endfunction

@@ -305,11 +305,16 @@ module dir_slice_tb;
 
   function automatic void drive_inputs(longint now);
     bit credits_allowed;
+    bit pair_acks;
+    int first_round;
 
     // acks first, so that a set whose round ends now is held before traffic picks it
+    pair_acks = sb.traffic == TRAFFIC_UNIFORM && sb.rng.below(2) == 0;
+    first_round = -1;
     for (int l = 0; l < 2; l++) begin
       ack_t a;
       int decoy;
+      bit have;
       ack_valid[l] = 1'b0;
       ack_flit[l] = 16'(noise.next());
 
@@ -329,13 +334,26 @@ module dir_slice_tb;
         if (raw_counted.pop_front()) begin
           sb.model.cnt_stale++;
         end
-      end else if (links_up && acks_on && sb.next_ack(a)) begin
+      end else if (links_up && acks_on) begin
         ack_flit_t f;
-        f.record = 6'(a.record);
-        f.epoch = 10'(a.epoch);
-        ack_valid[l] = 1'b1;
-        ack_flit[l] = 16'(f);
-        sb.ack_sent(a, acks_counted);
+
+        // In half of the uniform workload's cycles the second link takes another ack of the
+        // first one's round, where one is ready.
+        have = 1'b0;
+        if (pair_acks && first_round >= 0) begin
+          have = sb.next_ack(a, first_round);
+        end
+        if (!have) begin
+          have = sb.next_ack(a);
+        end
+        if (have) begin
+          first_round = a.round;
+          f.record = 6'(a.record);
+          f.epoch = 10'(a.epoch);
+          ack_valid[l] = 1'b1;
+          ack_flit[l] = 16'(f);
+          sb.ack_sent(a, acks_counted);
+        end
       end
     end
     if (ack_valid == 2'b11 && ack_flit[0][5:0] == ack_flit[1][5:0]) begin
@@ -2072,18 +2090,93 @@ module dir_slice_tb;
              requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
   endtask
 
-  // Workload: uniform addresses over all banks and sets, four lines a set, every target acks 20 to 60
-  // cycles after its invalidation
-  task automatic run_workload(string name, int invalidating_permille, int broadcast_permille, int lines_per_set,
-                              int warmup, int window);
+  // Workload: any agent and any of four lines in every set, each request judged by the agents' view
+  // of the line. Every 500 cycles the share of RDX to lines held by others moves by 0.01, to keep
+  // between 0.10 and 0.11 rounds per sustained lookup.
+  task automatic run_workload(int warmup, int window);
+    int steps;
+    longint rounds_before;
+    longint lookups_before;
+    real step_share;
     real bank_rate;
     real broadcast_share;
     real invalidating_share;
     real ack_use;
     real retry_share;
     real ack_delay_mean;
+    real targets_mean;
+    real records_full_share;
     realtime window_start_ns;
     realtime window_end_ns;
+    sb.strict = 1'b0;
+    sb.traffic = TRAFFIC_UNIFORM;
+    sb.lines_per_set = WAYS;
+    sb.held_rdx_permille = 40;
+    sb.ack_delay = 20;
+    sb.ack_jitter = 40;
+    consume_max = 0;
+    sb.window_start = edge_count + warmup;
+    sb.window_end = sb.window_start + window;
+    sb.clear_statistics();
+    traffic_on = 1'b1;
+
+    steps = (warmup + window) / 500;
+    for (int step = 0; step < steps; step++) begin
+      if (step * 500 == warmup) begin
+        window_start_ns = $realtime;
+      end
+      rounds_before = sb.total_rounds;
+      lookups_before = sb.total_lookups;
+      cycles(500);
+      step_share = real'(sb.total_rounds - rounds_before) / real'(sb.total_lookups > lookups_before ?
+                                                                   sb.total_lookups - lookups_before : 1);
+      if (step_share < 0.10) begin
+        sb.held_rdx_permille += 10;
+      end else if (step_share > 0.11 && sb.held_rdx_permille >= 10) begin
+        sb.held_rdx_permille -= 10;
+      end
+    end
+    window_end_ns = $realtime;
+    drain("workload");
+
+    bank_rate = real'(sb.stat_lookups) / (real'(BANKS) * real'(window));
+    broadcast_share = real'(sb.stat_broadcasts) / real'(sb.stat_rounds > 0 ? sb.stat_rounds : 1);
+    invalidating_share = real'(sb.stat_rounds) / real'(sb.stat_lookups > 0 ? sb.stat_lookups : 1);
+    ack_use = real'(sb.stat_acks) / (2.0 * real'(window));
+    retry_share = real'(sb.stat_retries) / real'(sb.stat_lookups + sb.stat_retries);
+    ack_delay_mean = real'(sb.stat_ack_delay) / real'(sb.stat_acks > 0 ? sb.stat_acks : 1);
+    targets_mean = real'(sb.stat_round_targets) / real'(sb.stat_rounds_seen > 0 ? sb.stat_rounds_seen : 1);
+    records_full_share = real'(sb.stat_records_full) / real'(window);
+    $display("workload: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles",
+             sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
+             window);
+    $display("FIGURE sustained_lookups_per_bank_cycle %0.4f", bank_rate);
+    $display("FIGURE workload_broadcast_round_share %0.4f", broadcast_share);
+    $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
+    $display("FIGURE workload_ack_link_use %0.4f", ack_use);
+    $display("FIGURE workload_retry_share %0.4f", retry_share);
+    $display("FIGURE workload_ack_delay_mean_cycles %0.1f", ack_delay_mean);
+    $display("FIGURE workload_held_rdx_share_final %0.2f", real'(sb.held_rdx_permille) / 1000.0);
+    $display("FIGURE workload_targets_per_round_mean %0.2f", targets_mean);
+    $display("FIGURE workload_records_full_share %0.4f", records_full_share);
+    $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
+    if (bank_rate < 0.225) begin
+      fail($sformatf("sustained %0.4f lookups per bank and cycle, below 0.225", bank_rate));
+    end
+    if (invalidating_share > 0.125) begin
+      fail($sformatf("workload has %0.4f rounds per sustained lookup, above one in eight", invalidating_share));
+    end
+  endtask
+
+  // Broadcast-heavy: each request is drawn on its own as a round with a fixed share, and a round as
+  // a broadcast with another
+  task automatic run_broadcast_heavy(int invalidating_permille, int broadcast_permille, int lines_per_set,
+                                     int warmup, int window);
+    real bank_rate;
+    real broadcast_share;
+    real ack_use;
+    real ack_delay_mean;
     sb.strict = 1'b0;
     sb.traffic = TRAFFIC_WORKLOAD;
     sb.invalidating_permille = invalidating_permille;
@@ -2098,40 +2191,19 @@ module dir_slice_tb;
     sb.clear_statistics();
     traffic_on = 1'b1;
     cycles(warmup);
-    window_start_ns = $realtime;
     cycles(window);
-    window_end_ns = $realtime;
-    drain(name);
+    drain("broadcast_heavy");
     bank_rate = real'(sb.stat_lookups) / (real'(BANKS) * real'(window));
     broadcast_share = real'(sb.stat_broadcasts) / real'(sb.stat_rounds > 0 ? sb.stat_rounds : 1);
-    invalidating_share = real'(sb.stat_rounds) / real'(sb.stat_lookups + sb.stat_retries);
     ack_use = real'(sb.stat_acks) / (2.0 * real'(window));
-    retry_share = real'(sb.stat_retries) / real'(sb.stat_lookups + sb.stat_retries);
     ack_delay_mean = real'(sb.stat_ack_delay) / real'(sb.stat_acks > 0 ? sb.stat_acks : 1);
-    $display("%s: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles", name,
+    $display("broadcast_heavy: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles",
              sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
              window);
-    if (name == "workload") begin
-      $display("FIGURE sustained_lookups_per_bank_cycle %0.4f", bank_rate);
-      $display("FIGURE workload_broadcast_round_share %0.4f", broadcast_share);
-      $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
-      $display("FIGURE workload_ack_link_use %0.4f", ack_use);
-      $display("FIGURE workload_retry_share %0.4f", retry_share);
-      $display("FIGURE workload_ack_delay_mean_cycles %0.1f", ack_delay_mean);
-      $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
-      $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
-      if (bank_rate < 0.225) begin
-        fail($sformatf("sustained %0.4f lookups per bank and cycle, below 0.225", bank_rate));
-      end
-      if (invalidating_share > 0.125) begin
-        fail($sformatf("workload invalidating share %0.4f is above one in eight", invalidating_share));
-      end
-    end else begin
-      $display("FIGURE broadcast_heavy_lookups_per_bank_cycle %0.4f", bank_rate);
-      $display("FIGURE broadcast_heavy_broadcast_round_share %0.4f", broadcast_share);
-      $display("FIGURE broadcast_heavy_ack_link_use %0.4f", ack_use);
-      $display("FIGURE broadcast_heavy_ack_delay_mean_cycles %0.1f", ack_delay_mean);
-    end
+    $display("FIGURE broadcast_heavy_lookups_per_bank_cycle %0.4f", bank_rate);
+    $display("FIGURE broadcast_heavy_broadcast_round_share %0.4f", broadcast_share);
+    $display("FIGURE broadcast_heavy_ack_link_use %0.4f", ack_use);
+    $display("FIGURE broadcast_heavy_ack_delay_mean_cycles %0.1f", ack_delay_mean);
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -2704,11 +2776,8 @@ module dir_slice_tb;
           "reset_traffic": test_reset_traffic();
           "reset_regport": test_reset_regport();
           "parity_exclusive": test_parity_exclusive();
-          // A line turns B only after six readers, so broadcast lines are scarce for the first
-          // third of the window after the cold start. Rounds are drawn broadcast at 17% to bring
-          // the window's broadcast share to about 10% at eight banks.
-          "workload": run_workload("workload", 90, 170, WAYS, 4000, 30000);
-          "broadcast_heavy": run_workload("broadcast_heavy", 115, 1000, 1, 6000, 4000);
+          "workload": run_workload(4000, 30000);
+          "broadcast_heavy": run_broadcast_heavy(115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
