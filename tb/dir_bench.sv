@@ -1493,15 +1493,21 @@ package dir_bench;
         end
       end
 
-      // Otherwise a line that another agent holds exclusive is drawn again.
+      // Otherwise the request's agent is drawn again while another agent holds the line exclusive,
+      // so that an exclusive line waits for its owner rather than sending the traffic elsewhere.
+      for (int tries = 0; tries < 1000; tries++) begin
+        r.addr = uniform_line();
+        if (line_free(r.addr)) begin
+          break;
+        end
+      end
+      if (!line_free(r.addr)) begin
+        return 1'b0;
+      end
       for (int tries = 0; tries < 1000; tries++) begin
         logic [63:0] others;
         bit own;
         r.agent = rng.below(64);
-        r.addr = uniform_line();
-        if (!line_free(r.addr)) begin
-          continue;
-        end
         others = holders_of(r.addr);
         own = others[r.agent];
         others[r.agent] = 1'b0;
