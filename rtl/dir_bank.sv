@@ -11,9 +11,11 @@ module dir_bank
   input  logic scan_en,
 
   // request and completion inputs
-  input  logic req_valid,
-  input  bank_req_t req,
+  input  logic [1:0] req_push,
+  input  bank_req_t req_first,
+  input  bank_req_t req_second,
   output logic req_ready,
+  output logic req_room2,
   input  logic cpl_valid,
   input  cpl_t cpl,
   output logic cpl_ready,
@@ -77,8 +79,8 @@ module dir_bank
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(req_valid),
-    .push_data(req),
+    .push(req_push),
+    .push_data({req_second, req_first}),
     .pop(issue_req),
     .head_valid(req_head_valid),
     .head_data(req_head),
@@ -86,6 +88,7 @@ module dir_bank
   );
 
   assign req_ready = req_free != '0;
+  assign req_room2 = req_free >= 3'd2;
 
   dir_bank_fifo #(
     .T(cpl_t),
@@ -94,8 +97,8 @@ module dir_bank
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(cpl_valid),
-    .push_data(cpl),
+    .push({1'b0, cpl_valid}),
+    .push_data({cpl, cpl}),
     .pop(issue_cpl),
     .head_valid(cpl_head_valid),
     .head_data(cpl_head),
@@ -539,8 +542,8 @@ module dir_bank
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(dc_respond),
-    .push_data(rsp_push),
+    .push({1'b0, dc_respond}),
+    .push_data({rsp_push, rsp_push}),
     .pop(rsp_pop),
     .head_valid(rsp_valid),
     .head_data(rsp),
@@ -554,8 +557,8 @@ module dir_bank
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .push(dc_round),
-    .push_data(inv_push),
+    .push({1'b0, dc_round}),
+    .push_data({inv_push, inv_push}),
     .pop(inv_pop),
     .head_valid(inv_valid),
     .head_data(inv),

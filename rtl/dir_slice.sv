@@ -63,9 +63,11 @@ module dir_slice #(
   logic [1:0][2:0] head_bank;
   logic [1:0] head_pop;
 
-  logic [NUM_BANKS-1:0] bank_req_valid;
-  bank_req_t [NUM_BANKS-1:0] bank_req;
+  logic [NUM_BANKS-1:0][1:0] bank_req_push;
+  bank_req_t [NUM_BANKS-1:0] bank_req_first;
+  bank_req_t bank_req_second;
   logic [NUM_BANKS-1:0] bank_req_ready;
+  logic [NUM_BANKS-1:0] bank_req_room2;
   logic [NUM_BANKS-1:0] cpl_valid;
   cpl_t [NUM_BANKS-1:0] cpl;
   logic [NUM_BANKS-1:0] cpl_ready;
@@ -183,9 +185,11 @@ module dir_slice #(
     .head(head),
     .head_bank(head_bank),
     .head_pop(head_pop),
-    .bank_req_valid(bank_req_valid),
-    .bank_req(bank_req),
-    .bank_req_ready(bank_req_ready)
+    .bank_req_push(bank_req_push),
+    .bank_req_first(bank_req_first),
+    .bank_req_second(bank_req_second),
+    .bank_req_ready(bank_req_ready),
+    .bank_req_room2(bank_req_room2)
   );
 
   // directory banks
@@ -194,9 +198,11 @@ module dir_slice #(
       .clk(core_clk),
       .rst(rst),
       .scan_en(scan_en),
-      .req_valid(bank_req_valid[b]),
-      .req(bank_req[b]),
+      .req_push(bank_req_push[b]),
+      .req_first(bank_req_first[b]),
+      .req_second(bank_req_second),
       .req_ready(bank_req_ready[b]),
+      .req_room2(bank_req_room2[b]),
       .cpl_valid(cpl_valid[b]),
       .cpl(cpl[b]),
       .cpl_ready(cpl_ready[b]),
