@@ -542,16 +542,17 @@ The bench runs are named by their ``+test=`` argument.
      - ``+test=parity_exclusive``; fault ``x2_exclusive_repair_to_broadcast``;
        runs bench-old-01, mut-m7-04
    * - W28
-     - At eight banks the sustained rate falls below 0.225 when broadcast rounds
-       come bunched (0.2194 at 11.4% broadcast) or above a 13% broadcast share,
-       because the two ack links queue each burst's acks until the records run
-       out.
+     - At eight banks the sustained rate is below 0.225 on the workload run, whose
+       agents resend RTY'd requests and whose broadcast share comes from the
+       traffic (0.2068 to 0.2121). The ack backlog comes in waves that run the
+       records out, and the request crossbar lost a link cycle whenever both
+       heads met in one bank.
      - serious
-     - Open. The plan's Throughput section gives the eight-bank budget. Three
-       changes that hold broadcast rounds back reached at most 0.2241 and were
-       not kept.
-     - Runs bench-t4-02, bench-t4-03-d8, rate-r5-02 to rate-r5-06
-       (runs/bench-t4.rst, runs/rate-r5.rst)
+     - Open. The crossbar now takes both heads into one bank queue (e036d79),
+       which gained about 2%. Changes that hold broadcast rounds back or
+       deepen the queues were tried and not kept.
+     - ``+test=workload``; runs bench-u1, rate-u1-01 to rate-u1-08, rate-r5-02 to
+       rate-r5-06 (runs/rate-u1.rst, runs/rate-r5.rst)
    * - W29
      - The review faults were judged only at six banks. At eight banks the
        directed run's mask-write trials missed R3's fault, and at six banks the

@@ -623,9 +623,11 @@ Where requests meet
    * - Case
      - Outcome
    * - Both request links to one bank in one cycle
-     - One request enters the bank queue. Link 0 wins the first such conflict
-       after reset, and then the loser of the last conflict wins the next. The
-       other request follows in a later cycle.
+     - Both requests enter the bank queue in that cycle when it has two free
+       entries, link 0's ahead of link 1's. When it has one free entry, one
+       request enters. Link 0 wins the first such conflict after reset, and then
+       the loser of the last conflict wins the next. The other request follows
+       in a later cycle.
    * - Requests on different links
      - Their order is free.
    * - Requests on one link

@@ -700,10 +700,18 @@ Crossbars
 =========
 
 The request crossbar moves the head of each link's ingress buffer into its bank's
-request queue when that queue has space. A bank queue takes one request a cycle.
-When both link heads go to one bank in one cycle, one is taken and the priority
-alternates: link 0 wins the first conflict after reset, and after that the loser
-of the last conflict wins the next one. Requests on one link keep their order.
+request queue when that queue has space. A bank queue takes up to two requests a
+cycle, so when both link heads go to one bank and the queue has two free entries,
+both are taken, link 0's first. With one free entry only one is taken and the
+priority alternates. Link 0 wins the first such conflict after reset, and after
+that the loser of the last conflict wins the next one. Requests on one link keep
+their order.
+
+Taking both heads matters for the sustained rate. With one request a cycle per
+queue, the two heads met in one bank in one cycle out of eight at eight banks,
+and the loser's link stood idle for that cycle, so the block took at most about
+1.86 requests a cycle. Every RTY then cost a sustained lookup. Taking both heads
+raises that to about 1.93 (the rest is lost to full bank queues).
 
 Each cycle the result crossbar does three things.
 
@@ -799,46 +807,62 @@ or EACK. RTY answers are not counted.
 At eight banks a third more rounds a cycle share the same 64 records and two ack
 links, so each budget is about three quarters of its six-bank value.
 
-The bench's workload run enables all 64 agents, keeps four lines in every set of
-every bank and offers a request on each link every cycle. Each request is drawn
-on its own. About 9% of them are RDX to lines that other agents hold, each round
-is drawn as a 63-target broadcast often enough that about one round in ten of the
-window is one, and every target acks 20 to 60 cycles after its invalidation. Run
-bench-t4-03-d8 at e90e9c9 measured dir_slice8 at 0.2305 sustained lookups per bank
-and cycle, with 10.0% of the rounds broadcast, an ack-link use of 0.617, a mean
-ack delay of 148 cycles and 0.59% of the responses RTY. Seeds 2 to 9 gave 0.2285
-to 0.2308 (run bench-t4-04), so the lowest margin is 1.6%. Run bench-t4-03-d6
-measured dir_slice at 0.2849 with 11.4% of the rounds broadcast.
+The bench's workload run measures the rate. It enables all 64 agents after a cold reset,
+keeps four lines in every set of every bank and has a request waiting on each link in every
+cycle. A new request takes a random agent and a random line. With a share p it is an RDX to a
+line that another agent holds. Otherwise an agent that holds the line sends EVN with
+probability 1/2, another agent is drawn while the line is held exclusive by someone else, and
+the request is an RDS where others hold the line shared, or an RDX (3 in 10) or RDS where no one
+does. A request answered RTY is sent again, unchanged, 4 to 40 cycles later. Every 500 cycles p
+moves by 0.01 so that the rounds started per sustained lookup stay between 0.10 and 0.11, and
+the broadcast share comes from the lines that have turned B. Every target acks 20 to 60 cycles
+after its invalidation, the earliest ready first, and the response and invalidation partners
+return each credit at once. The run keeps one request per line in flight. The rate is taken
+over 30,000 cycles after 4,000 of warm-up.
 
-The budgets are means, and the eight-bank rate holds only while the broadcast
-share stays near its budget. A broadcast round puts its 63 acks on the links
-within the spread of the agents' ack delay, and the acks of later rounds wait
-behind them, so the records of every round live longer. In a sweep of the
-broadcast share on dir_slice8 (run bench-t4-02), the rate stayed at 0.228 to
-0.231 up to 11.8% of the rounds broadcast, and fell to 0.2248 at 13.3% (2.9% RTY)
-and 0.2176 at 14.2% (5.9% RTY). A probed copy of the bench whose generator made
-up shortfalls of rounds in bursts (run probe-h3-02, 11.4% broadcast) fell to
-0.2175. Every RTY there went to a request that needed a round in a bank without
-a spare record, and the table held 56 or more open records in 20% of the cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The eight-bank rate is therefore missed on a workload that bunches its broadcast
-rounds. With probe-h3-02's generator (11.4% of the rounds broadcast, every target
-acking 20 to 60 cycles after its invalidation, 196 cycles of mean ack delay once
-the acks have queued), dir_slice8 sustains 0.2194 lookups per bank and cycle
-(0.2175 to 0.2219 over four seeds, run rate-r5-02) against the required 0.225.
-The cause is the two ack links. The 63 acks of each broadcast round in a burst
-queue on them, every later round waits behind them, and the records run out, so
-requests that need a round are answered RTY. Three changes that hold broadcast
-rounds back at eight banks were tried and are not in the design: a limit on the
-acks owed to open rounds (0.2241), a reserve of records for pointer rounds
-(0.2218), and the limit with a held request parked in each bank (0.2239, runs
-rate-r5-02 to rate-r5-06). Each moves the wait from the ack links into retries
-and does not shorten it.
+   * - Run bench-u1 at e04bc36, seeds 1 to 4
+     - dir_slice
+     - dir_slice8
+   * - sustained lookups per bank and cycle
+     - 0.2363 to 0.2441
+     - 0.2068 to 0.2121
+   * - rounds started per sustained lookup
+     - 0.104 to 0.105
+     - 0.104 to 0.105
+   * - broadcast rounds
+     - 12.8 to 13.4%
+     - 9.5 to 9.7%
+   * - targets per round
+     - 10.0 to 10.4
+     - 7.9 to 8.1
+   * - RTY share of the responses
+     - 13.3 to 16.3%
+     - 11.1 to 14.2%
+   * - ack-link use
+     - 0.72 to 0.75
+     - 0.66 to 0.69
+   * - mean ack delay (cycles)
+     - 359 to 392
+     - 278 to 320
+
+dir_slice meets the rate. **dir_slice8 does not: it sustains 0.2068 to 0.2121 lookups per bank
+and cycle against the required 0.225.** The budget above holds on means, but the ack backlog
+comes in waves. While every record is out, no round starts and the ack links drain and then
+stand idle. When records come back, the requests retried meanwhile start their rounds
+together, broadcasts among them, and the backlog builds again, so every round waits behind the
+crest and the records run out once more. The links average about two thirds of their capacity
+while acks wait about 300 cycles. Holding broadcasts back ends the record shortage, but the
+held broadcasts then either stall their bank or turn into retries, and no such change reached
+the rate (runs rate-r5 and rate-u1).
 
 Bank service rate
 -----------------
 
-Rule 1 of the issue lets a bank serve at most 0.5 ops a cycle. Two offered
+Rule 1 of the issue stage (see Pipeline) lets a bank serve at most 0.5 ops a cycle. Two offered
 lookups a cycle put 0.33 requests on each of the six banks, and one in eight of
 them adds a completion, so a bank is offered about 0.33 + 0.04 = 0.37 ops a
 cycle. The required 0.225 lookups and their completions need 0.225 + 0.03 = 0.25
@@ -878,11 +902,12 @@ RTL freeze and fixed outline
 
 The RTL was frozen at commit 5e56e9d, whose last change staged the enabled-agent
 mask in the result crossbar for timing. From there on the RTL changes only for a
-failing test or a functional fault, each with its reason in the commit. Two
-functional faults have changed it since: the register port now discards an
-acknowledge that may come from before a core reset (f6e1c49), and the parity
-repair keeps an exclusive entry exclusive with its owner marked lost (86510bc,
-05f67f3).
+failing test or a functional fault, each with its reason in the commit. Three
+changes have been made since. The register port now discards an acknowledge that
+may come from before a core reset (f6e1c49), the parity repair keeps an exclusive
+entry exclusive with its owner marked lost (86510bc, 05f67f3), and the request
+crossbar takes both link heads into one bank queue in a cycle (e036d79), for the
+sustained rate.
 
 At the freeze, synthesis gave 8,006 um2 of standard cells and 16,970
 um2 of macros; with the scan flops the placed netlist held 8,988 um2 of cells.
@@ -891,9 +916,9 @@ grid, the die is fixed at **205.362 um wide and 246.780 um tall (50,679 um2,
 1.20:1, taller north-south)**. flow/floorplan.tcl now uses this outline as given
 and prints the utilization that a netlist reaches in it.
 
-With both mends and the ``inject_arm`` nets kept, synthesis gives 8,024 um2 of
-standard cells (55,978 cells with the macros), and the floorplan counts 9,006 um2
-with the scan flops, 52.1% of the fixed outline (run rel-m at 0b0797b).
+With these changes and the ``inject_arm`` nets kept, synthesis gives 8,271 um2 of
+standard cells (58,877 cells with the macros), and the floorplan counts 9,252 um2
+with the scan flops, 52.6% of the fixed outline (run rel-o at e04bc36).
 
 Eight-bank derivative
 ---------------------
@@ -915,7 +940,9 @@ of two 16.72 um macros. At the narrowest channel of 18 um it needs 205.8 um, so
 the width leaves channels of 25.2 um with the outer macros flush with the die's
 edges. The two bank rows take 168 um of the height and the three strips share
 113 um. With the mends and the ``inject_arm`` nets kept, synthesis gives 10,063
-um2 of standard cells (70,117 cells with the macros, run rel8-a at 0b0797b).
+um2 of standard cells (70,117 cells with the macros, run rel8-a at 0b0797b). With
+the request crossbar of e036d79 it gives 10,398 um2 (74,087 cells), and the
+netlist fills 52.5% of the core (run rel8-c at e04bc36).
 
 At four banks a row the inner bank boundary at the die's centre line is left to
 the result crossbar, whose paths from all eight banks bind there, and the record

@@ -1325,3 +1325,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - mutants and faults pass after the refactor
+   * - rate-u1-01 to rate-u1-08
+     - 528ff6b, e036d79 and scratch copies
+     - workload run with retrying agents on probed scratch builds, eight banks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-u1.rst
+   * - bench-u1
+     - e04bc36
+     - ``--only lock,design,bench`` for both blocks, workload seeds 1 to 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dir_slice 16 of 16 (0.2363 to 0.2441); dir_slice8 15 of 16, workload 0.2068 to 0.2121

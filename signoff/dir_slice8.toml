@@ -96,7 +96,7 @@ reason = "bits 63 to 53 of a request flit are reserved; the partner sends 0 and 
 # Design review faults, each put back into a copy of the RTL
 [[fault]]
 patch = "tests/faults/r1_record_budget.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=directed"
 
 [[fault]]
 patch = "tests/faults/r2_victim_while_busy.patch"
