@@ -152,6 +152,9 @@ module dir_slice_tb;
   longint first_credit_edge;
   int same_record_pairs;
   int requests_sent;
+  bit paired_on;
+  int paired_pairs;
+  int paired_keys [$];
 
   // register port requester
   bit reg_monitor;
@@ -358,6 +361,17 @@ module dir_slice_tb;
     end
     if (ack_valid == 2'b11 && ack_flit[0][5:0] == ack_flit[1][5:0]) begin
       same_record_pairs++;
+    end
+
+    // In the paired run both links take a request to one bank in every cycle that both hold a
+    // credit. The bank moves on after every second pair.
+    if (paired_on && links_up && req_credits[0] > 0 && req_credits[1] > 0 && link_queue[0].size() == 0 &&
+        link_queue[1].size() == 0) begin
+      for (int l = 0; l < 2; l++) begin
+        paired_keys.push_back(queue_request(OP_RDS, (2 * paired_pairs + l) % AGENTS,
+                                            paired_line((paired_pairs / 2) % BANKS), l));
+      end
+      paired_pairs++;
     end
 
     // requests
@@ -2048,6 +2062,75 @@ module dir_slice_tb;
     arbitration_responses();
     arbitration_invalidations();
     check_counters("arbitration");
+    paired_banks();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // paired banks
+  // Both links send reads of fresh lines to one bank in the same cycles, two pairs to a bank and then
+  // two to the next. A bank takes four requests in two cycles and none for the next 2 x (BANKS - 1),
+  // which is within its issue rate and its four queue entries. Both requests of a pair must enter
+  // the queue together. A bank is given two pairs in a row because, with one, a link held back by
+  // one cycle stays a bank behind the other and never meets it again. With two, the held link
+  // meets the same bank at its head and the links carry about 1.33 requests a cycle.
+  //--------------------------------------------------------------------------------------------------
+  localparam int PAIRED_WARMUP = 200;
+  localparam int PAIRED_WINDOW = 2000;
+  localparam real PAIRED_RATE_MIN = 1.8;
+
+  int paired_count [BANKS];
+
+  // Each bank steps through its sets by 37, so the four requests of a visit take four sets. At most
+  // three lines go to a set, which leaves a way for a line of the arbitration cases before.
+  function automatic logic [ADDR_W-1:0] paired_line(int bank);
+    int n;
+    n = paired_count[bank]++;
+    if (n >= 3 * SETS) begin
+      fail($sformatf("paired_banks: more than %0d lines in bank %0d", 3 * SETS, bank));
+    end
+    return set_line(bank, (n * 37 + 5) % SETS, 0);
+  endfunction
+
+  task automatic paired_banks();
+    int sent_before;
+    int wrong;
+    real rate;
+    sb.strict = 1'b1;
+    foreach (paired_count[b]) begin
+      paired_count[b] = 0;
+    end
+    paired_pairs = 0;
+    paired_keys.delete();
+
+    paired_on = 1'b1;
+    cycles(PAIRED_WARMUP);
+    sent_before = requests_sent;
+    cycles(PAIRED_WINDOW);
+    rate = real'(requests_sent - sent_before) / real'(PAIRED_WINDOW);
+    paired_on = 1'b0;
+    wait_quiet();
+
+    // every read answered GS without a round
+    wrong = 0;
+    foreach (paired_keys[i]) begin
+      outcome_t o;
+      o = outcome(paired_keys[i]);
+      if (!o.done || o.response != RSP_GS || o.round) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("paired_banks: request %0d answered %s (done %0d, round %0d), expected GS", i,
+                         rsp_name(o.response), o.done, o.round));
+        end
+      end
+    end
+    check_counters("paired_banks");
+
+    $display("paired_banks: %0d pairs over %0d banks, %0d requests in the %0d-cycle window, %0d answered wrong",
+             paired_pairs, BANKS, requests_sent - sent_before, PAIRED_WINDOW, wrong);
+    $display("FIGURE paired_banks_requests_per_cycle %0.3f", rate);
+    if (rate < PAIRED_RATE_MIN) begin
+      fail($sformatf("paired_banks: %0.3f requests a cycle on the two links, below %0.1f", rate, PAIRED_RATE_MIN));
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -2699,6 +2782,8 @@ module dir_slice_tb;
     first_credit_edge = -1;
     same_record_pairs = 0;
     requests_sent = 0;
+    paired_on = 1'b0;
+    paired_pairs = 0;
     reg_monitor = 1'b0;
     reg_quiet = 1'b0;
     reg_req_seen = 1'b0;
@@ -2772,6 +2857,7 @@ module dir_slice_tb;
           "latency": test_latency();
           "directed": test_directed();
           "arbitration": test_arbitration();
+          "paired_banks": paired_banks();
           "random": test_random();
           "reset_traffic": test_reset_traffic();
           "reset_regport": test_reset_regport();
