@@ -75,6 +75,33 @@ if {[llength $split_nets] > 0} {
 } else {
   puts "ECO round of timing repair: [llength $listed] clock nets over the limit at TT, none that a split can mend"
   repair_design -slew_margin 15 -cap_margin 10
+
+  # Vt swap on the worst setup paths
+  # A logic cell on a path within the setup margin takes its SLVT master. The masters share the
+  # footprint and pins, so no wire moves, and the swap is exact on the extracted parasitics,
+  # where the resizer's own repair works on estimates. A few dozen cells leave the SLVT share
+  # far below its limit.
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 200 -endpoint_path_count 5 -slack_max 0.005] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [$pin is_top_level_port]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[dict exists $swapped [get_full_name $inst]] || [string match {*DFF*} $master] || [string match {SDF*} $master]
+          || [string match {ICG*} $master] || ![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} {
+        continue
+      }
+      set slvt [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {[llength $slvt] > 0} {
+        replace_cell $inst [lindex $slvt 0]
+        dict set swapped [get_full_name $inst] $master
+      }
+    }
+  }
+  puts "ECO Vt swap: [dict size $swapped] cells to SLVT"
+
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 8
 }

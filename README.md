@@ -130,13 +130,17 @@ other ways than rel-g's, rel-i's and rel-k's; tools of other versions.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 5e56e9d. It has changed since for two functional faults only. The
-register port discards an acknowledge that may come from before a core reset, so an access
-still open at a core reset alone is performed after the sweep (f6e1c49). The pointer-half
-parity repair keeps an exclusive entry E with count 0, so that no reader is granted the line
-before a broadcast round has recalled it (86510bc, 05f67f3). The bench's `+test=reset_regport`
-and `+test=parity_exclusive` fail on the RTL before the mends and pass after them, and the fault
-patches x1 and x2 put each fault back for sign-off's faults check (runs/fault-tests-01.rst).
+The RTL was frozen at commit 5e56e9d. It has changed since for two functional faults and for
+the sustained rate. The register port discards an acknowledge that may come from before a core
+reset, so an access still open at a core reset alone is performed after the sweep (f6e1c49). The
+pointer-half parity repair keeps an exclusive entry E with count 0, so that no reader is granted
+the line before a broadcast round has recalled it (86510bc, 05f67f3). The bench's
+`+test=reset_regport` and `+test=parity_exclusive` fail on the RTL before the mends and pass
+after them, and the fault patches x1 and x2 put each fault back for sign-off's faults check
+(runs/fault-tests-01.rst). The request crossbar takes both link heads into one bank queue in a
+cycle when the queue has two free entries (e036d79). The paired-banks case of
+`+test=arbitration` carries 1.333 requests a cycle on the RTL before it and fails, and 2.000
+after it on both blocks (b4337f8).
 The outline is unchanged: 205.362 um wide and 246.780 um tall (50,679 um2, 1.20:1, taller
 north-south), from 52% utilization of the frozen RTL's synthesized area. flow/floorplan.tcl
 uses it as given, and the limits hold the die area to it as a goal. A scratch sweep of core
