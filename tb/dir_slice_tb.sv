@@ -2037,8 +2037,8 @@ module dir_slice_tb;
     end
   endtask
 
-  // The first conflict after reset goes to link 0. Both links send a read of a fresh line of one
-  // bank in one cycle, so link 0's request is decided, and answered, one cycle ahead.
+  // Both links send a read of a fresh line of one bank in one cycle. The bank queue is empty, so
+  // both requests enter and link 0's is decided, and answered, one cycle ahead.
   task automatic arbitration_first_conflict();
     int keys [2];
     while (req_credits[0] == 0 || req_credits[1] == 0) begin
@@ -2063,6 +2063,98 @@ module dir_slice_tb;
     arbitration_invalidations();
     check_counters("arbitration");
     paired_banks();
+    arbitration_queue_space();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // conflicts on a part-full bank queue
+  // With no response credit a bank decides four requests into its response queue and then issues
+  // nothing, so 8 - F reads sent to it on link 0 leave its request queue with F free entries. A pair
+  // of reads then meets it, one on each link. The request credits show which of the two entered,
+  // and the answer order which was decided first. A core reset comes first, because the paired
+  // banks case may already have had conflicts with one free entry.
+  //--------------------------------------------------------------------------------------------------
+  localparam int CONFLICT_BANK = 3;
+  localparam int RESPONSE_QUEUE = 4;
+  localparam int REQUEST_QUEUE = 4;
+  localparam int CONFLICT_FREE [6] = '{1, 2, 1, 3, 1, 1};
+
+  task automatic queue_conflict(int trial, int free_entries, inout int favored, inout string order);
+    int fillers [$];
+    int keys [2];
+    int first;
+    int decided_first;
+    string what;
+    what = $sformatf("queue conflict %0d, %0d free", trial, free_entries);
+
+    // with one free entry the favored link enters, and the other link is favored next
+    first = 0;
+    if (free_entries == 1) begin
+      first = favored;
+      favored = 1 - favored;
+    end
+
+    hold_responses();
+    for (int i = 0; i < RESPONSE_QUEUE + REQUEST_QUEUE - free_entries; i++) begin
+      fillers.push_back(queue_request(OP_RDS, 1 + i, fresh_line(CONFLICT_BANK), 0));
+    end
+    cycles(40);
+    if (req_credits[0] != REQ_CREDITS || req_credits[1] != REQ_CREDITS) begin
+      fail($sformatf("%s: %0d and %0d request credits before the pair, expected %0d", what, req_credits[0],
+                     req_credits[1], REQ_CREDITS));
+    end
+
+    keys[0] = queue_request(OP_RDS, 20, fresh_line(CONFLICT_BANK), 0);
+    keys[1] = queue_request(OP_RDS, 21, fresh_line(CONFLICT_BANK), 1);
+    cycles(30);
+    if (free_entries == 1) begin
+      if (req_credits[first] != REQ_CREDITS || req_credits[1 - first] != REQ_CREDITS - 1) begin
+        fail($sformatf("%s: link %0d should enter alone, the links hold %0d and %0d request credits", what, first,
+                       req_credits[0], req_credits[1]));
+      end
+    end else if (req_credits[0] != REQ_CREDITS || req_credits[1] != REQ_CREDITS) begin
+      fail($sformatf("%s: both should enter, the links hold %0d and %0d request credits", what, req_credits[0],
+                     req_credits[1]));
+    end
+    release_responses();
+    wait_quiet();
+
+    // answers leave the bank in decision order
+    foreach (keys[l]) begin
+      if (!outcome(keys[l]).done || outcome(keys[l]).round) begin
+        fail($sformatf("%s: link %0d's read was not answered at once", what, l));
+        return;
+      end
+    end
+    if (outcome(keys[0]).capture != outcome(keys[1]).capture) begin
+      fail($sformatf("%s: the pair was captured at edges %0d and %0d", what, outcome(keys[0]).capture,
+                     outcome(keys[1]).capture));
+    end
+    foreach (fillers[i]) begin
+      if (!outcome(fillers[i]).done || outcome(fillers[i]).answered >= outcome(keys[0]).answered ||
+          outcome(fillers[i]).answered >= outcome(keys[1]).answered) begin
+        fail($sformatf("%s: filler %0d was not answered ahead of the pair", what, i));
+      end
+    end
+    decided_first = (outcome(keys[0]).answered < outcome(keys[1]).answered) ? 0 : 1;
+    order = {order, $sformatf(" %0d:%0d", free_entries, decided_first)};
+    if (outcome(keys[first]).answered >= outcome(keys[1 - first]).answered) begin
+      fail($sformatf("%s: link %0d's read should be decided first, link 0's was answered at edge %0d, link 1's at %0d",
+                     what, first, outcome(keys[0]).answered, outcome(keys[1]).answered));
+    end
+  endtask
+
+  task automatic arbitration_queue_space();
+    int favored;
+    string order;
+    core_reset(6);
+    bring_up(64'hffff_ffff_ffff_ffff);
+    favored = 0;
+    foreach (CONFLICT_FREE[i]) begin
+      queue_conflict(i, CONFLICT_FREE[i], favored, order);
+    end
+    check_counters("queue conflicts");
+    $display("queue conflicts in bank %0d, free entries and the link decided first:%s", CONFLICT_BANK, order);
   endtask
 
   //--------------------------------------------------------------------------------------------------
