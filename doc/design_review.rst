@@ -31,8 +31,7 @@ The bench runs are named by their ``+test=`` argument.
      - ``+test=workload`` (sustained rate, broadcast share, ack-link use),
        ``+test=broadcast_heavy`` records the lower rate as a measured limit; the fault
        ``r1_record_budget`` (16 free records) puts the finding back and fails the
-       workload run of dir_slice8 and the directed run of dir_slice, whose workload
-       run still makes its rate on 16 records
+       directed run of both blocks
    * - R2
      - A miss to a full set takes a victim and is retried while the
        back-invalidation is open. The set still looks full, so the retry evicts a
@@ -568,3 +567,26 @@ The bench runs are named by their ``+test=`` argument.
        the interface; one, record 45 released without a delivery, needs a
        directed sequence that is not written (open).
      - Runs mut8-05 (27 of 30), signoff-d8-02
+   * - W31
+     - Taking both link heads into one bank queue puts the select of the head's
+       bank queue state in front of every bank's push, free count and entry
+       clock gates. On dir_slice the path from an ingress entry to a bank
+       queue's free count was at -12.7 ps at SS after routing, and three
+       rounds of the resizer's repair left -4.6 ps.
+     - serious
+     - Fixed in the ECO stage (8fd7c3e). A timing round swaps the logic cells of
+       paths within the setup margin to their SLVT masters, which moves no wire
+       (29 cells, +19.0 ps on the round's block). Working out each bank's takes
+       locally would shorten the path in the RTL and was not done.
+     - Runs rel-o, rel8-c; sign-off setup at SS
+   * - W32
+     - With two heads taken into a queue with two free entries, the first
+       conflict of the arbitration run met an empty queue, and no run checked
+       the alternating priority at one free entry. A reset value of 1 or a
+       priority that never moves passed the bench.
+     - moderate
+     - Test added (7515e5b). The arbitration run fills one bank's queue to one,
+       two and three free entries with responses held back and checks which
+       link enters and is decided first.
+     - ``+test=arbitration``; failed in a scratch copy with the priority's reset
+       value flipped and with a priority moved at every conflict

@@ -1162,7 +1162,9 @@ Vt mix
 ======
 
 Synthesis maps to LVT and RVT cells. SLVT cells come only from timing repair and
-stay at or below 35% of the cells.
+stay at or below 35% of the cells. A timing round of the ECO stage swaps the logic
+cells of the paths within its setup margin to their SLVT masters, which share
+footprint and pins, before the resizer's own repair.
 
 Scan
 ====
