@@ -436,15 +436,19 @@ it was left as it is.
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
-- dir_slice8 misses its 0.225 lookups per bank and cycle on a workload that bunches its
-  broadcast rounds: 0.2194 (0.2175 to 0.2219 over four seeds, run rate-r5-02) with 11.4% of the
-  rounds broadcast and a mean ack delay of 196 cycles, every target acking 20 to 60 cycles after
-  its invalidation. The bench's workload run, whose rounds are drawn one request at a time,
-  gives 0.2305 (10.0% broadcast, mean ack delay 148 cycles, run bench-t4-03-d8) and 0.2285 at its
-  lowest seed, a margin of 1.6%; at 13.3% and 14.2% broadcast it gave 0.2248 and 0.2176
-  (bench-t4-02). The cause is the two ack links, which queue each burst's 63-ack rounds so that
-  the records run out. Three changes that hold broadcast rounds back reached at most 0.2241 and
-  were not kept (runs/rate-r5.rst); doc/plan.rst, Throughput, gives the eight-bank budget.
+- dir_slice8 misses its 0.225 lookups per bank and cycle: the workload run, whose agents send
+  an RTY'd request again 4 to 40 cycles later and whose broadcast share comes from the traffic,
+  gives 0.2121 at seed 1 and 0.2068 to 0.2121 over seeds 1 to 4 (run bench-u1), with 9.5 to 9.7%
+  of the rounds broadcast and 11.1 to 14.2% of the responses RTY. The ack backlog comes in waves
+  that run the records out. Taking both link heads into one bank queue (e036d79) gained about 2%;
+  the changes that held broadcast rounds back or deepened the bank queues were not kept
+  (runs/rate-u1.rst, runs/rate-r5.rst). The miss stands in signoff/pending, so dir_slice8 is not
+  signed off. doc/plan.rst, Throughput, gives the budget and the measured rate.
+- The workload run keeps one request per line in flight, so traffic in which several agents'
+  requests meet on one line is not in the measured rate (runs/rate-u1.rst).
+- The path from an ingress entry to a bank queue's free count is closed by the ECO stage's Vt
+  swap, not in the RTL. Working out each bank's takes in the request crossbar locally would
+  shorten it and was not done (review row W31).
 - The fabric die's budget planned eight banks; six were built (runs/synth-01-bank-count.rst), so
   the slice has 12 directory macros instead of 16.
 - Repeatability is shown on two machines of one kind, and with the routines for FMA left out
