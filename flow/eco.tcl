@@ -102,6 +102,29 @@ if {[llength $split_nets] > 0} {
   }
   puts "ECO Vt swap: [dict size $swapped] cells to SLVT"
 
+  # Drivers of the nets still over the slew limit
+  # What repair_design leaves over the limit at SS are clock nets, which it does not buffer. The
+  # buffer that drives such a net takes the kit's strongest buffer, which the legalization below
+  # places and the routing of the round wires. On dir_slice a BUFx12f driving clock splits of
+  # bank 5's lookup clock left 8 of them up to 11 ps over; BUFx24 cleared them all.
+  set strongest [lindex [get_lib_cells */BUFx24_ASAP7_75t_SL] 0]
+  set resized {}
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      set inst [$driver instance]
+      set name [get_full_name $inst]
+      if {![dict exists $resized $name] && [string match {BUFx*} [get_property $inst ref_name]]} {
+        dict set resized $name [get_property $inst ref_name]
+        replace_cell $inst $strongest
+      }
+    }
+  }
+  puts "ECO slew drivers: [dict size $resized] buffers to BUFx24"
+
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 8
 }
