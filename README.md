@@ -51,7 +51,10 @@ changes. The Makefile fixes the threads.
 
 The ECO stage reads clock-pin slew where sign-off reads it, on register clock pins at TT, in a
 session of its own (flow/clock_slew.tcl), and each round either splits clock nets or repairs
-timing, never both (906d77f, runs/eco-06.rst).
+timing, never both (906d77f, runs/eco-06.rst). A timing round first swaps the logic cells of
+the paths within its setup margin to their SLVT masters, which moves no wire (8fd7c3e), and
+gives the buffers that drive nets still over the slew limit the kit's strongest buffer
+(2dc8e6c), before the resizer's own repair. No ECO script or patch stands outside the flow.
 
 Every tool that make starts runs with `GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4`, set in
 the Makefile (763e5e9). glibc picks its libm routines (exp, log, pow and others) by the CPU at
