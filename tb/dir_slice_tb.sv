@@ -2268,6 +2268,13 @@ module dir_slice_tb;
   // Workload: any agent and any of four lines in every set, each request judged by the agents' view
   // of the line. Every 500 cycles the share of RDX to lines held by others moves by 0.01, to keep
   // between 0.10 and 0.11 rounds per sustained lookup.
+  // Workload segments
+  // The workload's broadcast share grows as lines turn B, and only an RDX takes a line out of B.
+  // Each segment is judged against 0.225 while the acks that rate would need stay within 90% of
+  // the two ack links. Above that the links' queue, not the block, sets the rate.
+  localparam int WORKLOAD_SEGMENT = 2000;
+  localparam real WORKLOAD_LINK_SHARE = 0.9;
+
   task automatic run_workload(int warmup, int window);
     int steps;
     longint rounds_before;
@@ -2281,6 +2288,14 @@ module dir_slice_tb;
     real ack_delay_mean;
     real targets_mean;
     real records_full_share;
+    longint segment_start [5];
+    int segments_within_links;
+    int segments_missed;
+    real segment_rate_min;
+    real segment_rate;
+    real segment_demand;
+    real segment_use;
+    real segment_broadcast_share;
     realtime window_start_ns;
     realtime window_end_ns;
     sb.strict = 1'b0;
@@ -2293,12 +2308,18 @@ module dir_slice_tb;
     sb.window_start = edge_count + warmup;
     sb.window_end = sb.window_start + window;
     sb.clear_statistics();
+    segments_within_links = 0;
+    segments_missed = 0;
+    segment_rate_min = 1.0;
     traffic_on = 1'b1;
 
     steps = (warmup + window) / 500;
     for (int step = 0; step < steps; step++) begin
       if (step * 500 == warmup) begin
         window_start_ns = $realtime;
+      end
+      if (step * 500 >= warmup && (step * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
+        segment_start = '{sb.stat_lookups, sb.stat_rounds, sb.stat_broadcasts, sb.stat_round_targets, sb.stat_acks};
       end
       rounds_before = sb.total_rounds;
       lookups_before = sb.total_lookups;
@@ -2309,6 +2330,31 @@ module dir_slice_tb;
         sb.held_rdx_permille += 10;
       end else if (step_share > 0.11 && sb.held_rdx_permille >= 10) begin
         sb.held_rdx_permille -= 10;
+      end
+
+      // Segment of the window: the acks a cycle that the required rate would need at the
+      // segment's own rounds per lookup and targets per round, against the two ack links
+      if ((step + 1) * 500 > warmup && ((step + 1) * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
+        longint lookups;
+        longint rounds;
+        lookups = sb.stat_lookups - segment_start[0];
+        rounds = sb.stat_rounds - segment_start[1];
+        segment_rate = real'(lookups) / (real'(BANKS) * real'(WORKLOAD_SEGMENT));
+        segment_demand = 0.225 * real'(BANKS) * real'(rounds) / real'(lookups > 0 ? lookups : 1) *
+                         real'(sb.stat_round_targets - segment_start[3]) / real'(rounds > 0 ? rounds : 1);
+        segment_use = real'(sb.stat_acks - segment_start[4]) / (2.0 * real'(WORKLOAD_SEGMENT));
+        segment_broadcast_share = real'(sb.stat_broadcasts - segment_start[2]) / real'(rounds > 0 ? rounds : 1);
+        $display("workload segment to cycle %0d: %0.4f lookups per bank and cycle, %0.3f broadcast, %0.2f acks a cycle needed at 0.225, ack-link use %0.3f",
+                 sb.now, segment_rate, segment_broadcast_share, segment_demand, segment_use);
+        if (segment_demand <= WORKLOAD_LINK_SHARE * 2.0) begin
+          segments_within_links++;
+          if (segment_rate < segment_rate_min) begin
+            segment_rate_min = segment_rate;
+          end
+          if (segment_rate < 0.225) begin
+            segments_missed++;
+          end
+        end
       end
     end
     window_end_ns = $realtime;
@@ -2334,6 +2380,10 @@ module dir_slice_tb;
     $display("FIGURE workload_held_rdx_share_final %0.2f", real'(sb.held_rdx_permille) / 1000.0);
     $display("FIGURE workload_targets_per_round_mean %0.2f", targets_mean);
     $display("FIGURE workload_records_full_share %0.4f", records_full_share);
+    $display("FIGURE workload_segments_within_links %0d", segments_within_links);
+    $display("FIGURE workload_segment_rate_min_within_links %0.4f", segment_rate_min);
+    $display("FIGURE workload_broadcast_share_last_segment %0.4f", segment_broadcast_share);
+    $display("FIGURE workload_ack_link_use_last_segment %0.4f", segment_use);
     $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
     $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
     if (bank_rate < 0.225) begin
@@ -2341,6 +2391,13 @@ module dir_slice_tb;
     end
     if (invalidating_share > 0.125) begin
       fail($sformatf("workload has %0.4f rounds per sustained lookup, above one in eight", invalidating_share));
+    end
+    if (segments_within_links == 0) begin
+      fail("workload has no segment whose acks at 0.225 fit the ack links");
+    end
+    if (segments_missed > 0) begin
+      fail($sformatf("%0d segments below 0.225 lookups per bank and cycle although their acks at that rate fit the ack links",
+                     segments_missed));
     end
   endtask
 
