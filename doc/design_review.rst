@@ -543,15 +543,18 @@ The bench runs are named by their ``+test=`` argument.
    * - W28
      - At eight banks the sustained rate is below 0.225 on the workload run, whose
        agents resend RTY'd requests and whose broadcast share comes from the
-       traffic (0.2068 to 0.2121). The ack backlog comes in waves that run the
-       records out, and the request crossbar lost a link cycle whenever both
-       heads met in one bank.
+       traffic (0.2068 to 0.2121 over the window).
      - serious
-     - Open. The crossbar now takes both heads into one bank queue (e036d79),
-       which gained about 2%. Changes that hold broadcast rounds back or
-       deepen the queues were tried and not kept.
-     - ``+test=workload``; runs bench-u1, rate-u1-01 to rate-u1-08, rate-r5-02 to
-       rate-r5-06 (runs/rate-u1.rst, runs/rate-r5.rst)
+     - Open. The run's broadcast share grows from none to 24 to 30% over the
+       window as lines turn B, and every 2,000-cycle segment below 0.225 has both
+       ack links full in every cycle, so the ack links set the rate there. Every
+       segment whose acks at 0.225 fit the links sustains 0.2348 or more. The
+       crossbar now takes both heads into one bank queue (e036d79), which gained
+       about 2%. Changes that hold broadcast rounds back or deepen the queues
+       were tried and not kept.
+     - ``+test=workload``; runs bench-u2, rate-u2-01, rate-u2-02, rate-u1-01 to
+       rate-u1-08, rate-r5-02 to rate-r5-06 (runs/rate-u2.rst, runs/rate-u1.rst,
+       runs/rate-r5.rst)
    * - W29
      - The review faults were judged only at six banks. At eight banks the
        directed run's mask-write trials missed R3's fault, and at six banks the

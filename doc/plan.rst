@@ -818,46 +818,61 @@ moves by 0.01 so that the rounds started per sustained lookup stay between 0.10 
 the broadcast share comes from the lines that have turned B. Every target acks 20 to 60 cycles
 after its invalidation, the earliest ready first, and the response and invalidation partners
 return each credit at once. The run keeps one request per line in flight. The rate is taken
-over 30,000 cycles after 4,000 of warm-up.
+over 30,000 cycles after 4,000 of warm-up, and the bench also prints each 2,000-cycle segment
+of that window with the acks a cycle that 0.225 would need at the segment's own rounds per
+lookup and targets per round.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run bench-u1 at e04bc36, seeds 1 to 4
+   * - Runs bench-u2 and rate-u2-01 at b3ad420, seeds 1 to 4
      - dir_slice
      - dir_slice8
-   * - sustained lookups per bank and cycle
+   * - sustained lookups per bank and cycle, window
      - 0.2363 to 0.2441
      - 0.2068 to 0.2121
    * - rounds started per sustained lookup
      - 0.104 to 0.105
      - 0.104 to 0.105
-   * - broadcast rounds
+   * - broadcast rounds, window
      - 12.8 to 13.4%
      - 9.5 to 9.7%
+   * - broadcast rounds, last segment
+     - 30 to 34%
+     - 24 to 30%
    * - targets per round
      - 10.0 to 10.4
      - 7.9 to 8.1
    * - RTY share of the responses
      - 13.3 to 16.3%
      - 11.1 to 14.2%
-   * - ack-link use
+   * - ack-link use, window
      - 0.72 to 0.75
      - 0.66 to 0.69
-   * - mean ack delay (cycles)
-     - 359 to 392
-     - 278 to 320
+   * - segments whose acks at 0.225 need at most 1.8 a cycle
+     - 7 to 9 of 15
+     - 8 of 15
+   * - lookups per bank and cycle in those segments
+     - 0.2712 to 0.2972
+     - 0.2348 to 0.2429
+   * - ack-link use in the segments below 0.225
+     - 1.000
+     - 1.000
 
-dir_slice meets the rate. **dir_slice8 does not: it sustains 0.2068 to 0.2121 lookups per bank
-and cycle against the required 0.225.** The budget above holds on means, but the ack backlog
-comes in waves. While every record is out, no round starts and the ack links drain and then
-stand idle. When records come back, the requests retried meanwhile start their rounds
-together, broadcasts among them, and the backlog builds again, so every round waits behind the
-crest and the records run out once more. The links average about two thirds of their capacity
-while acks wait about 300 cycles. Holding broadcasts back ends the record shortage, but the
-held broadcasts then either stall their bank or turn into retries, and no such change reached
-the rate (runs rate-r5 and rate-u1).
+dir_slice meets the rate over the window. **dir_slice8 does not: it sustains 0.2068 to 0.2121
+lookups per bank and cycle against the required 0.225.** The run's broadcast share is not
+steady. Only an RDX takes a line out of B, and under the run's draw a shared line gains
+sharers faster than it loses them, so B lines grow through the window and the broadcast share
+with them, from none in the first segments to a quarter or more in the last. The window's mean
+share stays inside the budget, but from about cycle 22,000 on each segment needs more acks at
+0.225 than the two ack links carry. With r rounds per lookup and t targets per round, full
+links allow at most 2 / (r t) lookups a cycle, and in every segment below 0.225 the links
+carry two acks in every cycle. Every segment whose acks fit the links sustains more than 0.225,
+in both blocks. On longer runs the share keeps rising (0.45 at 120,000 cycles, 28 targets a
+round), so the rate on this workload is set by the ack links and not by the block, and
+requirement 9, which bounds the rounds but not the acks per round, cannot be met on it by any
+block with two ack links (runs rate-u1 and rate-u2).
 
 Bank service rate
 -----------------

@@ -1345,3 +1345,23 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - dir_slice 16 of 16 (0.2363 to 0.2441); dir_slice8 15 of 16, workload 0.2068 to 0.2121
+   * - rate-u2-01, rate-u2-02
+     - e036d79 (probed scratch builds) and b3ad420
+     - workload run in 2,000-cycle segments, seeds 1 to 4; 120,000-cycle windows, seeds 1 and 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rate-u2.rst
+   * - bench-u2
+     - b3ad420
+     - ``make bench`` for both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dir_slice 16 of 16 (window 0.2363, 8 segments within the links at 0.2826 or more); dir_slice8 15 of 16 (window 0.2121, 8 segments within the links at 0.2348 or more)

@@ -95,3 +95,6 @@ Not done: the generator keeps one request per line in flight, because the scoreb
 answer against the order in which it predicts the bank decides, and two agents' requests to one
 line may be decided in either order. Traffic in which several agents' requests meet on one line,
 and rounds that start because a line's holders changed in flight, are therefore not in the run.
+
+rate-u2 later found that the run's broadcast share grows through the window, and that the
+segments below 0.225 have both ack links full in every cycle (runs/rate-u2.rst).
