@@ -51,6 +51,9 @@ global_route -start_incremental
 # limit at TT. Where a split can mend one of them, the round splits every such net as in the tree
 # stage and repairs only slew and capacitance; the next round repairs timing on the extracted
 # parasitics of every net. Otherwise the round repairs slew, setup and hold.
+# A buffered clock net with a pin over the slew limit on this round's own parasitics is split as
+# well. The tree stage hangs each twin on the net of its parent, and on dir_slice8 that left bank
+# 7's lookup clock root driving 32 twins, 20 ps over at SS behind the kit's strongest buffer.
 set file [open [file rootname $::env(ECO_FROM)]_clock_slew.txt]
 set listed [split [string trim [read $file]] "\n"]
 close $file
@@ -65,12 +68,24 @@ foreach line $listed {
     lappend split_nets $net
   }
 }
+set slow_clock_nets 0
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [split_driver $net] ne "" && $net ni $split_nets} {
+    lappend split_nets $net
+    incr slow_clock_nets
+  }
+}
 if {[llength $split_nets] > 0} {
   set split 0
   foreach net $split_nets {
     incr split [split_clock_net $net clock_split_${stage}]
   }
-  puts "ECO round of clock splits: [llength $listed] clock nets over the limit at TT, $split split"
+  puts "ECO round of clock splits: [llength $listed] clock nets over the limit at TT, $slow_clock_nets more over the slew limit, $split split"
   repair_design -slew_margin 15 -cap_margin 10
 } else {
   puts "ECO round of timing repair: [llength $listed] clock nets over the limit at TT, none that a split can mend"
