@@ -7,10 +7,10 @@ north edge towards a mesh stop and its south edge towards the multicast engine.
 The views below are written from the database that sign-off passed (the last ECO
 round, ``ECO_ODB`` in flow/route.mk) and from the GDS that sign-off read, so the
 die sees exactly the block that was signed off. The committed views come from run
-rel-n, ``make handoff`` of commit 3d6f3e9, whose block signoff-08 passed
-(runs/rel-n.rst). That block holds the register port's core reset flag and the
-repair of an exclusive entry, and its ports, pins and outline are release
-1.0.1's.
+rel-p, ``make handoff`` of commit 53b94cd, whose block signoff-09 passed
+(runs/rel-p.rst). That block holds the register port's core reset flag, the
+repair of an exclusive entry and the request crossbar that takes both link heads
+into one bank queue, and its ports, pins and outline are release 1.0.1's.
 
 Views
 =====
@@ -146,9 +146,9 @@ The fabric die must take the views together, from one build: the netlist,
 SPEF, GDS, SDC and Liberty of one build describe one block, and views of two
 builds mixed together describe none. The committed views always come from the
 build that the release run judged, and sign-off's rebuilt check holds every new
-build to them. The views in handoff/ are rel-n's (committed at ae069f7).
-Release 1.0.1's came from rel-k (fe27f90) and release 1.0's from full-04
-(0439b22), and each describes another block.
+build to them. The views in handoff/ are rel-p's (committed at d62c1fe).
+Release 1.1's came from rel-n (ae069f7), release 1.0.1's from rel-k (fe27f90)
+and release 1.0's from full-04 (0439b22), and each describes another block.
 
 Clocks and modes
 ================
@@ -356,8 +356,8 @@ The macros of bank N are ``bank[N].directory.sram_west.macro`` and
 transaction table sit in the middle strip. The latency is the bench's
 measurement of a request to an idle, non-busy line, from its input flop to the
 output flop of its response or invalidation header, in its latency run
-(``make bench`` in run rel-n). handoff/dir_slice_banks.rst records the same table as built
-from the signed-off database of run rel-n and that latency run.
+(``make bench`` in run bench-u2). handoff/dir_slice_banks.rst records the same table as built
+from the signed-off database of run rel-p and that latency run.
 
 Bring-up
 ========

@@ -865,7 +865,7 @@ lookups per bank and cycle against the required 0.225.** The run's broadcast sha
 steady. Only an RDX takes a line out of B, and under the run's draw a shared line gains
 sharers faster than it loses them, so B lines grow through the window and the broadcast share
 with them, from none in the first segments to a quarter or more in the last. The window's mean
-share stays inside the budget, but from about cycle 22,000 on each segment needs more acks at
+share stays inside the budget, but from about cycle 20,000 to 22,000 on each segment needs more acks at
 0.225 than the two ack links carry. With r rounds per lookup and t targets per round, full
 links allow at most 2 / (r t) lookups a cycle, and in every segment below 0.225 the links
 carry two acks in every cycle. Every segment whose acks fit the links sustains more than 0.225,

@@ -153,77 +153,78 @@ resets. The design follows the epoch rule, so the bench was fixed and the RTL le
 
 ## Layout
 
-![routed block, run rel-n](runs/rel-n-routed.png)
+![routed block, run rel-p](runs/rel-p-routed.png)
 
-The signed-off block of run rel-n, with signal and supply wires hidden so that the clock nets
+The signed-off block of run rel-p, with signal and supply wires hidden so that the clock nets
 show: six banks in two rows of three, each bank's two macros facing across its 20 um channel,
 the two record macros in the middle strip west of the centre line, and the clock trunk
-entering from the west along that strip. Release 1.0.1's block is runs/rel-h-routed.png, and
-release 1.0's runs/full-04-routed.png.
+entering from the west along that strip. Release 1.1's block is runs/rel-n-routed.png, release
+1.0.1's runs/rel-h-routed.png, and release 1.0's runs/full-04-routed.png.
 
 ## Targets and results
 
-The table is dir_slice with the two mends: run rel-n, `make handoff` at 3d6f3e9, whose views
-were copied in by hand with `make handoff-update` and committed at ae069f7, signed off by
-signoff-08 (`make signoff` on rel-n's build folder at ae069f7, with SIGNOFF_JOBS=8 given on
-the command line; the job count changes no result): SIGNOFF PASS with 30 checks passed and signoff/pending empty. Every figure comes from
-signoff-08 unless the run column says otherwise; runs/rel-n.rst has the stages, and
-runs/signoff.csv the recorded figures. Release 1.0.1's figures (signoff-07, rel-h, 906d77f)
-are in runs/rel-h.rst and release 1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
+The table is dir_slice with the two mends and the two-head request crossbar: run rel-p, `make
+handoff` at 53b94cd, whose views were copied in by hand with `make handoff-update` and committed
+at d62c1fe, signed off by signoff-09 (`make signoff` on rel-p's build folder at d62c1fe):
+SIGNOFF PASS with 30 checks passed and no pending row for dir_slice. Every figure comes from
+signoff-09 unless the run column says otherwise; runs/rel-p.rst has the stages, and
+runs/signoff.csv the recorded figures. Release 1.1's figures (signoff-08, rel-n, 3d6f3e9) are in
+runs/rel-n.rst, release 1.0.1's (signoff-07, rel-h, 906d77f) in runs/rel-h.rst and release
+1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.8 ps at SS, +197.5 ps at TT, +230.0 ps at FF; shift: +464.8 ps at SS | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| hold | 0 ps | +8.9 ps at SS, +19.7 ps at TT, +6.9 ps at FF (both modes) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| register clock and scan shift | 10 ns | met in both modes | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| port register skew | 5% of the period (58.8 ps) | 36.3 ps at SS, 27.3 ps at TT, 22.3 ps at FF (323 port registers) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| clock-pin slew at TT | 60 ps | 52.8 ps, no pin over | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 308.5 ps and 15.6 fF, no pin over either limit | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| planned size (synthesis may hold 1.5 times) | 50,000 cells | 55,964 synthesized, 50,606 logic cells (buffers and ties aside), 13,474 registers | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 54.6% final | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| SLVT share | at most 35% | 0.5% | rel-n (3d6f3e9), `make check-vt-mix` in signoff-08 at ae069f7 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.2849, with 11.4% of the rounds broadcast and a mean ack delay of 114 cycles | signoff-08 (bench) at ae069f7 on rel-n (3d6f3e9) |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-08 (bench) at ae069f7 on rel-n (3d6f3e9) |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| design review faults and mends | each fails the bench | 11 of 11 | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
-| power on the workload window | none | 95.0 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-08 at ae069f7 on rel-n (3d6f3e9) |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.7 ps at SS, +218.0 ps at TT, +257.9 ps at FF; shift: +424.6 ps at SS | signoff-09 at d62c1fe on rel-p |
+| hold | 0 ps | +9.7 ps at SS, +15.6 ps at TT, +6.5 ps at FF (both modes) | signoff-09 at d62c1fe on rel-p |
+| register clock and scan shift | 10 ns | met in both modes | signoff-09 at d62c1fe on rel-p |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-09 at d62c1fe on rel-p |
+| port register skew | 5% of the period (58.8 ps) | 37.0 ps at SS, 30.1 ps at TT, 27.8 ps at FF (323 port registers) | signoff-09 at d62c1fe on rel-p |
+| clock-pin slew at TT | 60 ps | 49.5 ps, no pin over | signoff-09 at d62c1fe on rel-p |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 318.4 ps (at FF) and 11.9 fF, no pin over either limit | signoff-09 at d62c1fe on rel-p |
+| planned size (synthesis may hold 1.5 times) | 50,000 cells | 58,863 synthesized, 53,000 logic cells (buffers and ties aside), 13,474 registers | signoff-09 at d62c1fe on rel-p |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 55.1% final | signoff-09 at d62c1fe on rel-p |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.14% (15.0 mV), both at a record macro | signoff-09 at d62c1fe on rel-p |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-09 at d62c1fe on rel-p |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-09 at d62c1fe on rel-p |
+| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-09 at d62c1fe on rel-p |
+| SLVT share | at most 35% | 0.6% | rel-p, `make check-vt-mix` in signoff-09 at d62c1fe |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2363 over the window, with 12.8% of the rounds broadcast and 16.3% of the responses RTY; 0.2826 or more in the 8 segments whose acks fit the links (doc/plan.rst, Throughput) | signoff-09 (bench) at d62c1fe |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-09 (bench) at d62c1fe |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-09 at d62c1fe |
+| design review faults and mends | each fails the bench | 11 of 11 | signoff-09 at d62c1fe |
+| power on the workload window | none | 95.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-09 at d62c1fe on rel-p |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
-estimates. The flow's own figures for the same block (`make report` in signoff-08) agree:
-setup +22.8 ps at SS, hold +8.9 ps at SS and +6.9 ps at FF.
+estimates. The flow's own figures for the same block (the ECO round's report in rel-p) agree:
+setup +22.7 ps at SS, hold +9.7 ps at SS and +6.8 ps at FF.
 
-| clock tree (own scripts, `make tree-reports`) | full-04, b1da13d | rel-h, 906d77f | rel-n, 3d6f3e9 |
-|---|---|---|---|
-| hold buffers after the tree stage | 4,571 | 4,874 (tree stage's log) | 5,855 (tree stage's log) |
-| hold buffers in the signed-off block | 5,525 | 5,863 | 6,355 |
-| register clock latency at SS after the tree stage, mean (min to max) | 354.8 ps (241.8 to 464.2) | 357.9 ps (234.0 to 464.5), tree stage's log | not read |
-| register clock latency at SS in the signed-off block, mean (min to max) | 355.8 ps (235.8 to 448.1) | 359.3 ps (234.7 to 467.9) | 368.0 ps (237.2 to 550.9) |
-| ECO rounds | 3, while violations remained | 1, a timing round | 1, a timing round |
+| clock tree (own scripts, `make tree-reports`) | full-04, b1da13d | rel-h, 906d77f | rel-n, 3d6f3e9 | rel-p, 53b94cd |
+|---|---|---|---|---|
+| hold buffers after the tree stage | 4,571 | 4,874 (tree stage's log) | 5,855 (tree stage's log) | 5,320 (tree stage's log) |
+| hold buffers in the signed-off block | 5,525 | 5,863 | 6,355 | 5,996 |
+| register clock latency at SS after the tree stage, mean (min to max) | 354.8 ps (241.8 to 464.2) | 357.9 ps (234.0 to 464.5), tree stage's log | not read | not read |
+| register clock latency at SS in the signed-off block, mean (min to max) | 355.8 ps (235.8 to 448.1) | 359.3 ps (234.7 to 467.9) | 368.0 ps (237.2 to 550.9) | 359.7 ps (234.7 to 507.8) |
+| ECO rounds | 3, while violations remained | 1, a timing round | 1, a timing round | 1, a timing round |
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each has a fault target that passes only when the
-check fails on a bad input. The results below are those of `make signoff` on rel-n's build
-(signoff-08), which runs them after sign-off, and of `make check-faults tree-reports-fault`
-and `make check-floorplan` on the same build (checks-n).
+check fails on a bad input. The results below are those of `make signoff` on rel-p's build
+(signoff-09), which runs them after sign-off, and of `make check-faults tree-reports-fault`
+and `make check-floorplan` on the same build (checks-p).
 
 | check | command | result |
 |---|---|---|
 | four-state reset run (Icarus): no control output unknown after reset | `make check-fourstate` | pass (RTL, 651 core and 77 register samples) |
 | idle clock gates: none of the 151 gated clocks toggles in 200 idle cycles after setup and after traffic | `make check-gating` | pass (RTL) |
-| scan shift through all 16 chains of the netlist | `make check-scan` | pass on rel-n's signed-off netlist |
-| SLVT share | `make check-vt-mix` | 0.5% on rel-n |
-| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on rel-n's placed block (checks-n) |
-| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on rel-n with the latency run of its `make bench` |
-| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on rel-n's abstract (474 pins) |
+| scan shift through all 16 chains of the netlist | `make check-scan` | pass on rel-p's signed-off netlist |
+| SLVT share | `make check-vt-mix` | 0.6% on rel-p |
+| floorplan, pin sides, macro orientation, chains, layers | `make check-floorplan` | pass on rel-p's placed block (checks-p) |
+| bank placement and latency per bank | `make check-latency` | every bank 7 cycles on rel-p with the latency run of its `make bench` |
+| LEF abstract: pins exactly the ports, each on its edge, none above M7, the fixed outline | `make check-abstract` | pass on rel-p's abstract (474 pins) |
 | hold buffers by path class, clock latency by level and bank | `make tree-reports` | reports only (Targets and results) |
 
-`make check-faults tree-reports-fault` on rel-n's signed-off block saw every fault (four-state, gating, Vt mix, scan, latency, abstract and the tree reports; 2 min 30 s, exit 0, checks-n).
+`make check-faults tree-reports-fault` on rel-p's signed-off block saw every fault (four-state, gating, Vt mix, scan, latency, abstract and the tree reports; 2 min 36 s, exit 0, checks-p).
 
 The block is flat, so no flat-timing script across hierarchy levels is needed.
 
@@ -232,8 +233,9 @@ The block is flat, so no flat-timing script across hierarchy levels is needed.
 `make handoff` writes the views that the fabric die takes (GDS, netlist, LEF abstract, pin order,
 SDC of each mode, Liberty at SS, TT and FF, and the bank note) to build/handoff/. The text views
 and a manifest of the GDS and netlist digests are committed in handoff/, and sign-off's rebuilt
-check compares them with a new build. The committed views are rel-n's (ae069f7). Its LEF
-abstract, pin order and bank note equal release 1.0.1's. doc/handoff.rst is the note for the
+check compares them with a new build. The committed views are rel-p's (d62c1fe). Its LEF
+abstract, pin order and bank note equal release 1.1's, and its Liberty views and SDC files
+differ. doc/handoff.rst is the note for the
 die's integrator.
 
 ## Release 1.0
@@ -397,17 +399,19 @@ it was left as it is.
   passes (runs/eco-trials.rst).
 - A clock net that the ECO stage splits still has no parasitics until its round has routed it;
   since 906d77f such a round repairs no timing, and the next round does (W7). No build has
-  needed a split since: rel-n's finished block had no register clock pin over 53.1 ps at TT. The
+  needed a split of that kind since: rel-p's finished block had no register clock pin over 49.5
+  ps at TT. Since 2d7465e a round also splits a buffered clock net that is over the slew limit
+  on its own parasitics (dir_slice8's bank 7 lookup clock root, runs/rel8-d.rst). The
   flow's limit of 57 ps allows 3 ps for a difference between its extraction and sign-off's that
   has not been measured.
 - The worst FF hold endpoint still moves 16.5 ps from global route to extraction in full-04
   (23.9 ps in full-03), against an aim of about 5 ps; not measured on rel-h nor on rel-n.
-- The largest classes of hold buffers are flop-to-flop paths (2,894 in rel-n's signed-off block)
-  and scan hops under one clock gate (2,386, at 1.2 ps of mean skew). The latter pad to the 15 ps
+- The largest classes of hold buffers are scan hops under one clock gate (2,463 in rel-p's
+  signed-off block, at 2.1 ps of mean skew at FF) and flop-to-flop paths (2,393). The latter pad to the 15 ps
   hold margin, which is kept.
-- The register clock latency at SS reaches 550.9 ps in rel-n's block (bank 5's lookup registers),
-  against 467.9 ps in rel-h's, with the tree script of W14 and W24; the spread is paid in hold
-  buffers (6,355 against 5,863) and in setup margin (+22.8 ps at SS).
+- The register clock latency at SS reaches 507.8 ps in rel-p's block (bank 5), 550.9 ps in
+  rel-n's, against 467.9 ps in rel-h's, with the tree script of W14 and W24. The spread is paid
+  in hold buffers (5,996 in rel-p, 5,863 in rel-h) and in setup margin (+22.7 ps at SS).
 - Three mutants survive in the draw of 30 (27 of 30 and 20 of 20 in mut-m7-04). Two are
   clock-gate enables stuck open. No test at the ports can catch them, the bench may not reach
   inside the block, and the mutants are simulated without the RTL's assertions; `make
@@ -439,14 +443,21 @@ it was left as it is.
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
-- dir_slice8 misses its 0.225 lookups per bank and cycle: the workload run, whose agents send
-  an RTY'd request again 4 to 40 cycles later and whose broadcast share comes from the traffic,
-  gives 0.2121 at seed 1 and 0.2068 to 0.2121 over seeds 1 to 4 (run bench-u1), with 9.5 to 9.7%
-  of the rounds broadcast and 11.1 to 14.2% of the responses RTY. The ack backlog comes in waves
-  that run the records out. Taking both link heads into one bank queue (e036d79) gained about 2%;
-  the changes that held broadcast rounds back or deepened the bank queues were not kept
-  (runs/rate-u1.rst, runs/rate-r5.rst). The miss stands in signoff/pending, so dir_slice8 is not
-  signed off. doc/plan.rst, Throughput, gives the budget and the measured rate.
+- dir_slice8 misses its 0.225 lookups per bank and cycle over the workload run's window. The
+  run, whose agents send an RTY'd request again 4 to 40 cycles later and whose broadcast share
+  comes from the traffic, gives 0.2121 at seed 1 and 0.2068 to 0.2121 over seeds 1 to 4 (runs
+  bench-u2 and rate-u2-01). The run's broadcast share is not steady. Lines turn B and only an
+  RDX takes them out, so the share grows from none in the first 2,000-cycle segments to 24 to
+  30% in the last, and to 43 to 45% in 120,000-cycle runs (rate-u2-02). Every segment below
+  0.225 has both ack links carrying an ack in every cycle, and every segment whose acks at 0.225
+  fit the links sustains 0.2348 or more. The rate on this workload is therefore set by the two
+  ack links, which the requirements fix, and not by the block. Requirement 9 bounds the rounds
+  per lookup but not the acks per round. No RTL change follows, and the miss stands in
+  signoff/pending, so dir_slice8 is not signed off (runs/rate-u2.rst, doc/plan.rst,
+  Throughput). dir_slice meets the rate over the same window (0.2363 to 0.2441), but 5 or 6 of
+  its last segments also run below 0.225 with the links full. The segment check judges only
+  segments whose acks at 0.225 need at most 1.8 a cycle (90% of the two links), a margin chosen
+  here. Segments between 1.8 and 2 acks a cycle are judged only through the window's mean.
 - The workload run keeps one request per line in flight, so traffic in which several agents'
   requests meet on one line is not in the measured rate (runs/rate-u1.rst).
 - The path from an ingress entry to a bank queue's free count is closed by the ECO stage's Vt
@@ -462,21 +473,23 @@ it was left as it is.
   found.
 - The content stamps hold the stage inputs' files, not the environment nor the tools'
   versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
-- The recorded figures and the own checks' results in the tables were measured on rel-n's
-  build, on one machine, and rel-n has not been built a second time.
-- No `make signoff` has run from an empty folder at a release commit in one go: rel-n ran `make
-  handoff` from an empty folder at 3d6f3e9, its views were copied in by `make handoff-update`
-  (ae069f7), and signoff-08 then ran `make signoff` on the same build folder.
+- The recorded figures and the own checks' results in the tables were measured on rel-p's
+  build, on one machine. rel-p2 ran its ECO stage and views again with the ECO change of
+  2d7465e and gave the same bytes (runs/rel-p.rst); no second build from an empty folder was
+  run.
+- No `make signoff` has run from an empty folder in one go: rel-p ran `make handoff` from an
+  empty folder at 53b94cd, its views were copied in by `make handoff-update` (d62c1fe), and
+  signoff-09 then ran `make signoff` on the same build folder.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
-- signoff/pending is empty: signoff-08 passed every check that applies, with no pending row.
+- signoff/pending holds dir_slice8's two rows for the sustained rate and none for dir_slice:
+  signoff-09 passed every check of dir_slice that applies.
 - dir_slice8's first sign-off (signoff-d8-01, at 1e7df48) failed mutants (22 of 30) and the fault
   r3_count_from_live_mask, which the directed run's mask-write trials missed at eight banks.
   Both were answered with bench changes (1dde210, 1d21b3d) and signoff-d8-02 passed. Since then
-  dir_slice's bench is the changed one too; dir_slice passed its bench and faults with it
-  (merge-d6 at 6b3f248: 16 of 16, 11 of 11), but its full sign-off was not run again after
-  release 1.1.
+  dir_slice's bench is the changed one too, and signoff-09 passed it in full.
 - The hold-buffer report's example path for a class can name another capture pin of the same
   tree from one run to the next; the class table repeats exactly (W15).
 - CI runs the flow up to placement; the routed flow and the whole sign-off run by hand
-  (`make signoff`, about 2 h 15 min in rel-n and signoff-08).
+  (`make signoff`, about 2 h 15 min in rel-n and signoff-08, about 2 h 5 min in rel-p and
+  signoff-09).
