@@ -578,10 +578,11 @@ The bench runs are named by their ``+test=`` argument.
        rounds of the resizer's repair left -4.6 ps.
      - serious
      - Fixed in the ECO stage (8fd7c3e). A timing round swaps the logic cells of
-       paths within the setup margin to their SLVT masters, which moves no wire
-       (29 cells, +19.0 ps on the round's block). Working out each bank's takes
-       locally would shorten the path in the RTL and was not done.
-     - Runs rel-o, rel8-c; sign-off setup at SS
+       paths within the setup margin to their SLVT masters, which moves no wire.
+       rel-p's round swapped 41 cells and went from -12.8 ps to +22.7 ps at SS.
+       Working out each bank's takes locally would shorten the path in the RTL
+       and was not done.
+     - Runs rel-p, rel8-d; signoff-09 (+22.7 ps at SS), signoff-d8-03 (+5.1 ps at SS)
    * - W32
      - With two heads taken into a queue with two free entries, the first
        conflict of the arbitration run met an empty queue, and no run checked
@@ -593,3 +594,18 @@ The bench runs are named by their ``+test=`` argument.
        link enters and is decided first.
      - ``+test=arbitration``; failed in a scratch copy with the priority's reset
        value flipped and with a priority moved at every conflict
+   * - W33
+     - In dir_slice8's block of rel8-d2 the port registers' clock arrivals at SS
+       spread by 66.8 ps against the limit of 58.8 ps. 22 of 323 port registers
+       are over, the invalidation link's output flops the latest (423 ps against
+       a mean of 356 ps). The flow measures no port skew before sign-off.
+     - serious
+     - Open. Not repaired in this build.
+     - signoff-d8-03, clocks ``port_skew/func/SS/core_clk``; signoff/pending
+   * - W34
+     - While the workload run fails, sign-off cannot measure dir_slice8's
+       coverage, mutants, power or IR drop, because each of them starts from a
+       passing bench or takes its activity from the workload run.
+     - serious
+     - Open. Each item stands in signoff/pending with this reason.
+     - signoff-d8-03

@@ -933,7 +933,7 @@ and prints the utilization that a netlist reaches in it.
 
 With these changes and the ``inject_arm`` nets kept, synthesis gives 8,271 um2 of
 standard cells (58,877 cells with the macros), and the floorplan counts 9,252 um2
-with the scan flops, 52.6% of the fixed outline (run rel-o at e04bc36).
+with the scan flops, 52.6% of the fixed outline (run rel-p at 53b94cd).
 
 Eight-bank derivative
 ---------------------
@@ -957,7 +957,7 @@ edges. The two bank rows take 168 um of the height and the three strips share
 113 um. With the mends and the ``inject_arm`` nets kept, synthesis gives 10,063
 um2 of standard cells (70,117 cells with the macros, run rel8-a at 0b0797b). With
 the request crossbar of e036d79 it gives 10,398 um2 (74,087 cells), and the
-netlist fills 52.5% of the core (run rel8-c at e04bc36).
+netlist fills 52.5% of the core (run rel8-d at 53b94cd).
 
 At four banks a row the inner bank boundary at the die's centre line is left to
 the result crossbar, whose paths from all eight banks bind there, and the record

@@ -1365,3 +1365,94 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - dir_slice 16 of 16 (window 0.2363, 8 segments within the links at 0.2826 or more); dir_slice8 15 of 16 (window 0.2121, 8 segments within the links at 0.2348 or more)
+   * - rel-p
+     - 53b94cd
+     - ``make handoff`` from an empty folder: one ECO round (timing)
+     - +22.7
+     - 0
+     - +9.7 SS, +6.8 FF
+     - 0
+     - 0
+     - 10,294
+     - rel-p.rst
+   * - signoff-09
+     - d62c1fe on rel-p's build
+     - ``make signoff`` with ``--record``
+     - +22.7
+     - 0
+     - +9.7 SS, +6.5 FF
+     - 
+     - 0
+     - 10,294
+     - rel-p.rst: SIGNOFF PASS, 30 checks; own checks and reports pass
+   * - checks-p
+     - d62c1fe on rel-p's build
+     - ``make check-faults tree-reports-fault``, ``make check-floorplan``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every own check's fault seen; floorplan check passes
+   * - rel-p2
+     - 2d7465e on rel-p's build
+     - ECO stage and views again with the slew-split change
+     - +22.7
+     - 0
+     - +9.7 SS, +6.8 FF
+     - 
+     - 0
+     - 
+     - rel-p.rst: ECO database, GDS, netlist and views equal rel-p's
+   * - rel8-d
+     - 53b94cd
+     - ``make BLOCK=dir_slice8 handoff`` from an empty folder; ECO stopped in its second round
+     - -4.0 (finished), 0 violations of setup after round 1
+     - 
+     - -0.5 FF (finished)
+     - 0
+     - 0
+     - 
+     - rel8-d.rst: 12 clock slew pins left on bank 7's lookup clock root
+   * - rel8-d2
+     - 2d7465e on rel8-d's build
+     - ECO stage again: a clock-split round and a timing round, views
+     - +5.1
+     - 0
+     - +7.3 SS, +1.5 FF
+     - 
+     - 0
+     - 
+     - rel8-d.rst
+   * - ci-14
+     - 683d601
+     - ``.ci/run`` in a clean clone, empty environment and HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 23 min 20 s; placed dir_slice equals rel-p's, placed dir_slice8 has
+       rel8-d's places with other bytes
+   * - signoff-d8-03
+     - 05f4e71 on rel8-d2's build
+     - ``make BLOCK=dir_slice8 signoff`` with ``--record``
+     - +5.1
+     - 0
+     - +7.3 SS, +1.5 FF
+     - 
+     - 0
+     - 13,080
+     - rel8-d.rst: SIGNOFF FAIL, 22 passed; the rate miss, the checks that need the workload run, port skew at SS 66.8 ps
+   * - signoff-d8-04
+     - 05f4e71 and the pending rows, on rel8-d2's build
+     - ``make BLOCK=dir_slice8 signoff`` with ``--record``
+     - +5.1
+     - 0
+     - +7.3 SS, +1.5 FF
+     - 
+     - 0
+     - 13,080
+     - rel8-d.rst: SIGNOFF OPEN, 22 passed, 8 checks open on the pending list

@@ -63,4 +63,68 @@ with a pin over the slew limit on the round's own parasitics, and repairs no tim
 for the nets that flow/clock_slew.tcl lists. A session on the finished block listed this one
 net, and on dir_slice's finished block of rel-p none.
 
-ECO2
+rel8-d2, ``make BLOCK=dir_slice8 handoff`` at 2d7465e on rel8-d's build folder, ran the ECO
+stage again from the finished block, beside rel-p2's ECO round and then beside CI run ci-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+     - result
+   * - ECO round 1 (clock splits)
+     - 12
+     - 2,023 s, 47 s for the clock-pin slew
+     - ``ECO round of clock splits: 0 clock nets over the limit at TT, 1 more over the slew
+       limit, 1 split``; 10 buffers in 7 nets and 2 resizes for slew; extracted: setup -1.3 ps,
+       hold -26.0 ps at SS and -20.7 ps at FF, no slew pin over. 24 violations
+   * - ECO round 2 (timing)
+     - 12
+     - 1,852 s, 47 s for the clock-pin slew
+     - 6 buffers in 4 nets for slew, 24 cells to SLVT, 1 resize for setup, 97 hold buffers;
+       extracted: setup +5.1 ps, hold +7.3 ps at SS and +1.5 ps at FF, clock-pin slew at TT
+       worst 48.1 ps. 0 violations
+   * - GDS, hand-off views
+     - 1
+     - 16 s; 40 s (GDS, netlist, SPEF, LEF), 6 s (bank note), 141 s and 117 s (SDC), Liberty a
+       corner at a time
+     - the LEF abstract, pin order and bank note equal rel8-b's; the Liberty views, SDC files and
+       manifest differ and were committed at 05f4e71
+
+The split's own round left hold misses, as a split round repairs no timing, and the timing
+round after it closed them. The hold margin at FF is 1.5 ps in the flow's extraction.
+
+signoff-d8-03, ``make BLOCK=dir_slice8 signoff`` on rel8-d2's build at 05f4e71, gave
+``SIGNOFF FAIL dir_slice8 (not signed off): 22 passed; failed: coverage, mutants, gatesim,
+power, ir, clocks; open: bench, goals``:
+
+::
+
+    OPEN  bench        fail run/test=workload: sustained 0.2121 lookups per bank and cycle, below 0.225
+    ERROR coverage     error run: run test=workload of dir_slice_tb does not pass
+    ERROR mutants      error run: with no mutant on, run test=workload of dir_slice_tb does not pass
+    ERROR power        error run: the workload test=workload fails on the final netlist
+    ERROR ir           error run: the workload test=workload fails on the final netlist
+    FAIL  gatesim      fail synth/test=workload, final/test=workload (the same rate miss)
+    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.066771 ns (at most 0.0588),
+                       inv_flit[23]_reg/CLK at 0.423, mean 0.3563; 22 of 323 port registers over
+    PASS  slack        setup +5.1 ps at SS, hold +1.5 ps at FF
+    PASS  faults       11 of 11
+
+Every error but the port skew follows from the workload run's rate miss (runs/rate-u2.rst):
+coverage and mutants start from a passing bench, and power and IR drop take their activity from
+the workload run on the final netlist. So no coverage, mutants, power or IR drop were measured
+for this build. The port skew is a miss of the layout: the invalidation link's output flops
+arrive about 67 ps after the earliest port register at SS (55.1 ps at TT and 50.4 ps at FF pass),
+and neither the tree stage nor the ECO rounds measure port skew. It was not repaired. Each item
+was added to signoff/pending with its reason.
+
+The own checks after it passed: SLVT share 0.3%, scan through all 16 chains, every bank 7
+cycles, the abstract's 474 pins. The tree reports count 9,855 hold buffers and a mean register
+clock arrival of 383.0 ps at SS (221.0 to 520.1).
+
+signoff-d8-04, ``make BLOCK=dir_slice8 signoff`` on the same build with those rows in
+signoff/pending, gave ``SIGNOFF OPEN dir_slice8 (not signed off): 22 passed; open: bench,
+coverage, mutants, gatesim, power, ir, clocks, goals`` and wrote its figures with ``--record``.
+Its setup, hold and port skew equal signoff-d8-03's.

@@ -43,11 +43,11 @@ dir_slice,setup_slack_ns,0.022735
 dir_slice,synth_cells,58863
 dir_slice,timed_endpoints,58242
 dir_slice,wire_length_um,600461
-dir_slice8,bench_broadcast_heavy_ack_delay_mean_cycles,1936.9
+dir_slice8,bench_broadcast_heavy_ack_delay_mean_cycles,1941.7
 dir_slice8,bench_broadcast_heavy_ack_link_use,1
-dir_slice8,bench_broadcast_heavy_broadcast_round_share,1
-dir_slice8,bench_broadcast_heavy_lookups_per_bank_cycle,0.0384
-dir_slice8,bench_cycles,35657
+dir_slice8,bench_broadcast_heavy_broadcast_round_share,0.9921
+dir_slice8,bench_broadcast_heavy_lookups_per_bank_cycle,0.0324
+dir_slice8,bench_cycles,9482
 dir_slice8,bench_directed_latency_max_cycles,135
 dir_slice8,bench_idle_latency_bank0_cycles,7
 dir_slice8,bench_idle_latency_bank1_cycles,7
@@ -59,25 +59,17 @@ dir_slice8,bench_idle_latency_bank6_cycles,7
 dir_slice8,bench_idle_latency_bank7_cycles,7
 dir_slice8,bench_idle_latency_max_cycles,7
 dir_slice8,bench_idle_latency_min_cycles,7
-dir_slice8,bench_sustained_lookups_per_bank_cycle,0.2305
-dir_slice8,bench_workload_ack_delay_mean_cycles,148
-dir_slice8,bench_workload_ack_link_use,0.617
-dir_slice8,bench_workload_broadcast_round_share,0.1002
-dir_slice8,bench_workload_invalidating_share,0.089
-dir_slice8,bench_workload_retry_share,0.0059
-dir_slice8,bench_workload_window_end_ns,40635.5
-dir_slice8,bench_workload_window_start_ns,5355.5
-dir_slice8,cell_area_um2,12618.3
+dir_slice8,bench_paired_banks_requests_per_cycle,2
+dir_slice8,cell_area_um2,13079.5
 dir_slice8,core_area_um2,65838.6
 dir_slice8,die_area_um2,65965.2
 dir_slice8,excepted_endpoints,1524
 dir_slice8,exceptions,13
-dir_slice8,hold_slack_ns,0.006415
+dir_slice8,hold_slack_ns,0.001459
 dir_slice8,idle_latency_spread_cycles,0
 dir_slice8,max_delays_ns,1.176
 dir_slice8,period_ns,1.176
-dir_slice8,power_mw,119.421
-dir_slice8,setup_slack_ns,0.011159
-dir_slice8,synth_cells,70099
+dir_slice8,setup_slack_ns,0.005145
+dir_slice8,synth_cells,74069
 dir_slice8,timed_endpoints,73150
-dir_slice8,wire_length_um,772434
+dir_slice8,wire_length_um,794982

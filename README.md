@@ -30,10 +30,12 @@ naming the block that failed. For dir_slice, `make ci` runs the testbench, its c
 mutants under `signoff`, the flow through global placement, the early sign-off of the
 constraints on the placed database, and the floorplan check. For dir_slice8, `make
 BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), the flow through
-placement, its early sign-off and the floorplan check. ci-13, `.ci/run` in a clean clone of
-38fdd85 from an empty environment and HOME, passed both blocks in 15 min 40 s, beside
-dir_slice8's sign-off; the placed databases of both blocks equal those of rel-n and rel8-b.
-Earlier runs took 15 to 27 minutes (ci-01 to ci-12, runs/README.rst).
+placement, its early sign-off and the floorplan check. ci-14, `.ci/run` in a clean clone of
+683d601 from an empty environment and HOME, passed both blocks in 23 min 20 s, beside
+dir_slice8's ECO rounds. Its placed dir_slice equals rel-p's byte for byte. Its placed
+dir_slice8 has rel8-d's cells, masters and places, but 14,718 bytes of the database differ
+from global placement on. Earlier runs took 15 to 27 minutes (ci-01 to ci-13,
+runs/README.rst).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -357,39 +359,54 @@ after. Release 1.1 is commit 400d773.
 dir_slice8 (`make BLOCK=dir_slice8`) is the eight-bank derivative, the plan of record for bank
 count: dir_slice's RTL with `NUM_BANKS` at 8, 16 `fakeram_256x128` and 2 `fakeregfile_64x64`,
 the same ports, clocks, modes and port budgets, and an outline of 234.468 x 281.340 um fixed
-from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-b, `make
-BLOCK=dir_slice8 handoff` at 3d6f3e9 (runs/rel8-b.rst), with its views copied in by hand with `make handoff-update` and committed in
-handoff/dir_slice8/ at 1e7df48. Every flow stage was up to date at 6b3f248. signoff-d8-02, `make BLOCK=dir_slice8 signoff` on that build at
-6b3f248, whose bench holds the tests added for dir_slice8's own mutants and for R3's fault at
-eight banks, gave `SIGNOFF PASS dir_slice8: 30 passed` with `--record`. Its figures are in
+from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-d, `make
+BLOCK=dir_slice8 handoff` at 53b94cd with the RTL of e036d79, whose ECO stage was run again at
+2d7465e (rel8-d2) with a clock-split round and a timing round (runs/rel8-d.rst). Its views were
+copied in by hand with `make handoff-update` and committed in handoff/dir_slice8/ at 05f4e71.
+**dir_slice8 is not signed off.** signoff-d8-03, `make BLOCK=dir_slice8 signoff` on that build
+at 05f4e71, gave `SIGNOFF FAIL dir_slice8: 22 passed; failed: coverage, mutants, gatesim,
+power, ir, clocks; open: bench, goals`. With each failed item then added to signoff/pending,
+signoff-d8-04 on the same build gave `SIGNOFF OPEN dir_slice8 (not signed off): 22 passed;
+open: bench, coverage, mutants, gatesim, power, ir, clocks, goals` and recorded its figures in
 runs/signoff.csv under dir_slice8.
 
-| target | limit | measured (signoff-d8-02 at 6b3f248 on rel8-b, built from 3d6f3e9) |
-|---|---|---|
-| core clock, setup | 1.176 ns | func: +11.2 ps at SS, +164.4 ps at TT, +212.3 ps at FF; shift: +522.7 ps at SS |
-| hold | 0 ps | +6.4 ps at SS, +19.0 ps at TT, +7.5 ps at FF |
-| port register skew | 58.8 ps | 37.1 ps at SS, 30.6 ps at TT, 27.8 ps at FF (323 port registers) |
-| clock-pin slew at TT | 60 ps | 47.4 ps, no pin over |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 311.1 ps and 16.6 fF, no pin over |
-| planned size | 50,000 cells | 70,099 synthesized, 63,383 counted (at most 75,000), 16,906 registers |
-| outline (a goal of the limits) | 65,965.0 to 65,965.5 um2 | 65,965.2 um2, 54.4% final |
-| static IR drop per rail | 3% | VDD 1.59%, VSS 1.71%, at the record macros |
-| DRC, LVS, routing, crossings | clean | pass; crossings 8 of 8 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.2305, with 10.0% of the rounds broadcast and a mean ack delay of 148 cycles |
-| idle latency | at most 7 cycles, 0 spread | 7 cycles in every bank |
-| coverage and mutants | 90%, 85% and 70% | 100% and 99.4%; 27 of 30 and 18 of 20 in its own draw |
-| design review faults and mends | each fails the bench | 11 of 11 |
-| power on the workload window | none | 119.4 mW, of which 99.8 mW in the 18 macros (typical views) |
+The workload run misses 0.225 (Open items), and every check that needs it to pass then could
+not run: coverage and mutants start from a passing bench, and power and IR drop take their
+activity from the workload run on the final netlist. So this build has no measured coverage,
+mutants, power or IR drop. The layout itself misses one target: port register skew at SS is
+66.8 ps against 58.8 ps, with 22 of 323 port registers over, the latest `inv_flit[23]_reg` at
+423 ps against a mean of 356 ps (55.1 ps at TT and 50.4 ps at FF pass). It was not repaired.
+signoff/pending lists each of these items with its reason.
 
-The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-b (Vt mix 0.3% SLVT, scan
+| target | limit | measured (signoff-d8-03 at 05f4e71 on rel8-d2) |
+|---|---|---|
+| core clock, setup | 1.176 ns | func: +5.1 ps at SS, +170.4 ps at TT, +219.3 ps at FF; shift: +503.7 ps at SS |
+| hold | 0 ps | +7.3 ps at SS, +11.2 ps at TT, +1.5 ps at FF |
+| port register skew | 58.8 ps | **66.8 ps at SS (22 of 323 port registers over)**, 55.1 ps at TT, 50.4 ps at FF |
+| clock-pin slew at TT | 60 ps | 48.1 ps, no pin over |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 279.8 ps and 13.7 fF, no pin over |
+| planned size | 50,000 cells | 74,069 synthesized, 66,762 counted (at most 75,000), 16,906 registers |
+| outline (a goal of the limits) | 65,965.0 to 65,965.5 um2 | 65,965.2 um2, 55.1% final |
+| static IR drop per rail | 3% | not measured (the power run fails with the workload run) |
+| DRC, LVS, routing, crossings | clean | pass; crossings 8 of 8 |
+| sustained lookups per bank and cycle | at least 0.225 | **0.2121 over the window**, 0.2348 or more in the 8 segments whose acks fit the links (Open items) |
+| idle latency | at most 7 cycles, 0 spread | 7 cycles in every bank |
+| coverage and mutants | 90%, 85% and 70% | not measured (both need the workload run to pass) |
+| design review faults and mends | each fails the bench | 11 of 11 |
+| power on the workload window | none | not measured |
+
+The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-d2 (Vt mix 0.3% SLVT, scan
 through all 16 chains, every bank 7 cycles, the abstract's 474 pins); the tree reports count
-8,358 hold buffers and a mean register clock arrival of 409.9 ps at SS (243.2 to 532.8). The
-routed picture is runs/rel8-b-routed.png. `signoff run signoff/dir_slice8.toml --release` at the
-commit 711eae1, which adds this section, on rel8-b's build folder (run release-d8-01): `SIGNOFF
-PASS dir_slice8: 31 passed; not applicable: frozen, antenna, levels`, record 40 of 40, faults 11
-of 11. dir_slice8 is signed off at 711eae1. The bench's record-filling sequence in the directed
-run is written twice (the first fill and the refill after a release), which `duplicates` lists;
-it was left as it is.
+9,855 hold buffers and a mean register clock arrival of 383.0 ps at SS (221.0 to 520.1). The
+routed picture is runs/rel8-d-routed.png.
+
+dir_slice8 was signed off once before, at 711eae1 on rel8-b (3d6f3e9's RTL, before the
+request crossbar of e036d79 and before the workload run had retrying agents): signoff-d8-02
+gave `SIGNOFF PASS dir_slice8: 30 passed` and release-d8-01 `SIGNOFF PASS dir_slice8: 31
+passed` at 711eae1 (runs/rel8-b.rst). That block is no longer the one that the committed RTL
+and views describe. The bench's record-filling sequence in the directed run is written twice
+(the first fill and the refill after a release), which `duplicates` lists; it was left as it
+is.
 
 ## Open items
 
@@ -458,6 +475,9 @@ it was left as it is.
   its last segments also run below 0.225 with the links full. The segment check judges only
   segments whose acks at 0.225 need at most 1.8 a cycle (90% of the two links), a margin chosen
   here. Segments between 1.8 and 2 acks a cycle are judged only through the window's mean.
+- dir_slice8's block of rel8-d2 misses the port register skew at SS (66.8 ps against 58.8 ps,
+  review row W33), and while its workload run fails, sign-off measures no coverage, mutants,
+  power or IR drop for it (W34). Both stand in signoff/pending.
 - The workload run keeps one request per line in flight, so traffic in which several agents'
   requests meet on one line is not in the measured rate (runs/rate-u1.rst).
 - The path from an ingress entry to a bank queue's free count is closed by the ECO stage's Vt
@@ -482,6 +502,11 @@ it was left as it is.
   signoff-09 then ran `make signoff` on the same build folder.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
+- On this machine, ci-14's global placement of dir_slice8 (3_1_global.odb) differs from rel8-d's
+  in its bytes, with every cell's name, master and place equal, although the floorplan, scan and
+  power-grid databases before it are equal. ci-14 ran from a reduced environment beside
+  dir_slice8's ECO rounds, rel8-d from this shell beside rel-p. What the bytes hold, and whether
+  the routed block would differ, was not found.
 - signoff/pending holds dir_slice8's two rows for the sustained rate and none for dir_slice:
   signoff-09 passed every check of dir_slice that applies.
 - dir_slice8's first sign-off (signoff-d8-01, at 1e7df48) failed mutants (22 of 30) and the fault
