@@ -2265,9 +2265,6 @@ module dir_slice_tb;
              requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
   endtask
 
-  // Workload: any agent and any of four lines in every set, each request judged by the agents' view
-  // of the line. Every 500 cycles the share of RDX to lines held by others moves by 0.01, to keep
-  // between 0.10 and 0.11 rounds per sustained lookup.
   // Workload segments
   // The workload's broadcast share grows as lines turn B, and only an RDX takes a line out of B.
   // Each segment is judged against 0.225 while the acks that rate would need stay within 90% of
@@ -2275,6 +2272,9 @@ module dir_slice_tb;
   localparam int WORKLOAD_SEGMENT = 2000;
   localparam real WORKLOAD_LINK_SHARE = 0.9;
 
+  // Workload: any agent and any of four lines in every set, each request judged by the agents' view
+  // of the line. Every 500 cycles the share of RDX to lines held by others moves by 0.01, to keep
+  // between 0.10 and 0.11 rounds per sustained lookup.
   task automatic run_workload(int warmup, int window);
     int steps;
     longint rounds_before;
@@ -2288,7 +2288,11 @@ module dir_slice_tb;
     real ack_delay_mean;
     real targets_mean;
     real records_full_share;
-    longint segment_start [5];
+    longint first_lookups;
+    longint first_rounds;
+    longint first_broadcasts;
+    longint first_targets;
+    longint first_acks;
     int segments_within_links;
     int segments_missed;
     real segment_rate_min;
@@ -2319,7 +2323,11 @@ module dir_slice_tb;
         window_start_ns = $realtime;
       end
       if (step * 500 >= warmup && (step * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
-        segment_start = '{sb.stat_lookups, sb.stat_rounds, sb.stat_broadcasts, sb.stat_round_targets, sb.stat_acks};
+        first_lookups = sb.stat_lookups;
+        first_rounds = sb.stat_rounds;
+        first_broadcasts = sb.stat_broadcasts;
+        first_targets = sb.stat_round_targets;
+        first_acks = sb.stat_acks;
       end
       rounds_before = sb.total_rounds;
       lookups_before = sb.total_lookups;
@@ -2337,13 +2345,13 @@ module dir_slice_tb;
       if ((step + 1) * 500 > warmup && ((step + 1) * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
         longint lookups;
         longint rounds;
-        lookups = sb.stat_lookups - segment_start[0];
-        rounds = sb.stat_rounds - segment_start[1];
+        lookups = sb.stat_lookups - first_lookups;
+        rounds = sb.stat_rounds - first_rounds;
         segment_rate = real'(lookups) / (real'(BANKS) * real'(WORKLOAD_SEGMENT));
         segment_demand = 0.225 * real'(BANKS) * real'(rounds) / real'(lookups > 0 ? lookups : 1) *
-                         real'(sb.stat_round_targets - segment_start[3]) / real'(rounds > 0 ? rounds : 1);
-        segment_use = real'(sb.stat_acks - segment_start[4]) / (2.0 * real'(WORKLOAD_SEGMENT));
-        segment_broadcast_share = real'(sb.stat_broadcasts - segment_start[2]) / real'(rounds > 0 ? rounds : 1);
+                         real'(sb.stat_round_targets - first_targets) / real'(rounds > 0 ? rounds : 1);
+        segment_use = real'(sb.stat_acks - first_acks) / (2.0 * real'(WORKLOAD_SEGMENT));
+        segment_broadcast_share = real'(sb.stat_broadcasts - first_broadcasts) / real'(rounds > 0 ? rounds : 1);
         $display("workload segment to cycle %0d: %0.4f lookups per bank and cycle, %0.3f broadcast, %0.2f acks a cycle needed at 0.225, ack-link use %0.3f",
                  sb.now, segment_rate, segment_broadcast_share, segment_demand, segment_use);
         if (segment_demand <= WORKLOAD_LINK_SHARE * 2.0) begin
