@@ -609,3 +609,15 @@ The bench runs are named by their ``+test=`` argument.
      - serious
      - Open. Each item stands in signoff/pending with this reason.
      - signoff-d8-03
+   * - W35
+     - The tree stage splits a leaf clock net by hanging a twin of its driver on
+       the driver's own input net, without weighing that net's load. In
+       dir_slice8's block of rel8-d the root of bank 7's lookup clock drove 32
+       twins and was up to 26 ps over the 320 ps slew limit at SS, and a timing
+       round with the kit's strongest buffer there still left 21 ps.
+     - moderate
+     - Repaired in the ECO stage (2d7465e): a round splits a buffered clock net
+       that is over the slew limit on its own parasitics. The split in the tree
+       stage is unchanged (open).
+     - Runs rel8-d, rel8-d2 (0 slew pins after the split round), rel-p2 (dir_slice
+       unchanged byte for byte)

@@ -1456,3 +1456,25 @@ DRC are given only where the run reached that stage.
      - 0
      - 13,080
      - rel8-d.rst: SIGNOFF OPEN, 22 passed, 8 checks open on the pending list
+   * - rel-o, rel8-c
+     - e04bc36 to 2dc8e6c
+     - ``make handoff`` for both blocks with the RTL of e036d79, ECO rounds tried with 8fd7c3e and
+       2dc8e6c; ended by a machine shutdown during the ECO stage
+     - -12.7 (dir_slice, finished)
+     - 
+     - -36 (dir_slice, finished)
+     - 
+     - 
+     - 
+     - no result kept; the ECO rounds before 2dc8e6c left 8 (dir_slice) and 13 (dir_slice8) slew
+       pins on clock nets, which led to 2dc8e6c and, in rel8-d, to 2d7465e
+   * - bench-u3
+     - efa85de
+     - ``make bench`` for both blocks after the segment counters were named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same figures as bench-u2: dir_slice 16 of 16, dir_slice8 15 of 16

@@ -56,7 +56,9 @@ session of its own (flow/clock_slew.tcl), and each round either splits clock net
 timing, never both (906d77f, runs/eco-06.rst). A timing round first swaps the logic cells of
 the paths within its setup margin to their SLVT masters, which moves no wire (8fd7c3e), and
 gives the buffers that drive nets still over the slew limit the kit's strongest buffer
-(2dc8e6c), before the resizer's own repair. No ECO script or patch stands outside the flow.
+(2dc8e6c), before the resizer's own repair. A buffered clock net with a pin over the slew limit
+on the round's own parasitics is split like the listed ones, in a round that repairs no timing
+(2d7465e). No ECO script or patch stands outside the flow.
 
 Every tool that make starts runs with `GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4`, set in
 the Makefile (763e5e9). glibc picks its libm routines (exp, log, pow and others) by the CPU at
@@ -168,8 +170,10 @@ entering from the west along that strip. Release 1.1's block is runs/rel-n-route
 The table is dir_slice with the two mends and the two-head request crossbar: run rel-p, `make
 handoff` at 53b94cd, whose views were copied in by hand with `make handoff-update` and committed
 at d62c1fe, signed off by signoff-09 (`make signoff` on rel-p's build folder at d62c1fe):
-SIGNOFF PASS with 30 checks passed and no pending row for dir_slice. Every figure comes from
-signoff-09 unless the run column says otherwise; runs/rel-p.rst has the stages, and
+SIGNOFF PASS with 30 checks passed and no pending row for dir_slice. rel-p's stages ran with the
+ECO script of 53b94cd. rel-p2 ran the ECO stage and views again with the script of 2d7465e and
+gave the same bytes, so the figures hold for the flow as committed (runs/rel-p.rst). Every
+figure comes from signoff-09 unless the run column says otherwise; runs/rel-p.rst has the stages, and
 runs/signoff.csv the recorded figures. Release 1.1's figures (signoff-08, rel-n, 3d6f3e9) are in
 runs/rel-n.rst, release 1.0.1's (signoff-07, rel-h, 906d77f) in runs/rel-h.rst and release
 1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
@@ -418,14 +422,16 @@ is.
   since 906d77f such a round repairs no timing, and the next round does (W7). No build has
   needed a split of that kind since: rel-p's finished block had no register clock pin over 49.5
   ps at TT. Since 2d7465e a round also splits a buffered clock net that is over the slew limit
-  on its own parasitics (dir_slice8's bank 7 lookup clock root, runs/rel8-d.rst). The
-  flow's limit of 57 ps allows 3 ps for a difference between its extraction and sign-off's that
+  on its own parasitics (dir_slice8's bank 7 lookup clock root, runs/rel8-d.rst). The cause of
+  that one lies in the tree stage, whose split hangs each twin on its parent's net without
+  weighing that net's load (W35). Mending the split in flow/cts.tcl would need both blocks laid
+  out again from the tree stage, and was not done. The flow's limit of 57 ps allows 3 ps for a difference between its extraction and sign-off's that
   has not been measured.
 - The worst FF hold endpoint still moves 16.5 ps from global route to extraction in full-04
   (23.9 ps in full-03), against an aim of about 5 ps; not measured on rel-h nor on rel-n.
 - The largest classes of hold buffers are scan hops under one clock gate (2,463 in rel-p's
-  signed-off block, at 2.1 ps of mean skew at FF) and flop-to-flop paths (2,393). The latter pad to the 15 ps
-  hold margin, which is kept.
+  signed-off block, at 2.1 ps of mean skew at FF) and flop-to-flop paths (2,393). The former pad
+  to the 15 ps hold margin, which is kept.
 - The register clock latency at SS reaches 507.8 ps in rel-p's block (bank 5), 550.9 ps in
   rel-n's, against 467.9 ps in rel-h's, with the tree script of W14 and W24. The spread is paid
   in hold buffers (5,996 in rel-p, 5,863 in rel-h) and in setup margin (+22.7 ps at SS).
@@ -507,7 +513,9 @@ is.
   power-grid databases before it are equal. ci-14 ran from a reduced environment beside
   dir_slice8's ECO rounds, rel8-d from this shell beside rel-p. What the bytes hold, and whether
   the routed block would differ, was not found.
-- signoff/pending holds dir_slice8's two rows for the sustained rate and none for dir_slice:
+- signoff/pending holds nine rows, all of dir_slice8: the sustained rate (bench and goals), the
+  same miss in gate simulation, the four checks that need the workload run to pass (coverage,
+  mutants, power, IR drop) and the port register skew at SS. It holds none for dir_slice:
   signoff-09 passed every check of dir_slice that applies.
 - dir_slice8's first sign-off (signoff-d8-01, at 1e7df48) failed mutants (22 of 30) and the fault
   r3_count_from_live_mask, which the directed run's mask-write trials missed at eight banks.
