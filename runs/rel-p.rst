@@ -1,7 +1,7 @@
 rel-p: dir_slice with the two-head request crossbar
 ===================================================
 
-rel-p is ``make handoff`` in /work's checkout at 53b94cd, with ``build/`` a link to an empty
+rel-p is ``make handoff`` in the working checkout at 53b94cd, with ``build/`` a link to an empty
 folder, on this machine (15 cores, 47 GB), beside dir_slice8's build (rel8-d). Its RTL is that
 of e036d79, whose request crossbar takes both link heads into one bank queue in a cycle. The
 flow is release 1.1's with the ECO round's Vt swap (8fd7c3e) and slew drivers (2dc8e6c). The

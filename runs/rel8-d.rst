@@ -1,7 +1,7 @@
 rel8-d: dir_slice8 with the two-head request crossbar
 =====================================================
 
-rel8-d is ``make BLOCK=dir_slice8 handoff`` in /work's checkout at 53b94cd with an empty build
+rel8-d is ``make BLOCK=dir_slice8 handoff`` in the working checkout at 53b94cd with an empty build
 folder, beside dir_slice's rel-p on the same 15-core machine. Its RTL is that of e036d79. The
 first ECO stage, with the flow of 53b94cd, was stopped in its second round and the stage was
 run again from the finished block with the ECO change of 2d7465e (rel8-d2).
