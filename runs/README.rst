@@ -1478,3 +1478,14 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - same figures as bench-u2: dir_slice 16 of 16, dir_slice8 15 of 16
+   * - ci-15
+     - 2d83be0
+     - ``.ci/run`` in a clean clone, empty environment and HOME, idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 18 min 39 s; placed dir_slice equals rel-p's, placed dir_slice8 differs
+       in bytes from rel8-d's and ci-14's

@@ -30,12 +30,11 @@ naming the block that failed. For dir_slice, `make ci` runs the testbench, its c
 mutants under `signoff`, the flow through global placement, the early sign-off of the
 constraints on the placed database, and the floorplan check. For dir_slice8, `make
 BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), the flow through
-placement, its early sign-off and the floorplan check. ci-14, `.ci/run` in a clean clone of
-683d601 from an empty environment and HOME, passed both blocks in 23 min 20 s, beside
-dir_slice8's ECO rounds. Its placed dir_slice equals rel-p's byte for byte. Its placed
-dir_slice8 has rel8-d's cells, masters and places, but 14,718 bytes of the database differ
-from global placement on. Earlier runs took 15 to 27 minutes (ci-01 to ci-13,
-runs/README.rst).
+placement, its early sign-off and the floorplan check. ci-15, `.ci/run` in a clean clone of
+2d83be0 from an empty environment and HOME, passed both blocks in 18 min 39 s on an idle
+machine. Its placed dir_slice equals rel-p's byte for byte, as ci-14's did (683d601, 23 min 20
+s). Its placed dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier runs took 15
+to 27 minutes (ci-01 to ci-13, runs/README.rst).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -508,11 +507,12 @@ is.
   signoff-09 then ran `make signoff` on the same build folder.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
-- On this machine, ci-14's global placement of dir_slice8 (3_1_global.odb) differs from rel8-d's
-  in its bytes, with every cell's name, master and place equal, although the floorplan, scan and
-  power-grid databases before it are equal. ci-14 ran from a reduced environment beside
-  dir_slice8's ECO rounds, rel8-d from this shell beside rel-p. What the bytes hold, and whether
-  the routed block would differ, was not found.
+- dir_slice8's placement does not repeat in its bytes on this machine. ci-14's global placement
+  (3_1_global.odb) differs from rel8-d's with every cell's name, master and place equal (14,718
+  bytes of the placed database differ), although the floorplan, scan and power-grid databases
+  before it are equal, and ci-15's placed database differs from both. dir_slice's repeated
+  byte for byte in both. What the bytes hold, whether ci-15's places differ, and whether the
+  routed block would differ, was not found.
 - signoff/pending holds nine rows, all of dir_slice8: the sustained rate (bench and goals), the
   same miss in gate simulation, the four checks that need the workload run to pass (coverage,
   mutants, power, IR drop) and the port register skew at SS. It holds none for dir_slice:
