@@ -466,8 +466,8 @@ repaired and counted once in CNT_PARITY but not logged.
 PARITY_INJECT applies to the next op in the chosen bank that writes an entry of
 its own (a repair does not count). That entry is written with the selected parity
 bits inverted, and then the arm bit clears. An op that writes nothing leaves the
-injection armed, and a bank field of 6 or 7 matches no bank and leaves it armed
-until the register is written again.
+injection armed, and for dir_slice a bank field of 6 or 7 matches no bank and
+leaves it armed until the register is written again.
 
 Resets
 ======
@@ -577,9 +577,10 @@ them, and the protocol model assumes them.
    partner of the invalidation link 2 to 15, because a multicast pair needs two
    credits before its header. They return their credits after the block's reset
    as stated in Resets.
-3. The fabric never sends a bank field of 6 or 7, which lies outside the slice's
-   line range. The block routes such a request to bank (field & 3) so that
-   nothing hangs, but its outcome is not specified.
+3. For dir_slice, the fabric never sends a bank field of 6 or 7, which lies
+   outside the slice's line range. The block routes such a request to bank
+   (field & 3) so that nothing hangs, but its outcome is not specified.
+   dir_slice8 uses all eight values.
 4. An agent has at most one request open per line. It sends the next request for a
    line, an eviction notice included, only after it has taken the response to the
    previous one, so after an EVN it waits for the EACK.

@@ -1489,3 +1489,14 @@ DRC are given only where the run reached that stage.
      - 
      - both blocks pass in 18 min 39 s; placed dir_slice equals rel-p's, placed dir_slice8 differs
        in bytes from rel8-d's and ci-14's
+   * - bench-v1
+     - eb55fba (bench), scratch copies for the wide-line trials
+     - workload run on the steady mix, seeds 1 to 4, both blocks; ``make bench`` for both blocks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dir_slice 0.2869 to 0.2898, dir_slice8 0.2394 to 0.2402, every third's acks at 0.225 within
+       the links; four wide lines in ten failed the third check on every seed; bench-v1.rst

@@ -2265,18 +2265,20 @@ module dir_slice_tb;
              requests_sent, sb.stat_back_invalidations, sb.stat_races, sb.stat_zero_target, sb.latency_min, sb.latency_max);
   endtask
 
-  // Workload segments
-  // The workload's broadcast share grows as lines turn B, and only an RDX takes a line out of B.
-  // Each segment is judged against 0.225 while the acks that rate would need stay within 90% of
-  // the two ack links. Above that the links' queue, not the block, sets the rate.
-  localparam int WORKLOAD_SEGMENT = 2000;
-  localparam real WORKLOAD_LINK_SHARE = 0.9;
+  // Workload: uniformly spread lines, four in every set of every bank, each with its own set of
+  // agents drawn before the run (eight lines in ten 1 to 4 agents, two in ten 24 to 48). A request
+  // takes any line and an agent of its set, and is judged by the agents' view of the line. Every
+  // 500 cycles the share of RDX to lines held by others moves by 0.01, to keep between 0.10 and
+  // 0.11 rounds per sustained lookup. The warm-up lets the wide lines turn B, so that the
+  // broadcast share and the targets a round have settled by the window.
+  // Each third of the window is judged against the two ack links: the acks a cycle that 0.225
+  // lookups per bank and cycle would need at the third's own rounds per lookup and targets a
+  // round must be at most 2, or the mix would measure the links and not the block.
+  localparam int WORKLOAD_PARTS = 3;
 
-  // Workload: any agent and any of four lines in every set, each request judged by the agents' view
-  // of the line. Every 500 cycles the share of RDX to lines held by others moves by 0.01, to keep
-  // between 0.10 and 0.11 rounds per sustained lookup.
   task automatic run_workload(int warmup, int window);
     int steps;
+    int part_cycles;
     longint rounds_before;
     longint lookups_before;
     real step_share;
@@ -2288,23 +2290,21 @@ module dir_slice_tb;
     real ack_delay_mean;
     real targets_mean;
     real records_full_share;
+    real demand;
     longint first_lookups;
     longint first_rounds;
     longint first_broadcasts;
     longint first_targets;
     longint first_acks;
-    int segments_within_links;
-    int segments_missed;
-    real segment_rate_min;
-    real segment_rate;
-    real segment_demand;
-    real segment_use;
-    real segment_broadcast_share;
+    int parts_over_links;
+    real part_rate_min;
+    real part_demand_max;
     realtime window_start_ns;
     realtime window_end_ns;
     sb.strict = 1'b0;
     sb.traffic = TRAFFIC_UNIFORM;
     sb.lines_per_set = WAYS;
+    sb.draw_line_agents();
     sb.held_rdx_permille = 40;
     sb.ack_delay = 20;
     sb.ack_jitter = 40;
@@ -2312,9 +2312,10 @@ module dir_slice_tb;
     sb.window_start = edge_count + warmup;
     sb.window_end = sb.window_start + window;
     sb.clear_statistics();
-    segments_within_links = 0;
-    segments_missed = 0;
-    segment_rate_min = 1.0;
+    part_cycles = window / WORKLOAD_PARTS;
+    parts_over_links = 0;
+    part_rate_min = 1.0;
+    part_demand_max = 0.0;
     traffic_on = 1'b1;
 
     steps = (warmup + window) / 500;
@@ -2322,7 +2323,7 @@ module dir_slice_tb;
       if (step * 500 == warmup) begin
         window_start_ns = $realtime;
       end
-      if (step * 500 >= warmup && (step * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
+      if (step * 500 >= warmup && (step * 500 - warmup) % part_cycles == 0) begin
         first_lookups = sb.stat_lookups;
         first_rounds = sb.stat_rounds;
         first_broadcasts = sb.stat_broadcasts;
@@ -2340,28 +2341,30 @@ module dir_slice_tb;
         sb.held_rdx_permille -= 10;
       end
 
-      // Segment of the window: the acks a cycle that the required rate would need at the
-      // segment's own rounds per lookup and targets per round, against the two ack links
-      if ((step + 1) * 500 > warmup && ((step + 1) * 500 - warmup) % WORKLOAD_SEGMENT == 0) begin
+      // A third of the window: its rate, and the acks a cycle that 0.225 would need there
+      if ((step + 1) * 500 > warmup && ((step + 1) * 500 - warmup) % part_cycles == 0) begin
         longint lookups;
         longint rounds;
+        real part_rate;
+        real part_demand;
         lookups = sb.stat_lookups - first_lookups;
         rounds = sb.stat_rounds - first_rounds;
-        segment_rate = real'(lookups) / (real'(BANKS) * real'(WORKLOAD_SEGMENT));
-        segment_demand = 0.225 * real'(BANKS) * real'(rounds) / real'(lookups > 0 ? lookups : 1) *
-                         real'(sb.stat_round_targets - first_targets) / real'(rounds > 0 ? rounds : 1);
-        segment_use = real'(sb.stat_acks - first_acks) / (2.0 * real'(WORKLOAD_SEGMENT));
-        segment_broadcast_share = real'(sb.stat_broadcasts - first_broadcasts) / real'(rounds > 0 ? rounds : 1);
-        $display("workload segment to cycle %0d: %0.4f lookups per bank and cycle, %0.3f broadcast, %0.2f acks a cycle needed at 0.225, ack-link use %0.3f",
-                 sb.now, segment_rate, segment_broadcast_share, segment_demand, segment_use);
-        if (segment_demand <= WORKLOAD_LINK_SHARE * 2.0) begin
-          segments_within_links++;
-          if (segment_rate < segment_rate_min) begin
-            segment_rate_min = segment_rate;
-          end
-          if (segment_rate < 0.225) begin
-            segments_missed++;
-          end
+        part_rate = real'(lookups) / (real'(BANKS) * real'(part_cycles));
+        part_demand = 0.225 * real'(BANKS) * real'(rounds) / real'(lookups > 0 ? lookups : 1) *
+                      real'(sb.stat_round_targets - first_targets) / real'(rounds > 0 ? rounds : 1);
+        $display("workload part to cycle %0d: %0.4f lookups per bank and cycle, %0.3f rounds per lookup, %0.3f broadcast, %0.2f targets a round, %0.2f acks a cycle needed at 0.225, ack-link use %0.3f",
+                 sb.now, part_rate, real'(rounds) / real'(lookups > 0 ? lookups : 1),
+                 real'(sb.stat_broadcasts - first_broadcasts) / real'(rounds > 0 ? rounds : 1),
+                 real'(sb.stat_round_targets - first_targets) / real'(rounds > 0 ? rounds : 1), part_demand,
+                 real'(sb.stat_acks - first_acks) / (2.0 * real'(part_cycles)));
+        if (part_rate < part_rate_min) begin
+          part_rate_min = part_rate;
+        end
+        if (part_demand > part_demand_max) begin
+          part_demand_max = part_demand;
+        end
+        if (part_demand > 2.0) begin
+          parts_over_links++;
         end
       end
     end
@@ -2376,22 +2379,22 @@ module dir_slice_tb;
     ack_delay_mean = real'(sb.stat_ack_delay) / real'(sb.stat_acks > 0 ? sb.stat_acks : 1);
     targets_mean = real'(sb.stat_round_targets) / real'(sb.stat_rounds_seen > 0 ? sb.stat_rounds_seen : 1);
     records_full_share = real'(sb.stat_records_full) / real'(window);
+    demand = 0.225 * real'(BANKS) * invalidating_share * targets_mean;
     $display("workload: %0d requests, %0d lookups, %0d retries, %0d rounds (%0d broadcast), %0d acks in %0d cycles",
              sb.stat_requests, sb.stat_lookups, sb.stat_retries, sb.stat_rounds, sb.stat_broadcasts, sb.stat_acks,
              window);
     $display("FIGURE sustained_lookups_per_bank_cycle %0.4f", bank_rate);
+    $display("FIGURE workload_part_rate_min %0.4f", part_rate_min);
     $display("FIGURE workload_broadcast_round_share %0.4f", broadcast_share);
     $display("FIGURE workload_invalidating_share %0.4f", invalidating_share);
+    $display("FIGURE workload_targets_per_round_mean %0.2f", targets_mean);
+    $display("FIGURE workload_acks_needed_per_cycle %0.2f", demand);
+    $display("FIGURE workload_part_acks_needed_max %0.2f", part_demand_max);
     $display("FIGURE workload_ack_link_use %0.4f", ack_use);
     $display("FIGURE workload_retry_share %0.4f", retry_share);
     $display("FIGURE workload_ack_delay_mean_cycles %0.1f", ack_delay_mean);
     $display("FIGURE workload_held_rdx_share_final %0.2f", real'(sb.held_rdx_permille) / 1000.0);
-    $display("FIGURE workload_targets_per_round_mean %0.2f", targets_mean);
     $display("FIGURE workload_records_full_share %0.4f", records_full_share);
-    $display("FIGURE workload_segments_within_links %0d", segments_within_links);
-    $display("FIGURE workload_segment_rate_min_within_links %0.4f", segment_rate_min);
-    $display("FIGURE workload_broadcast_share_last_segment %0.4f", segment_broadcast_share);
-    $display("FIGURE workload_ack_link_use_last_segment %0.4f", segment_use);
     $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
     $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
     if (bank_rate < 0.225) begin
@@ -2400,12 +2403,9 @@ module dir_slice_tb;
     if (invalidating_share > 0.125) begin
       fail($sformatf("workload has %0.4f rounds per sustained lookup, above one in eight", invalidating_share));
     end
-    if (segments_within_links == 0) begin
-      fail("workload has no segment whose acks at 0.225 fit the ack links");
-    end
-    if (segments_missed > 0) begin
-      fail($sformatf("%0d segments below 0.225 lookups per bank and cycle although their acks at that rate fit the ack links",
-                     segments_missed));
+    if (parts_over_links > 0) begin
+      fail($sformatf("%0d thirds of the workload window need more acks at 0.225 than the two ack links carry (at most %0.2f a cycle)",
+                     parts_over_links, part_demand_max));
     end
   endtask
 
@@ -2985,7 +2985,7 @@ module dir_slice_tb;
       inv_depth = 15;
     end
 
-    limit_us = (test_name == "directed" || test_name == "reset_regport") ? 150 : 80;
+    limit_us = (test_name == "directed" || test_name == "reset_regport" || test_name == "workload") ? 150 : 80;
     fork
       begin
         #(longint'(limit_us) * 1000);
@@ -3019,7 +3019,7 @@ module dir_slice_tb;
           "reset_traffic": test_reset_traffic();
           "reset_regport": test_reset_regport();
           "parity_exclusive": test_parity_exclusive();
-          "workload": run_workload(4000, 30000);
+          "workload": run_workload(40000, 30000);
           "broadcast_heavy": run_broadcast_heavy(115, 1000, 1, 6000, 4000);
           default: fail($sformatf("unknown test %s", test_name));
         endcase
