@@ -2,6 +2,7 @@
 # the guides
 
 source flow/liberty.tcl
+source flow/port_registers.tcl
 # A round reads the block it names and writes its views under its own stage name
 set stage $::env(ECO_STAGE)
 open_routed_stage $::env(ECO_FROM)
@@ -44,13 +45,17 @@ remove_fillers
 global_route -start_incremental
 
 # Clock nets, or timing
-# A round either splits clock nets or repairs timing, never both. A split net has no wires, and
-# so no parasitics, until the round has routed it: in rel-f the same round's hold repair read
-# bank 1's lookup registers up to 25 ps earlier than routed and left them at -21.5 ps. The list
-# comes from the stage before (flow/clock_slew.tcl): clock nets with a register clock pin over the
-# limit at TT. Where a split can mend one of them, the round splits every such net as in the tree
-# stage and repairs only slew and capacitance; the next round repairs timing on the extracted
-# parasitics of every net. Otherwise the round repairs slew, setup and hold.
+# A round either edits the clock tree or repairs timing, never both. A net that the round has
+# edited has no wires, and so no parasitics, until the round has routed it: in rel-f the same
+# round's hold repair read bank 1's lookup registers up to 25 ps earlier than routed and left them
+# at -21.5 ps. The clock edits are splits of slow clock nets and moves of late port registers.
+# A clock round repairs only slew and capacitance after them; the next round repairs timing on
+# the extracted parasitics of every net. Otherwise the round repairs slew, setup and hold.
+#
+# Slow clock nets
+# The list comes from the stage before (flow/clock_slew.tcl): clock nets with a register clock pin
+# over the limit at TT. Where a split can mend one of them, the round splits every such net as in
+# the tree stage.
 # A buffered clock net with a pin over the slew limit on this round's own parasitics is split as
 # well. The tree stage hangs each twin on the net of its parent, and on dir_slice8 that left bank
 # 7's lookup clock root driving 32 twins, 20 ps over at SS behind the kit's strongest buffer.
@@ -65,7 +70,7 @@ foreach line $listed {
     if {$net eq "NULL"} {
       error "ECO: listed clock net $name not found"
     }
-    lappend split_nets $net
+    lappend split_nets $name
   }
 }
 set slow_clock_nets 0
@@ -75,20 +80,194 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [split_driver $net] ne "" && $net ni $split_nets} {
-    lappend split_nets $net
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [split_driver $net] ne "" && [$net getName] ni $split_nets} {
+    lappend split_nets [$net getName]
     incr slow_clock_nets
   }
 }
-if {[llength $split_nets] > 0} {
-  set split 0
-  foreach net $split_nets {
-    incr split [split_clock_net $net clock_split_${stage}]
+
+# Late port registers
+# The list comes from the stage before (flow/port_skew.tcl): port registers off the mean clock
+# arrival by more than the flow's limit at SS or FF. The tree stage moves early ones onto buffers
+# of their own, but nothing there measures late ones, and on dir_slice8 the invalidation link's
+# output registers sat 36 to 73 ps after the mean at SS, behind the link's clock gate, its tree
+# and the clock splits (rel8-d2). A late register is taken one stage nearer the root: a buffer on
+# its clock path that drives one pin alone leaves the tree, and that pin hangs on the buffer's
+# input net. The round takes the buffer that the most late registers share, where the gain
+# (the arrival at the pin less that at the buffer's input, at SS) leaves none of the port
+# registers behind it early, and repeats for the late registers left. One with no such buffer
+# hangs on its own clock buffer's input net. The next stage measures the result.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  puts "ECO round of clock splits: [llength $listed] clock nets over the limit at TT, $slow_clock_nets more over the slew limit, $split split"
+  return ""
+}
+
+proc net_sink_count {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+proc db_pin_name {iterm} {
+  return [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Buffers between a clock pin and the trunk, each with the pin that it drives on that path. A clock
+# gate is passed through, and never left: its registers stay behind it.
+proc clock_chain {iterm} {
+  set chain {}
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || [regexp {^clock_(root|center|tap_[0-9]+|bank_[0-9]+|middle_[0-9]+)$} [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend chain [list $driver $iterm]
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $chain
+}
+
+set file [open [file rootname $::env(ECO_FROM)]_port_skew.txt]
+set skew_listed [split [string trim [read $file]] "\n"]
+close $file
+set late {}
+set early {}
+foreach line $skew_listed {
+  lassign $line pin corner arrival mean
+  if {$arrival > $mean} {
+    dict set late $pin 1
+  } else {
+    dict set early $pin 1
+  }
+}
+if {[dict size $early] > 0} {
+  puts "ECO: [dict size $early] port registers early, which the ECO rounds do not move: [dict keys $early]"
+}
+set port_moves {}
+if {[dict size $late] > 0} {
+  set limit [port_skew_limit]
+  set mean [mean_arrival [core_clock_register_pins] SS]
+  # Every port register's path, so that a move is judged on all the registers behind it
+  set behind [dict create]
+  set arrival [dict create]
+  set chains [dict create]
+  foreach pin [port_register_pins] {
+    set sta_pin [lindex [get_pins $pin] 0]
+    set iterm [[sta::sta_to_db_inst [$sta_pin instance]] findITerm CLK]
+    dict set arrival $pin [clock_arrival $pin SS]
+    dict set chains $pin [clock_chain $iterm]
+    foreach link [dict get $chains $pin] {
+      dict lappend behind [[lindex $link 0] getName] $pin
+    }
+  }
+  set left [dict keys $late]
+  while {[llength $left] > 0} {
+    set best ""
+    set best_count 0
+    dict for {buffer_name pins} $behind {
+      set buffer [$block findInst $buffer_name]
+      set output_net [[$buffer findITerm Y] getNet]
+      if {[net_sink_count $output_net] != 1} {
+        continue
+      }
+      set count 0
+      set earliest ""
+      foreach pin $pins {
+        if {$pin in $left} {
+          incr count
+        }
+        set pin_arrival [dict get $arrival $pin]
+        if {$earliest eq "" || $pin_arrival < $earliest} {
+          set earliest $pin_arrival
+        }
+      }
+      if {$count <= $best_count} {
+        continue
+      }
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set sink $iterm
+        }
+      }
+      set gain [expr {[clock_arrival [db_pin_name $sink] SS] - [clock_arrival [db_pin_name [$buffer findITerm A]] SS]}]
+      if {$earliest - $gain < $mean - $limit} {
+        continue
+      }
+      set best [list $buffer $sink $gain]
+      set best_count $count
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best buffer sink gain
+    lappend port_moves [list [$buffer getName] [db_pin_name $sink] [format %.1f $gain] $best_count]
+    set passed [dict get $behind [$buffer getName]]
+    set still_late {}
+    foreach pin $left {
+      if {$pin ni $passed} {
+        lappend still_late $pin
+      }
+    }
+    set left $still_late
+    dict unset behind [$buffer getName]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [$sink getNet]
+    $sink disconnect
+    $sink connect $input_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  # Late registers with no such buffer: each hangs on its clock buffer's input net
+  foreach pin $left {
+    set chain [dict get $chains $pin]
+    if {[llength $chain] == 0} {
+      puts "ECO: late port register $pin has no clock buffer to pass"
+      continue
+    }
+    lassign [lindex $chain 0] buffer sink
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [$sink getNet]
+    $sink disconnect
+    $sink connect $input_net
+    lappend port_moves [list [$buffer getName] $pin unknown 1]
+    if {[net_sink_count $output_net] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+    }
+  }
+  foreach move $port_moves {
+    lassign $move buffer_name pin gain count
+    puts "ECO port move: $pin past $buffer_name, $count late port registers behind it, estimated gain $gain ps at SS"
+  }
+}
+
+if {[llength $split_nets] > 0 || [llength $port_moves] > 0} {
+  set split 0
+  foreach net_name $split_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      incr split [split_clock_net $net clock_split_${stage}]
+    }
+  }
+  puts "ECO round of clock edits: [llength $listed] clock nets over the limit at TT, $slow_clock_nets more over the slew limit, $split split; [dict size $late] late port registers, [llength $port_moves] moves"
   repair_design -slew_margin 15 -cap_margin 10
 } else {
-  puts "ECO round of timing repair: [llength $listed] clock nets over the limit at TT, none that a split can mend"
+  puts "ECO round of timing repair: [llength $listed] clock nets over the limit at TT, none that a split can mend; no late port register"
   repair_design -slew_margin 15 -cap_margin 10
 
   # Vt swap on the worst setup paths

@@ -34,16 +34,22 @@ $(ROUTED_ODB): $(BUILD)/stamps/route.sha
 
 $(GRT_ODB): $(ROUTED_ODB)
 
-# The clock-pin slew of an extracted stage at TT, in a session of its own that completes the
-# stage's count of violations left (flow/clock_slew.tcl)
+# The clock-pin slew of an extracted stage at TT and its port register skew at SS and FF, each in a
+# session of its own that completes the stage's count of violations left (flow/clock_slew.tcl,
+# flow/port_skew.tcl)
+CLOCK_COUNT_SCRIPTS := flow/clock_slew.tcl flow/port_skew.tcl flow/port_registers.tcl
 define clock_slew_count
 	TIMEFORMAT="clock slew $(1): %0R s"; time SLEW_ODB=$(PNR_DIR)/$(1).odb NUM_THREADS=$(NUM_THREADS) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/clock_slew.tcl \
 	  > $(PNR_DIR)/$(1)_clock_slew.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)_clock_slew.log; exit 1; }; \
+	TIMEFORMAT="port skew $(1): %0R s"; time SKEW_ODB=$(PNR_DIR)/$(1).odb NUM_THREADS=$(NUM_THREADS) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_THREADS) flow/port_skew.tcl \
+	  > $(PNR_DIR)/$(1)_port_skew.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)_port_skew.log; exit 1; }; \
+	grep -q '^port_skew [0-9]*$$' $(PNR_DIR)/$(1)_left.txt || { echo "$(1): no count of port skew"; exit 1; }; \
 	grep -q '^violations [0-9]*$$' $(PNR_DIR)/$(1)_left.txt || { echo "$(1): no count of violations"; exit 1; }
 endef
 
-$(BUILD)/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/finish.sha: $(ROUTED_ODB) flow/finish.tcl $(CLOCK_COUNT_SCRIPTS) flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 $(FINAL_ODB): $(BUILD)/stamps/finish.sha
@@ -67,13 +73,14 @@ $(FINAL_GDS): $(BUILD)/stamps/gds.sha
 
 # Timing ECO on the finished block
 # The finishing stage counts the violations on the flow's extraction (setup, hold, slew,
-# capacitance, routing, and clock-pin slew at TT). With none, the finished block is the one that
-# sign-off reads. Otherwise rounds run while violations remain, up to ECO_ROUNDS. Round N reads
-# the database and SPEF of the one before and writes 7_eco_N; it either splits clock nets or
-# repairs timing (flow/eco.tcl). The stage fails if violations remain after the last round, and
-# only a clean block is copied to 9_eco, which sign-off reads.
+# capacitance, routing, clock-pin slew at TT and port register skew at SS and FF). With none,
+# the finished block is the one that sign-off reads. Otherwise rounds run while violations
+# remain, up to ECO_ROUNDS. Round N reads the database and SPEF of the one before and writes
+# 7_eco_N; it either edits the clock tree or repairs timing (flow/eco.tcl). The stage fails if
+# violations remain after the last round, and only a clean block is copied to 9_eco, which
+# sign-off reads.
 .PHONY: eco
-ECO_ROUNDS := 3
+ECO_ROUNDS := 4
 ECO_ODB := $(PNR_DIR)/9_eco.odb
 ECO_DEF := $(PNR_DIR)/9_eco.def
 ECO_GDS := $(PNR_DIR)/9_eco.gds
@@ -81,7 +88,7 @@ PNR_CLEAN += $(BUILD)/stamps/eco.sha $(BUILD)/stamps/eco_gds.sha
 
 eco: $(ECO_ODB) $(ECO_GDS)
 
-$(BUILD)/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl flow/clock_slew.tcl flow/liberty.tcl $(SDC)
+$(BUILD)/stamps/eco.sha: $(FINAL_ODB) $(FINAL_SPEF) flow/eco.tcl $(CLOCK_COUNT_SCRIPTS) flow/liberty.tcl $(SDC)
 	$(content_stamp)
 
 # Views of a clean stage under the name that sign-off reads

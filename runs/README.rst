@@ -1490,7 +1490,7 @@ DRC are given only where the run reached that stage.
      - both blocks pass in 18 min 39 s; placed dir_slice equals rel-p's, placed dir_slice8 differs
        in bytes from rel8-d's and ci-14's
    * - bench-v1
-     - eb55fba (bench), scratch copies for the wide-line trials
+     - 35bff4d (bench), scratch copies for the wide-line trials
      - workload run on the steady mix, seeds 1 to 4, both blocks; ``make bench`` for both blocks
      - 
      - 
