@@ -1500,3 +1500,24 @@ DRC are given only where the run reached that stage.
      - 
      - dir_slice 0.2869 to 0.2898, dir_slice8 0.2394 to 0.2402, every third's acks at 0.225 within
        the links; four wide lines in ten failed the third check on every seed; bench-v1.rst
+   * - rel-q
+     - 53343c1
+     - ``make handoff`` on rel-p's build folder: finishing and ECO stages again with the port-skew
+       count
+     - +22.7
+     - 0
+     - +9.7 SS, +6.8 FF (flow)
+     - 
+     - 0
+     - 
+     - rel-p's bytes in the ECO database's views; rel-p.rst
+   * - signoff-10
+     - 53343c1
+     - ``make signoff`` on rel-q's build, workload run on the steady mix
+     - +22.7
+     - 0
+     - +9.7 SS, +6.5 FF
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS, 30 checks; 0.289 lookups per bank and cycle; 96.3 mW; rel-p.rst

@@ -81,3 +81,44 @@ on rel-p's build folder (rel-p2) ran the ECO stage again from the finished block
 round of 28 minutes beside dir_slice8's ECO rounds, and gave the same bytes as rel-p in the
 ECO database, the GDS, the netlist, both SDC files and the three Liberty views. signoff-09's
 verdict and figures therefore hold for the block that 2d7465e builds.
+
+rel-q, ``make handoff`` at 53343c1 on rel-p's build folder, ran the finishing stage and the ECO
+stage again with the port-skew count after each extracted stage and the ECO rounds' moves of
+late port registers (53343c1), beside dir_slice8's ECO rounds (rel8-e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+     - result
+   * - finishing, clock-pin slew at TT, port skew at SS and FF
+     - 8
+     - 244 s, 40 s, 75 s
+     - 110 violations; port skew at SS worst -45.8 ps, at FF -29.9 ps against the mean of 13,394
+       registers (flow's limit 49.8 ps), no port register over
+   * - ECO round 1 (timing)
+     - 12
+     - 1,751 s, 42 s and 82 s for the counts
+     - 41 cells to SLVT, 1 buffer to BUFx24; extracted: setup +22.7 ps at SS, hold +9.7 ps at
+       SS and +6.8 ps at FF; port skew at SS worst -41.3 ps; 0 violations
+
+Its ECO database's views equal rel-p's: handoff/MANIFEST (GDS and netlist digests) and every
+committed text view came out the same (``make handoff-update`` changed no file).
+
+signoff-10, ``make signoff`` on that build folder at 53343c1, with the workload run on the steady
+mix (runs/bench-v1.rst), gave ``SIGNOFF PASS dir_slice: 30 passed; not applicable: frozen,
+antenna, levels, record`` and recorded 43 figures. The layout's figures are signoff-09's. What
+the workload run changed:
+
+::
+
+    bench        16 of 16; sustained_lookups_per_bank_cycle 0.289, workload_part_rate_min 0.2878,
+                 broadcast_round_share 0.0826, acks_needed_per_cycle 0.93 (part max 0.97)
+    power        96.27 mW on the run test=workload at TT (signoff-09: 95.76 mW)
+    ir           drop/VDD 1.444 %, drop/VSS 2.1453 % (at most 3), at transaction_table.record_copy0.macro
+    gatesim      pass (668 s); mutants 27 of 30, control 20 of 20 (1,277 s); coverage 100 % lines,
+                 99.412 % branches; faults 11 of 11
+
+The own checks after it passed as in signoff-09.

@@ -3,7 +3,7 @@ dir_slice,bench_broadcast_heavy_ack_delay_mean_cycles,1953.8
 dir_slice,bench_broadcast_heavy_ack_link_use,1
 dir_slice,bench_broadcast_heavy_broadcast_round_share,0.9922
 dir_slice,bench_broadcast_heavy_lookups_per_bank_cycle,0.0409
-dir_slice,bench_cycles,36448
+dir_slice,bench_cycles,71397
 dir_slice,bench_directed_latency_max_cycles,135
 dir_slice,bench_idle_latency_bank0_cycles,7
 dir_slice,bench_idle_latency_bank1_cycles,7
@@ -14,21 +14,20 @@ dir_slice,bench_idle_latency_bank5_cycles,7
 dir_slice,bench_idle_latency_max_cycles,7
 dir_slice,bench_idle_latency_min_cycles,7
 dir_slice,bench_paired_banks_requests_per_cycle,2
-dir_slice,bench_sustained_lookups_per_bank_cycle,0.2363
-dir_slice,bench_workload_ack_delay_mean_cycles,392.2
-dir_slice,bench_workload_ack_link_use,0.7243
-dir_slice,bench_workload_ack_link_use_last_segment,1
-dir_slice,bench_workload_broadcast_round_share,0.1284
-dir_slice,bench_workload_broadcast_share_last_segment,0.3226
-dir_slice,bench_workload_held_rdx_share_final,0.12
-dir_slice,bench_workload_invalidating_share,0.1051
-dir_slice,bench_workload_records_full_share,0.4599
-dir_slice,bench_workload_retry_share,0.1628
-dir_slice,bench_workload_segment_rate_min_within_links,0.2826
-dir_slice,bench_workload_segments_within_links,8
-dir_slice,bench_workload_targets_per_round_mean,10
-dir_slice,bench_workload_window_end_ns,40635.5
-dir_slice,bench_workload_window_start_ns,5355.5
+dir_slice,bench_sustained_lookups_per_bank_cycle,0.289
+dir_slice,bench_workload_ack_delay_mean_cycles,57.1
+dir_slice,bench_workload_ack_link_use,0.598
+dir_slice,bench_workload_acks_needed_per_cycle,0.93
+dir_slice,bench_workload_broadcast_round_share,0.0826
+dir_slice,bench_workload_held_rdx_share_final,0.1
+dir_slice,bench_workload_invalidating_share,0.1045
+dir_slice,bench_workload_part_acks_needed_max,0.97
+dir_slice,bench_workload_part_rate_min,0.2878
+dir_slice,bench_workload_records_full_share,0
+dir_slice,bench_workload_retry_share,0.0053
+dir_slice,bench_workload_targets_per_round_mean,6.62
+dir_slice,bench_workload_window_end_ns,82971.5
+dir_slice,bench_workload_window_start_ns,47691.5
 dir_slice,cell_area_um2,10294.4
 dir_slice,core_area_um2,50568.3
 dir_slice,die_area_um2,50679.2
@@ -38,7 +37,7 @@ dir_slice,hold_slack_ns,0.006507
 dir_slice,idle_latency_spread_cycles,0
 dir_slice,max_delays_ns,1.176
 dir_slice,period_ns,1.176
-dir_slice,power_mw,95.7587
+dir_slice,power_mw,96.2748
 dir_slice,setup_slack_ns,0.022735
 dir_slice,synth_cells,58863
 dir_slice,timed_endpoints,58242

@@ -168,39 +168,40 @@ entering from the west along that strip. Release 1.1's block is runs/rel-n-route
 
 The table is dir_slice with the two mends and the two-head request crossbar: run rel-p, `make
 handoff` at 53b94cd, whose views were copied in by hand with `make handoff-update` and committed
-at d62c1fe, signed off by signoff-09 (`make signoff` on rel-p's build folder at d62c1fe):
-SIGNOFF PASS with 30 checks passed and no pending row for dir_slice. rel-p's stages ran with the
-ECO script of 53b94cd. rel-p2 ran the ECO stage and views again with the script of 2d7465e and
-gave the same bytes, so the figures hold for the flow as committed (runs/rel-p.rst). Every
-figure comes from signoff-09 unless the run column says otherwise; runs/rel-p.rst has the stages, and
-runs/signoff.csv the recorded figures. Release 1.1's figures (signoff-08, rel-n, 3d6f3e9) are in
-runs/rel-n.rst, release 1.0.1's (signoff-07, rel-h, 906d77f) in runs/rel-h.rst and release
-1.0's (signoff-06, full-04, b1da13d) in runs/full-04.rst.
+at d62c1fe. rel-q, `make handoff` at 53343c1 on rel-p's build folder, ran the finishing and ECO
+stages again with the port-skew count and the ECO rounds of 53343c1 and gave rel-p's bytes: the
+same GDS and netlist digests in handoff/MANIFEST and the same text views. signoff-10, `make
+signoff` on that build at 53343c1 with the workload run on the steady mix, gave SIGNOFF PASS
+with 30 checks passed and no pending row for dir_slice (runs/rel-p.rst). Layout figures are the
+same in signoff-09 (d62c1fe) and signoff-10; the table gives signoff-10's. runs/signoff.csv holds
+the recorded figures. Release 1.1's figures (signoff-08, rel-n, 3d6f3e9) are in runs/rel-n.rst,
+release 1.0.1's (signoff-07, rel-h, 906d77f) in runs/rel-h.rst and release 1.0's (signoff-06,
+full-04, b1da13d) in runs/full-04.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.7 ps at SS, +218.0 ps at TT, +257.9 ps at FF; shift: +424.6 ps at SS | signoff-09 at d62c1fe on rel-p |
-| hold | 0 ps | +9.7 ps at SS, +15.6 ps at TT, +6.5 ps at FF (both modes) | signoff-09 at d62c1fe on rel-p |
-| register clock and scan shift | 10 ns | met in both modes | signoff-09 at d62c1fe on rel-p |
-| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-09 at d62c1fe on rel-p |
-| port register skew | 5% of the period (58.8 ps) | 37.0 ps at SS, 30.1 ps at TT, 27.8 ps at FF (323 port registers) | signoff-09 at d62c1fe on rel-p |
-| clock-pin slew at TT | 60 ps | 49.5 ps, no pin over | signoff-09 at d62c1fe on rel-p |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 318.4 ps (at FF) and 11.9 fF, no pin over either limit | signoff-09 at d62c1fe on rel-p |
-| planned size (synthesis may hold 1.5 times) | 50,000 cells | 58,863 synthesized, 53,000 logic cells (buffers and ties aside), 13,474 registers | signoff-09 at d62c1fe on rel-p |
-| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 55.1% final | signoff-09 at d62c1fe on rel-p |
-| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.14% (15.0 mV), both at a record macro | signoff-09 at d62c1fe on rel-p |
-| top signal layer | M7 | M2 to M7 used, nothing above | signoff-09 at d62c1fe on rel-p |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-09 at d62c1fe on rel-p |
-| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-09 at d62c1fe on rel-p |
-| SLVT share | at most 35% | 0.6% | rel-p, `make check-vt-mix` in signoff-09 at d62c1fe |
-| sustained lookups per bank and cycle | at least 0.225 | 0.2890 over the workload window, lowest third 0.2878, with 8.3% of the rounds broadcast and 0.93 acks a cycle needed at 0.225 (doc/plan.rst, Throughput) | bench-v1 (`make bench`) |
-| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-09 (bench) at d62c1fe |
-| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-09 at d62c1fe |
-| design review faults and mends | each fails the bench | 11 of 11 | signoff-09 at d62c1fe |
-| power on the workload window | none | 95.8 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-09 at d62c1fe on rel-p |
+| core clock, setup with 5% OCV and 35 ps uncertainty | 1.176 ns | func: +22.7 ps at SS, +218.0 ps at TT, +257.9 ps at FF; shift: +424.6 ps at SS | signoff-10 at 53343c1 on rel-q |
+| hold | 0 ps | +9.7 ps at SS, +15.6 ps at TT, +6.5 ps at FF (both modes) | signoff-10 at 53343c1 on rel-q |
+| register clock and scan shift | 10 ns | met in both modes | signoff-10 at 53343c1 on rel-q |
+| port budgets: north links 765 ps, south links 530 ps, register port 5 ns, every port 5 ns in shift, BUFx4 driver, 10 fF load | as locked | sdc and constrained checks pass | signoff-10 at 53343c1 on rel-q |
+| port register skew | 5% of the period (58.8 ps) | 37.0 ps at SS, 30.1 ps at TT, 27.8 ps at FF (323 port registers) | signoff-10 at 53343c1 on rel-q |
+| clock-pin slew at TT | 60 ps | 49.5 ps, no pin over | signoff-10 at 53343c1 on rel-q |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 318.4 ps (at FF) and 11.9 fF, no pin over either limit | signoff-10 at 53343c1 on rel-q |
+| planned size (synthesis may hold 1.5 times) | 50,000 cells | 58,863 synthesized, 53,000 logic cells (buffers and ties aside), 13,474 registers | signoff-10 at 53343c1 on rel-q |
+| outline (a goal of the limits) | 50,679.0 to 50,679.5 um2 | 50,679.2 um2, 205.362 x 246.780 um (1.20:1), 55.1% final | signoff-10 at 53343c1 on rel-q |
+| static IR drop per rail | 3% | VDD 1.44% (10.1 mV), VSS 2.15% (15.0 mV), both at a record macro | signoff-10 at 53343c1 on rel-q |
+| top signal layer | M7 | M2 to M7 used, nothing above | signoff-10 at 53343c1 on rel-q |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS passes, 0 opens and shorts | signoff-10 at 53343c1 on rel-q |
+| clock domain crossings | every crossing listed with its reason | 8 of 8 entries pass, the register port's core reset flag among them | signoff-10 at 53343c1 on rel-q |
+| SLVT share | at most 35% | 0.6% | rel-q, `make check-vt-mix` in signoff-10 at 53343c1 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2890 over the workload window, lowest third 0.2878, with 8.3% of the rounds broadcast, 6.6 targets a round and 0.93 acks a cycle needed at 0.225 (0.97 in the worst third; doc/plan.rst, Throughput) | signoff-10 (bench) at 53343c1 |
+| idle latency, worst bank and spread | at most 7 cycles, 0 spread | 7 cycles in every bank | signoff-10 (bench) at 53343c1 |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.4%; 27 of 30 and 20 of 20 | signoff-10 at 53343c1 |
+| design review faults and mends | each fails the bench | 11 of 11 | signoff-10 at 53343c1 |
+| power on the workload window | none | 96.3 mW, of which 77.9 mW in the 14 macros (an estimate from their typical views) | signoff-10 at 53343c1 on rel-q |
 
 Timing and power of paths that touch the macros rest on their typical-only views and are
-estimates. The flow's own figures for the same block (the ECO round's report in rel-p) agree:
+estimates. The flow's own figures for the same block (the ECO round's report in rel-p and rel-q) agree:
 setup +22.7 ps at SS, hold +9.7 ps at SS and +6.8 ps at FF.
 
 | clock tree (own scripts, `make tree-reports`) | full-04, b1da13d | rel-h, 906d77f | rel-n, 3d6f3e9 | rel-p, 53b94cd |
