@@ -128,3 +128,59 @@ signoff-d8-04, ``make BLOCK=dir_slice8 signoff`` on the same build with those ro
 signoff/pending, gave ``SIGNOFF OPEN dir_slice8 (not signed off): 22 passed; open: bench,
 coverage, mutants, gatesim, power, ir, clocks, goals`` and wrote its figures with ``--record``.
 Its setup, hold and port skew equal signoff-d8-03's.
+
+rel8-e: the port register skew repaired in the ECO stage
+--------------------------------------------------------
+
+rel8-e is ``make BLOCK=dir_slice8 eco`` at 53343c1 on rel8-d's build folder, then ``make
+BLOCK=dir_slice8 handoff``. Its placement, tree and routing are rel8-d's (the routed database of
+rel8-d's routing stage, unchanged). The finishing stage ran again because its count now has the
+port-skew session, and the ECO stage ran from the finished block, beside rel-q's finishing and
+ECO stages and then signoff-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+     - result
+   * - finishing, clock-pin slew at TT, port skew at SS and FF
+     - 8
+     - 349 s, 58 s, 95 s
+     - extracted: setup -4.0 ps at SS, hold -0.5 ps at FF, 13 slew pins; port skew +66.7 ps at
+       SS and +50.6 ps at FF against the mean of 16,826 registers, 30 port registers over the
+       flow's 49.8 ps, all invalidation output flops; 45 violations
+   * - ECO round 1 (clock edits)
+     - 12
+     - 2,171 s, 58 s and 114 s for the counts
+     - ``ECO port move: slice.link_egress.inv_gate.gate/CLK past
+       clkbuf_leaf_14_clock_middle_2_net, 30 late port registers behind it, estimated gain 47.9
+       ps at SS``, and one split of a buffered clock net over the slew limit, as in rel8-d2's
+       first round; 10 buffers and 2 resizes for slew. Port skew +42.4 ps at SS, +36.0 ps at FF. The clock gate now sees the
+       slow net's slew, so the gain was about 24 ps, not 47.9. Extracted: setup +0.4 ps, hold
+       -29.3 ps at SS and -23.4 ps at FF (43 endpoints, the gate's registers clocked earlier)
+   * - ECO round 2 (timing)
+     - 12
+     - 2,333 s, 60 s and 110 s
+     - 93 hold buffers at 43 endpoints; extracted: setup +6.2 ps, hold +8.0 ps at SS and -1.8
+       ps at FF (one scan hop)
+   * - ECO round 3 (timing)
+     - 12
+     - 1,840 s, 56 s and 103 s
+     - 8 hold buffers; extracted: setup +4.6 ps, hold +7.4 ps at SS and -0.4 ps at FF
+       (``transaction_table.epoch[8]_reg`` to ``result_crossbar.inv_flit[20]_reg``, at +8 ps or
+       more before the round, so outside its 8 ps margin)
+   * - ECO round 4 (timing)
+     - 12
+     - 1,769 s, 47 s and 87 s
+     - 8 hold buffers; extracted: setup +3.9 ps, hold +6.9 ps at SS and +6.1 ps at FF; port skew
+       +42.2 ps at SS and +35.9 ps at FF; clock-pin slew at TT 47.8 ps; 0 violations
+   * - GDS
+     - 1
+     - 18 s
+     - 
+
+The ECO stage used all four of its rounds. Each round routes the whole block again, and the
+hold slack of a path moved by up to 9 ps from one round to the next, so a path just outside the
+round's 8 ps hold margin came out below zero twice.

@@ -57,7 +57,12 @@ the paths within its setup margin to their SLVT masters, which moves no wire (8f
 gives the buffers that drive nets still over the slew limit the kit's strongest buffer
 (2dc8e6c), before the resizer's own repair. A buffered clock net with a pin over the slew limit
 on the round's own parasitics is split like the listed ones, in a round that repairs no timing
-(2d7465e). No ECO script or patch stands outside the flow.
+(2d7465e). After each extracted stage a second session, at SS and FF, counts the port
+registers more than 49.8 ps off the mean clock arrival, 9 ps inside sign-off's 58.8 ps
+(flow/port_skew.tcl), and a clock round takes late ones one stage nearer the root: a clock
+buffer on their path that drives one pin alone leaves the tree, and that pin hangs on the
+buffer's input net (53343c1). The rounds do not move early port registers; the tree stage
+puts those on buffers of their own. No ECO script or patch stands outside the flow.
 
 Every tool that make starts runs with `GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4`, set in
 the Makefile (763e5e9). glibc picks its libm routines (exp, log, pow and others) by the CPU at
@@ -80,7 +85,7 @@ committed.
 | clock tree | 8 | 460 s |
 | global and detailed routing | 12 | 1,933 s, beside rel8-b's tree and routing |
 | finishing and extraction, clock-pin slew at TT | 8 | 254 s, 47 s |
-| ECO rounds, while the flow's extraction shows a violation, at most three | 12 | 1,566 s, one round, beside rel8-b's routing; 38 s for the clock-pin slew |
+| ECO rounds, while the flow's extraction shows a violation, at most four (three before 53343c1) | 12 | 1,566 s, one round, beside rel8-b's routing; 38 s for the clock-pin slew |
 | GDS, hand-off views | 1 | 14 s; about 7 minutes for the views |
 | sign-off (`signoff run`) | 8 jobs | about 35 minutes in signoff-08, beside rel8-b's ECO rounds |
 | own checks, reports | 1 to 8 | about 5 minutes |
