@@ -596,18 +596,29 @@ The bench runs are named by their ``+test=`` argument.
    * - W33
      - In dir_slice8's block of rel8-d2 the port registers' clock arrivals at SS
        spread by 66.8 ps against the limit of 58.8 ps. 22 of 323 port registers
-       are over, the invalidation link's output flops the latest (423 ps against
-       a mean of 356 ps). The flow measures no port skew before sign-off.
+       were over, the invalidation link's output flops the latest (423 ps
+       against a mean of 356 ps): the tree behind the link's clock gate was fed
+       through a buffer at the far end of a slow net. Neither the tree stage nor
+       the ECO rounds measured late port registers.
      - serious
-     - Open. Not repaired in this build.
-     - signoff-d8-03, clocks ``port_skew/func/SS/core_clk``; signoff/pending
+     - Fixed in the ECO stage (53343c1). A session after each extracted stage
+       counts the port registers more than 49.8 ps off the mean at SS and FF,
+       and a clock round takes late ones one stage nearer the root by taking a
+       single-sink clock buffer out of their path. In rel8-e it took the buffer
+       in front of the link's clock gate out, and the flow's worst went from
+       +66.7 to +42.4 ps at SS. The tree stage still measures only early port
+       registers (open).
+     - Runs rel8-e, signoff-d8-06 (clocks ``port_skew/func/SS/core_clk`` 37.9 ps,
+       TT 33.7 ps, FF 32.2 ps)
    * - W34
-     - While the workload run fails, sign-off cannot measure dir_slice8's
+     - While the workload run failed, sign-off could not measure dir_slice8's
        coverage, mutants, power or IR drop, because each of them starts from a
        passing bench or takes its activity from the workload run.
      - serious
-     - Open. Each item stands in signoff/pending with this reason.
-     - signoff-d8-03
+     - Fixed with W28: the workload run passes on both blocks, and sign-off
+       measures all four (coverage 100% and 99.4%, mutants 27 of 30 and 18 of
+       20, 121.2 mW, IR drop 1.59% and 1.71%).
+     - signoff-d8-06
    * - W35
      - The tree stage splits a leaf clock net by hanging a twin of its driver on
        the driver's own input net, without weighing that net's load. In

@@ -1521,3 +1521,46 @@ DRC are given only where the run reached that stage.
      - 0
      - 
      - SIGNOFF PASS, 30 checks; 0.289 lookups per bank and cycle; 96.3 mW; rel-p.rst
+   * - rel8-e
+     - 53343c1
+     - ``make BLOCK=dir_slice8 eco`` and ``handoff`` on rel8-d's routed block: a port-skew clock
+       round and three timing rounds
+     - +3.9
+     - 0
+     - +6.9 SS, +6.1 FF (flow)
+     - 
+     - 0
+     - 
+     - port skew in the flow +66.7 to +42.2 ps at SS; views committed at c618fb2; rel8-d.rst
+   * - ci-16
+     - c618fb2
+     - ``.ci/run`` in a clean clone, empty environment and HOME, beside dir_slice8's sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 21 min 13 s
+   * - signoff-d8-05
+     - c618fb2
+     - ``make BLOCK=dir_slice8 signoff`` on rel8-e's build, stopped at ``clocks``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check up to clocks passed; clocks failed only on the pending port-skew row, under
+       which nothing failed; rel8-d.rst
+   * - signoff-d8-06
+     - 98b986f
+     - ``make BLOCK=dir_slice8 signoff`` on rel8-e's build
+     - +3.9
+     - 0
+     - +6.9 SS, +6.1 FF
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS, 30 checks; 0.2394 lookups per bank and cycle; port skew 37.9 ps at SS;
+       121.2 mW; rel8-d.rst

@@ -184,3 +184,38 @@ ECO stages and then signoff-10.
 The ECO stage used all four of its rounds. Each round routes the whole block again, and the
 hold slack of a path moved by up to 9 ps from one round to the next, so a path just outside the
 round's 8 ps hold margin came out below zero twice.
+
+Hand-off views and sign-off of rel8-e
+-------------------------------------
+
+``make BLOCK=dir_slice8 handoff`` then wrote the views (views 33 s, SDC 2 x about 140 s,
+Liberty about 50 s a corner), and ``make BLOCK=dir_slice8 handoff-update`` copied them into
+handoff/dir_slice8/, committed at c618fb2: the Liberty views, both SDC files and the manifest
+changed; the LEF abstract, pin order and bank note did not.
+
+signoff-d8-05, ``make BLOCK=dir_slice8 signoff`` at c618fb2, passed every check up to
+``clocks`` and failed there only on the pending row of the port skew at SS, under which nothing
+failed any longer (``nothing fails under the pending row ...: remove the row``). It was stopped
+there, and signoff/pending, which held only that row, was removed (98b986f). ci-16 ran beside it.
+
+signoff-d8-06, ``make BLOCK=dir_slice8 signoff`` at 98b986f, gave ``SIGNOFF PASS dir_slice8:
+30 passed; not applicable: frozen, antenna, levels, record`` and wrote 45 figures with
+``--record``. From its report:
+
+::
+
+    slack        setup/func/SS 0.003886 ns, hold/func/SS 0.006851 ns, hold/func/FF 0.006073 ns
+    clocks       port_skew/func/SS/core_clk 0.037914 ns (at most 0.0588), inv_flit[23]_reg/CLK at
+                 0.4118, mean 0.3739; TT 0.033736 ns; FF 0.032231 ns; slew/func/TT 47.766 ps
+    electrical   slew/func/SS worst 0.2719 ns (at most 0.32); capacitance worst 13.7 fF at FF
+    ir           drop/VDD 1.5921 %, drop/VSS 1.7096 % (at most 3), at the record macros
+    power        121.2 mW on the run test=workload at TT, 99.8 mW of it in the macros
+    bench        16 of 16; sustained_lookups_per_bank_cycle 0.2394, workload_part_rate_min 0.2389
+    gatesim      24 of 24; coverage 100 % lines, 99.408 % branches; faults 11 of 11
+    mutants      all 90 %, 27 of 30 (survivors 4, 5, 12); control 90 %, 18 of 20 (survivors
+                 91: egress.sv:120, inv_multicast_out reset to 1; 94: dir_bank.sv:166, cpl_clear)
+
+The own checks after it passed: SLVT share 0.3%, scan through all 16 chains, every bank 7
+cycles, the abstract's 474 pins. The tree reports count 9,867 hold buffers and a mean register
+clock arrival of 401.9 ps at SS (236.5 to 535.3; rel8-d2: 383.0, 221.0 to 520.1). The routed
+picture is runs/rel8-e-routed.png.

@@ -30,11 +30,12 @@ naming the block that failed. For dir_slice, `make ci` runs the testbench, its c
 mutants under `signoff`, the flow through global placement, the early sign-off of the
 constraints on the placed database, and the floorplan check. For dir_slice8, `make
 BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), the flow through
-placement, its early sign-off and the floorplan check. ci-15, `.ci/run` in a clean clone of
-2d83be0 from an empty environment and HOME, passed both blocks in 18 min 39 s on an idle
-machine. Its placed dir_slice equals rel-p's byte for byte, as ci-14's did (683d601, 23 min 20
-s). Its placed dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier runs took 15
-to 27 minutes (ci-01 to ci-13, runs/README.rst).
+placement, its early sign-off and the floorplan check. ci-16, `.ci/run` in a clean clone of
+c618fb2 from an empty environment and HOME, passed both blocks in 21 min 13 s beside a sign-off
+of dir_slice8 (the workload run is now 72,000 cycles). ci-15 (2d83be0) took 18 min 39 s on an
+idle machine, and its placed dir_slice equals rel-p's byte for byte, as ci-14's did (683d601,
+23 min 20 s); its placed dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier
+runs took 15 to 27 minutes (ci-01 to ci-13, runs/README.rst).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -134,6 +135,8 @@ What the runs have shown so far:
   netlist (runs/rel-j.rst).
 - write_sdc gave the macros' derate lines in another order on the second machine; the hand-off
   script orders them since 613985a. The SPEF's header carries its date.
+- rel-q ran dir_slice's finishing stage and ECO stage again with the flow of 53343c1 on rel-p's
+  routed database and gave rel-p's GDS, netlist and text views (runs/rel-p.rst).
 
 Not shown: a second build of 3d6f3e9, so rel-n's block has not been repeated; a build on a third machine, or on a CPU whose other features (AVX-512, say) glibc
 might use in routines that the setting does not name; a build whose environment differs in
@@ -368,49 +371,46 @@ after. Release 1.1 is commit 400d773.
 dir_slice8 (`make BLOCK=dir_slice8`) is the eight-bank derivative, the plan of record for bank
 count: dir_slice's RTL with `NUM_BANKS` at 8, 16 `fakeram_256x128` and 2 `fakeregfile_64x64`,
 the same ports, clocks, modes and port budgets, and an outline of 234.468 x 281.340 um fixed
-from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-d, `make
-BLOCK=dir_slice8 handoff` at 53b94cd with the RTL of e036d79, whose ECO stage was run again at
-2d7465e (rel8-d2) with a clock-split round and a timing round (runs/rel8-d.rst). Its views were
-copied in by hand with `make handoff-update` and committed in handoff/dir_slice8/ at 05f4e71.
-**dir_slice8 is not signed off.** signoff-d8-03, `make BLOCK=dir_slice8 signoff` on that build
-at 05f4e71, gave `SIGNOFF FAIL dir_slice8: 22 passed; failed: coverage, mutants, gatesim,
-power, ir, clocks; open: bench, goals`. With each failed item then added to signoff/pending,
-signoff-d8-04 on the same build gave `SIGNOFF OPEN dir_slice8 (not signed off): 22 passed;
-open: bench, coverage, mutants, gatesim, power, ir, clocks, goals` and recorded its figures in
-runs/signoff.csv under dir_slice8.
+from its own synthesis (doc/plan.rst, Eight-bank derivative). Its block is rel8-e: rel8-d's
+placement, tree and routing (`make BLOCK=dir_slice8 handoff` at 53b94cd, RTL of e036d79), with
+the finishing and ECO stages run again at 53343c1 (`make BLOCK=dir_slice8 eco`), whose first
+round took the invalidation link's late output registers one stage nearer the clock root and
+whose three timing rounds followed (runs/rel8-d.rst). Its views were copied in by hand with
+`make handoff-update` and committed in handoff/dir_slice8/ at c618fb2. signoff-d8-06, `make
+BLOCK=dir_slice8 signoff` on that build at 98b986f, gave `SIGNOFF PASS dir_slice8: 30 passed;
+not applicable: frozen, antenna, levels, record` and recorded its figures in runs/signoff.csv.
+signoff/pending holds no row. (signoff-d8-05 at c618fb2 had found the port skew met under the
+row still pending for it, which fails sign-off; it was stopped there and the row removed.)
 
-The workload run misses 0.225 (Open items), and every check that needs it to pass then could
-not run: coverage and mutants start from a passing bench, and power and IR drop take their
-activity from the workload run on the final netlist. So this build has no measured coverage,
-mutants, power or IR drop. The layout itself misses one target: port register skew at SS is
-66.8 ps against 58.8 ps, with 22 of 323 port registers over, the latest `inv_flit[23]_reg` at
-423 ps against a mean of 356 ps (55.1 ps at TT and 50.4 ps at FF pass). It was not repaired.
-signoff/pending lists each of these items with its reason.
-
-| target | limit | measured (signoff-d8-03 at 05f4e71 on rel8-d2) |
+| target | limit | measured (signoff-d8-06 at 98b986f on rel8-e) |
 |---|---|---|
-| core clock, setup | 1.176 ns | func: +5.1 ps at SS, +170.4 ps at TT, +219.3 ps at FF; shift: +503.7 ps at SS |
-| hold | 0 ps | +7.3 ps at SS, +11.2 ps at TT, +1.5 ps at FF |
-| port register skew | 58.8 ps | **66.8 ps at SS (22 of 323 port registers over)**, 55.1 ps at TT, 50.4 ps at FF |
-| clock-pin slew at TT | 60 ps | 48.1 ps, no pin over |
-| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 279.8 ps and 13.7 fF, no pin over |
-| planned size | 50,000 cells | 74,069 synthesized, 66,762 counted (at most 75,000), 16,906 registers |
-| outline (a goal of the limits) | 65,965.0 to 65,965.5 um2 | 65,965.2 um2, 55.1% final |
-| static IR drop per rail | 3% | not measured (the power run fails with the workload run) |
-| DRC, LVS, routing, crossings | clean | pass; crossings 8 of 8 |
-| sustained lookups per bank and cycle | at least 0.225 | 0.2394 over the workload window, lowest third 0.2389, with 8.7% of the rounds broadcast and 1.28 acks a cycle needed at 0.225 (doc/plan.rst, Throughput; bench-v1, `make BLOCK=dir_slice8 bench`) |
+| core clock, setup | 1.176 ns | func: +3.9 ps at SS, +194.8 ps at TT, +227.7 ps at FF; shift: +502.2 ps at SS |
+| hold | 0 ps | +6.9 ps at SS, +14.6 ps at TT, +6.1 ps at FF (both modes) |
+| port register skew | 58.8 ps | 37.9 ps at SS, 33.7 ps at TT, 32.2 ps at FF (`inv_flit[23]_reg` latest at each; 323 port registers) |
+| clock-pin slew at TT | 60 ps | 47.8 ps, no pin over |
+| cell slew and capacitance | Liberty's 320 ps and pin limits | worst 271.9 ps and 13.7 fF, no pin over |
+| planned size | 50,000 cells | 74,069 synthesized, 66,762 counted (at most 75,000) |
+| outline (a goal of the limits) | 65,965.0 to 65,965.5 um2 | 65,965.2 um2 |
+| static IR drop per rail | 3% | VDD 1.59% (11.1 mV), VSS 1.71% (12.0 mV), at the record macros |
+| DRC, LVS, routing, crossings | clean | pass; 0 opens, shorts or rule violations; crossings 8 of 8 |
+| sustained lookups per bank and cycle | at least 0.225 | 0.2394 over the workload window, lowest third 0.2389, with 8.7% of the rounds broadcast, 6.9 targets a round and 1.28 acks a cycle needed at 0.225 (1.34 in the worst third; doc/plan.rst, Throughput) |
 | idle latency | at most 7 cycles, 0 spread | 7 cycles in every bank |
-| coverage and mutants | 90%, 85% and 70% | not measured (both need the workload run to pass) |
+| coverage and mutants | 90%, 85% and 70% | 100% and 99.4%; 27 of 30 and 18 of 20 |
 | design review faults and mends | each fails the bench | 11 of 11 |
-| power on the workload window | none | not measured |
+| gate simulation | every run on both netlists | 24 of 24 |
+| power on the workload window | none | 121.2 mW, of which 99.8 mW in the 18 macros (an estimate from their typical views) |
 
-The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-d2 (Vt mix 0.3% SLVT, scan
+The own checks of `make BLOCK=dir_slice8 signoff` passed on rel8-e (Vt mix 0.3% SLVT, scan
 through all 16 chains, every bank 7 cycles, the abstract's 474 pins); the tree reports count
-9,855 hold buffers and a mean register clock arrival of 383.0 ps at SS (221.0 to 520.1). The
-routed picture is runs/rel8-d-routed.png.
+9,867 hold buffers and a mean register clock arrival of 401.9 ps at SS (236.5 to 535.3). The
+routed picture is runs/rel8-e-routed.png, rel8-d2's runs/rel8-d-routed.png. Two mutants of the
+control draw survive (18 of 20): the invalidation link's multicast output reset to 1 instead of
+0, which shows only while `inv_valid` is low, and a completion let into a set that a read op
+in flight also holds (rtl/dir_bank.sv, `cpl_clear`), which no run provokes. The first cannot be
+seen within the interface; no test for the second was written.
 
-dir_slice8 was signed off once before, at 711eae1 on rel8-b (3d6f3e9's RTL, before the
-request crossbar of e036d79 and before the workload run had retrying agents): signoff-d8-02
+dir_slice8 was signed off before at 711eae1 on rel8-b (3d6f3e9's RTL, before the request
+crossbar of e036d79 and before the workload run had retrying agents): signoff-d8-02
 gave `SIGNOFF PASS dir_slice8: 30 passed` and release-d8-01 `SIGNOFF PASS dir_slice8: 31
 passed` at 711eae1 (runs/rel8-b.rst). That block is no longer the one that the committed RTL
 and views describe. The bench's record-filling sequence in the directed run is written twice
@@ -459,8 +459,9 @@ is.
   flag differed from the real one in 542 cycles and never where it could raise `reg_ack`
   (mut-m7-06). With pulses of about two core cycles, below the minimum, it would have raised
   `reg_ack` early in 21 of the 794 resets (mut-m7-07).
-- dir_slice8 draws its own 30 mutants, and three survive there (27 of 30 and 18 of 20 in
-  mut8-05, runs/mut8.rst). Two cannot be seen within the interface: the register port's
+- dir_slice8 draws its own 30 mutants, and three survive in the first draw (27 of 30 in
+  mut8-05, runs/mut8.rst, and in signoff-d8-06), two in the control draw (18 of 20; section
+  dir_slice8 above). Of the first three, two cannot be seen within the interface: the register port's
   read-data load held at 1 changes `reg_rdata` only while `reg_ack` is low, where the interface
   gives it no meaning, and the core reset synchronizer's first stage without reset ends the
   internal reset one edge early, which moves nothing that the interface times. The third
@@ -476,9 +477,18 @@ is.
   sustain 0.225 (doc/plan.rst, Throughput). The mix has two wide lines (24 to 48 agents) in
   ten: with four in ten its broadcast share settled above the plan's budget of about one round
   in nine on dir_slice8, and the acks at 0.225 no longer fit the links (runs/bench-v1.rst).
-- dir_slice8's block of rel8-d2 misses the port register skew at SS (66.8 ps against 58.8 ps,
-  review row W33), and while its workload run fails, sign-off measures no coverage, mutants,
-  power or IR drop for it (W34). Both stand in signoff/pending.
+- The tree stage still measures only early port registers; late ones are found and moved by
+  the ECO stage (review row W33). The flow's port-skew limit keeps 9 ps inside sign-off's, a
+  margin read on one block (rel8-d2: the flow read +72.8 ps where sign-off read +66.8 ps). The
+  move's own estimate of its gain was 47.9 ps where the next stage measured about 24 ps, since
+  the clock gate then takes the slow net's slew (runs/rel8-d.rst, rel8-e).
+- flow/port_registers.tcl selects the port registers as the tree stage does inline in
+  flow/cts.tcl, and `duplicates` lists the pair. Moving the tree stage onto the shared procedure
+  would change its input and lay both blocks out again from the tree, so it was left.
+- dir_slice8's ECO stage used all four of its rounds in rel8-e. Each round routes the whole
+  block again and moved a path's hold slack by up to 9 ps, so a path just outside a round's 8 ps
+  hold margin came out below zero in two rounds running. A block that needs one more round
+  fails the stage.
 - The workload run keeps one request per line in flight, so traffic in which several agents'
   requests meet on one line is not in the measured rate (runs/rate-u1.rst).
 - The path from an ingress entry to a bank queue's free count is closed by the ECO stage's Vt
@@ -494,13 +504,13 @@ is.
   found.
 - The content stamps hold the stage inputs' files, not the environment nor the tools'
   versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
-- The recorded figures and the own checks' results in the tables were measured on rel-p's
-  build, on one machine. rel-p2 ran its ECO stage and views again with the ECO change of
-  2d7465e and gave the same bytes (runs/rel-p.rst); no second build from an empty folder was
-  run.
-- No `make signoff` has run from an empty folder in one go: rel-p ran `make handoff` from an
-  empty folder at 53b94cd, its views were copied in by `make handoff-update` (d62c1fe), and
-  signoff-09 then ran `make signoff` on the same build folder.
+- The recorded figures and the own checks' results in the tables were measured on rel-q's and
+  rel8-e's builds, on one machine. rel-q gave rel-p's bytes; rel8-e's ECO stage was not
+  repeated, and no second build of either from an empty folder was run.
+- No `make signoff` has run from an empty folder in one go: the blocks' routed databases come
+  from rel-p and rel8-d (`make handoff` from empty folders at 53b94cd), their finishing and ECO
+  stages ran again at 53343c1 (rel-q, rel8-e), their views were copied in by `make
+  handoff-update`, and signoff-10 and signoff-d8-06 then ran `make signoff` on those folders.
 - On a CPU with FMA and without 763e5e9, the placed databases differed in 1,123 bytes of stored
   numbers with the same placement; which fields those are was not found (runs/rel-j.rst).
 - dir_slice8's placement does not repeat in its bytes on this machine. ci-14's global placement
@@ -509,10 +519,8 @@ is.
   before it are equal, and ci-15's placed database differs from both. dir_slice's repeated
   byte for byte in both. What the bytes hold, whether ci-15's places differ, and whether the
   routed block would differ, was not found.
-- signoff/pending holds nine rows, all of dir_slice8: the sustained rate (bench and goals), the
-  same miss in gate simulation, the four checks that need the workload run to pass (coverage,
-  mutants, power, IR drop) and the port register skew at SS. It holds none for dir_slice:
-  signoff-09 passed every check of dir_slice that applies.
+- signoff/pending holds no row: signoff-10 (dir_slice) and signoff-d8-06 (dir_slice8) passed
+  every check that applies.
 - dir_slice8's first sign-off (signoff-d8-01, at 1e7df48) failed mutants (22 of 30) and the fault
   r3_count_from_live_mask, which the directed run's mask-write trials missed at eight banks.
   Both were answered with bench changes (1dde210, 1d21b3d) and signoff-d8-02 passed. Since then
