@@ -472,11 +472,10 @@ is.
   the epoch but shows at no port, so the bench's model cannot predict the epoch after such a
   reset. The bench then reads it from STATUS and accepts the model's value or the next (one of
   the nine resets of `+test=reset_traffic`). No bench run sends an ack from two epochs back.
-- The rate is claimed on the workload run's steady mix, where the acks that 0.225 needs fit the
-  two ack links in every third of the window; above that bound no block with two ack links can
-  sustain 0.225 (doc/plan.rst, Throughput). The mix has two wide lines (24 to 48 agents) in
-  ten: with four in ten its broadcast share settled above the plan's budget of about one round
-  in nine on dir_slice8, and the acks at 0.225 no longer fit the links (runs/bench-v1.rst).
+- The rate is claimed on the workload run's steady mix (doc/plan.rst, Throughput). Its share of
+  wide lines, two in ten, was chosen here so that the broadcast share stays inside the plan's
+  budget: the requirements fix the rate's conditions but not the broadcast share, and a mix
+  whose acks at 0.225 exceed the two ack links measures the links, not the block.
 - The tree stage still measures only early port registers; late ones are found and moved by
   the ECO stage (review row W33). The flow's port-skew limit keeps 9 ps inside sign-off's, a
   margin read on one block (rel8-d2: the flow read +72.8 ps where sign-off read +66.8 ps). The
