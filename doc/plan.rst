@@ -830,10 +830,9 @@ return each credit at once. The run keeps one request per line in flight. The ra
 lookups, or where a third of the window needs more than 2 acks a cycle at 0.225, since the mix
 would then measure the links and not the block.
 
-The share of wide lines sets the broadcast share. On dir_slice8 (run bench-v1), four wide
-lines in ten gave 16 to 18% of the rounds broadcast once settled (150,000 cycles of warm-up),
-above the budget of about one round in nine, and 0.225 would then need 2.2 to 2.4 acks a
-cycle; three in ten gave 11 to 12%, at the budget's edge; two in ten give 6.6 to 9.3%.
+The share of wide lines sets the broadcast share. Two wide lines in ten keep it inside the
+budget of about one round in nine at eight banks; with more wide lines it settles above it
+(runs/bench-v1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +866,8 @@ cycle; three in ten gave 11 to 12%, at the budget's edge; two in ten give 6.6 to
      - 0.5 to 0.6%
      - 0.4 to 0.5%
 
-Both blocks meet the rate on this mix, in every third of the window.
+Both blocks meet the rate on this mix, in every third of the window. Sign-off's workload run
+(seed 1) gives 0.2890 on dir_slice (signoff-10) and 0.2394 on dir_slice8 (signoff-d8-06).
 
 Bank service rate
 -----------------
