@@ -1564,3 +1564,13 @@ DRC are given only where the run reached that stage.
      - 
      - SIGNOFF PASS, 30 checks; 0.2394 lookups per bank and cycle; port skew 37.9 ps at SS;
        121.2 mW; rel8-d.rst
+   * - ci-17
+     - 676cd3a
+     - ``.ci/run`` in a clean clone, empty environment and HOME, idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 16 min 19 s
