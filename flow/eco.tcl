@@ -120,6 +120,19 @@ proc db_pin_name {iterm} {
   return [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
+# A clock pin moved from a buffer's output net to its input net. The buffer and its net go once
+# no pin is left on the net.
+proc hang_before {buffer sink} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [$sink getNet]
+  $sink disconnect
+  $sink connect $input_net
+  if {[net_sink_count $output_net] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+}
+
 # Buffers between a clock pin and the trunk, each with the pin that it drives on that path. A clock
 # gate is passed through, and never left: its registers stay behind it.
 proc clock_chain {iterm} {
@@ -225,12 +238,7 @@ if {[dict size $late] > 0} {
     }
     set left $still_late
     dict unset behind [$buffer getName]
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [$sink getNet]
-    $sink disconnect
-    $sink connect $input_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
+    hang_before $buffer $sink
   }
   # Late registers with no such buffer: each hangs on its clock buffer's input net
   foreach pin $left {
@@ -240,15 +248,8 @@ if {[dict size $late] > 0} {
       continue
     }
     lassign [lindex $chain 0] buffer sink
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [$sink getNet]
-    $sink disconnect
-    $sink connect $input_net
     lappend port_moves [list [$buffer getName] $pin unknown 1]
-    if {[net_sink_count $output_net] == 0} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output_net
-    }
+    hang_before $buffer $sink
   }
   foreach move $port_moves {
     lassign $move buffer_name pin gain count
