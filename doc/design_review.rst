@@ -5,7 +5,7 @@ Design review
 Rows R1 to R12 are the findings of the plan's review against the requirements,
 which worked concrete cases through it before design work began. Rows S1 to S5
 come from a second review of the specification's reset, epoch and broadcast
-rules. Rows W1 to W35 are weaknesses found in the RTL, the bench and the flow
+rules. Rows W1 to W36 are weaknesses found in the RTL, the bench and the flow
 runs, and their fix column gives the status. Each row gives the failing case,
 its severity, what the design now does, and the test or run that covers it.
 The bench runs are named by their ``+test=`` argument.
@@ -567,8 +567,14 @@ The bench runs are named by their ``+test=`` argument.
      - minor
      - Bench tests added (runs/mut8.rst). Two survivors cannot be seen within
        the interface; one, record 45 released without a delivery, needs a
-       directed sequence that is not written (open).
-     - Runs mut8-05 (27 of 30), signoff-d8-02
+       directed sequence that is not written (open). Two of the control draw
+       survive (18 of 20): the multicast output's reset value, which shows only
+       while ``inv_valid`` is low, and ``cpl_clear``'s set compare in
+       rtl/dir_bank.sv inverted, which lets a completion issue into a set
+       that a read op holds; no run provokes that case, and no test for it is
+       written (open).
+     - Runs mut8-05 (27 of 30), signoff-d8-02, signoff-d8-06 (27 of 30, 18 of
+       20)
    * - W31
      - Taking both link heads into one bank queue puts the select of the head's
        bank queue state in front of every bank's push, free count and entry
@@ -631,3 +637,12 @@ The bench runs are named by their ``+test=`` argument.
        stage is unchanged (open).
      - Runs rel8-d, rel8-d2 (0 slew pins after the split round), rel-p2 (dir_slice
        unchanged byte for byte)
+   * - W36
+     - Every ECO round routes the whole block again, and on dir_slice8 a path's
+       hold slack moved by more than 8 ps from one round to the next, against the
+       round's 8 ps hold margin. A path just outside the margin came out at
+       -1.8 ps and then -0.4 ps at FF, and the stage needed all four of its
+       rounds. A block that needs a fifth fails the stage.
+     - moderate
+     - Open. The margin and the routing of every wire are unchanged.
+     - Run rel8-e (runs/rel8-d.rst)

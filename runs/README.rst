@@ -1521,6 +1521,18 @@ DRC are given only where the run reached that stage.
      - 0
      - 
      - SIGNOFF PASS, 30 checks; 0.289 lookups per bank and cycle; 96.3 mW; rel-p.rst
+   * - skew-p1
+     - eaaa6d4
+     - sessions on rel8-d2's ECO database: port register arrivals and the clock path of the
+       invalidation flops; the bypass of their gate's buffer tried on placement parasitics
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flops 419 to 455.8 ps against a mean of 383.0 ps at SS; 19.3 ps earlier with the buffer
+       out; rel8-d.rst
    * - rel8-e
      - 53343c1
      - ``make BLOCK=dir_slice8 eco`` and ``handoff`` on rel8-d's routed block: a port-skew clock
@@ -1574,3 +1586,14 @@ DRC are given only where the run reached that stage.
      - 
      - 
      - both blocks pass in 16 min 19 s
+   * - rel8-e2
+     - 91a57c0
+     - ECO round 1 of rel8-e again from its finished block, scratch folder, same command line as
+       the Makefile's
+     - +0.4
+     - 0
+     - -29.3 SS, -23.4 FF (flow)
+     - 
+     - 0
+     - 
+     - same 7_eco_1 database, DEF and netlist bytes as rel8-e; rel8-d.rst

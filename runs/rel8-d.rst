@@ -138,6 +138,16 @@ rel8-d's routing stage, unchanged). The finishing stage ran again because its co
 port-skew session, and the ECO stage ran from the finished block, beside rel-q's finishing and
 ECO stages and then signoff-10.
 
+Before it, sessions on rel8-d2's ECO database (skew-p1, scratch scripts in a folder outside the
+project, not kept) read the port registers' clock arrivals with the flow's extraction: a mean of
+383.0 ps at SS over the 16,826 core-clock registers, the invalidation output flops at 419 to
+455.8 ps (``inv_flit[23]_reg`` latest, +72.8 ps, where sign-off had read +66.8 ps), all behind
+the link's clock gate. The gate's clock came through ``clkbuf_leaf_14_clock_middle_2_net``, a
+BUFx8 beside it that drove the gate alone, at the far end of a net of 23 sinks whose slew there
+was 123 ps at SS; the gate's clock pin was at 301.8 ps. Taking that buffer out moved the flops
+19.3 ps earlier on placement parasitics, the gate's input slew rising to 185 ps there. That is
+the move that flow/eco.tcl makes for late port registers.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,7 +192,7 @@ ECO stages and then signoff-10.
      - 
 
 The ECO stage used all four of its rounds. Each round routes the whole block again, and the
-hold slack of a path moved by up to 9 ps from one round to the next, so a path just outside the
+hold slack of a path moved by more than 8 ps from one round to the next, so a path just outside the
 round's 8 ps hold margin came out below zero twice.
 
 Hand-off views and sign-off of rel8-e
@@ -219,3 +229,8 @@ The own checks after it passed: SLVT share 0.3%, scan through all 16 chains, eve
 cycles, the abstract's 474 pins. The tree reports count 9,867 hold buffers and a mean register
 clock arrival of 401.9 ps at SS (236.5 to 535.3; rel8-d2: 383.0, 221.0 to 520.1). The routed
 picture is runs/rel8-e-routed.png.
+
+rel8-e2: the ECO script of 91a57c0, which gathers the port-register move into one procedure, ran
+round 1 again from rel8-e's finished block in a scratch folder, with the Makefile's environment
+and 12 threads (1,413 s). It printed the same move and counts, and its database, DEF and netlist
+equal rel8-e's 7_eco_1 byte for byte.

@@ -33,10 +33,10 @@ BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), t
 placement, its early sign-off and the floorplan check. ci-17, `.ci/run` in a clean clone of
 676cd3a from an empty environment and HOME, passed both blocks in 16 min 19 s on an idle
 machine; ci-16 (c618fb2) took 21 min 13 s beside a sign-off of dir_slice8 (the workload run is
-now 72,000 cycles). ci-15 (2d83be0) took 18 min 39 s on an
-idle machine, and its placed dir_slice equals rel-p's byte for byte, as ci-14's did (683d601,
-23 min 20 s); its placed dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier
-runs took 15 to 27 minutes (ci-01 to ci-13, runs/README.rst).
+now 72,000 cycles). ci-15 (2d83be0) took 18 min 39 s on an idle machine, and its placed
+dir_slice equals rel-p's byte for byte, as ci-14's did (683d601, 23 min 20 s); its placed
+dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier runs took 15 to 27 minutes
+(ci-01 to ci-13, runs/README.rst).
 `make model` runs the Murphi models (rumur, from Debian's packages), outside CI.
 
 ## Build and sign-off
@@ -381,7 +381,14 @@ whose three timing rounds followed (runs/rel8-d.rst). Its views were copied in b
 BLOCK=dir_slice8 signoff` on that build at 98b986f, gave `SIGNOFF PASS dir_slice8: 30 passed;
 not applicable: frozen, antenna, levels, record` and recorded its figures in runs/signoff.csv.
 signoff/pending holds no row. (signoff-d8-05 at c618fb2 had found the port skew met under the
-row still pending for it, which fails sign-off; it was stopped there and the row removed.)
+row still pending for it, which fails sign-off; it was stopped there by hand and the row
+removed.)
+
+These figures are those of this build folder, not of a build from an empty one. Its stages up
+to routing ran with the flow of 53b94cd, whose placement, tree and routing scripts are those of
+98b986f, and `make` at 98b986f finds nothing to rebuild there. But dir_slice8's placement does
+not repeat in its bytes (Open items), so a build of 98b986f from an empty folder places the
+block otherwise, and its ECO rounds and figures were not run.
 
 | target | limit | measured (signoff-d8-06 at 98b986f on rel8-e) |
 |---|---|---|
@@ -486,7 +493,7 @@ is.
   flow/cts.tcl, and `duplicates` lists the pair. Moving the tree stage onto the shared procedure
   would change its input and lay both blocks out again from the tree, so it was left.
 - dir_slice8's ECO stage used all four of its rounds in rel8-e. Each round routes the whole
-  block again and moved a path's hold slack by up to 9 ps, so a path just outside a round's 8 ps
+  block again and moved a path's hold slack by more than 8 ps, so a path just outside a round's 8 ps
   hold margin came out below zero in two rounds running. A block that needs one more round
   fails the stage.
 - The workload run keeps one request per line in flight, so traffic in which several agents'
@@ -505,8 +512,13 @@ is.
 - The content stamps hold the stage inputs' files, not the environment nor the tools'
   versions: a build folder made before 763e5e9, or with other tools, must be emptied by hand.
 - The recorded figures and the own checks' results in the tables were measured on rel-q's and
-  rel8-e's builds, on one machine. rel-q gave rel-p's bytes; rel8-e's ECO stage was not
-  repeated, and no second build of either from an empty folder was run.
+  rel8-e's builds, on one machine. rel-q gave rel-p's bytes, and no second build of either from
+  an empty folder was run.
+- Both sign-offs ran with flow/eco.tcl of 53343c1. 91a57c0 then gathered the port-register move
+  into one procedure. Round 1 of rel8-e, run again with it from the same finished block in a
+  scratch folder (rel8-e2), gave the same database, DEF and netlist bytes; rounds 2 to 4 take the
+  timing branch, which 91a57c0 leaves as it was. `make` at the last commit would run both blocks'
+  ECO stages again, since the script is one of their inputs; that was not run.
 - No `make signoff` has run from an empty folder in one go: the blocks' routed databases come
   from rel-p and rel8-d (`make handoff` from empty folders at 53b94cd), their finishing and ECO
   stages ran again at 53343c1 (rel-q, rel8-e), their views were copied in by `make
