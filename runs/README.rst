@@ -1597,3 +1597,13 @@ DRC are given only where the run reached that stage.
      - 0
      - 
      - same 7_eco_1 database, DEF and netlist bytes as rel8-e; rel8-d.rst
+   * - ci-18
+     - 299c924
+     - ``.ci/run`` in a clean clone, empty environment and HOME, idle machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both blocks pass in 16 min 55 s

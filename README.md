@@ -30,9 +30,9 @@ naming the block that failed. For dir_slice, `make ci` runs the testbench, its c
 mutants under `signoff`, the flow through global placement, the early sign-off of the
 constraints on the placed database, and the floorplan check. For dir_slice8, `make
 BLOCK=dir_slice8 ci` runs its bench (not its mutants: its RTL is dir_slice's), the flow through
-placement, its early sign-off and the floorplan check. ci-17, `.ci/run` in a clean clone of
-676cd3a from an empty environment and HOME, passed both blocks in 16 min 19 s on an idle
-machine; ci-16 (c618fb2) took 21 min 13 s beside a sign-off of dir_slice8 (the workload run is
+placement, its early sign-off and the floorplan check. ci-18, `.ci/run` in a clean clone of
+299c924 from an empty environment and HOME, passed both blocks in 16 min 55 s on an idle
+machine, as ci-17 did at 676cd3a (16 min 19 s); ci-16 (c618fb2) took 21 min 13 s beside a sign-off of dir_slice8 (the workload run is
 now 72,000 cycles). ci-15 (2d83be0) took 18 min 39 s on an idle machine, and its placed
 dir_slice equals rel-p's byte for byte, as ci-14's did (683d601, 23 min 20 s); its placed
 dir_slice8 differs in bytes from rel8-d's and from ci-14's. Earlier runs took 15 to 27 minutes
